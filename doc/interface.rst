@@ -1,0 +1,484 @@
+Gadulka-SAC interface
+=====================
+
+This page specifies what you see at the ports and registers of Gadulka-SAC, fully enough to verify the block from outside.
+The block accumulates time-of-flight spectra for four detector anodes at one time stamp per cycle per anode, corrects the
+mass calibration against a lock mass between pushes, and returns the summed spectrum over a 64-bit valid/ready stream.
+The plan and its derivations are in the *Gadulka-SAC specification*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Relation
+   * - ``clk_core``
+     - 115 MHz (8.695 ns)
+     - acquisition, calibration, readout and the write side of the stream
+   * - ``clk_axi``
+     - 57.5 MHz (17.39 ns)
+     - ``clk_core`` divided by two outside the block, rising edges aligned with every other ``clk_core`` edge
+   * - ``clk_host``
+     - 100 MHz (10 ns)
+     - asynchronous to both; only the stream's read side runs on it
+
+Every reset is active low. Each clock must run while its reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+     - the four partitions (FIFOs, pipelines, banks' pipelines, push and commit counts), the working and active
+       coefficients, the lock ratio and accumulators, the calibration-valid flag, the readout, the stream FIFO's
+       pointers on both sides, every core-side status bit and counter
+     - the bin counts in SRAM, the AXI-domain registers (``CTRL``, staging and pending sets, windows, lock settings),
+       a word that the host side is offering and has not yet handed over
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles
+     - the AXI4-Lite slave and every AXI-domain register, so ``CTRL.ACQ_EN`` falls and acquisition stops
+     - everything on ``clk_core`` and ``clk_host``
+   * - ``rst_host_n``
+     - 4 ``clk_host`` cycles
+     - the host side of the stream and the stream FIFO's pointers on both sides; a readout in flight is aborted
+       and ``STATUS.READOUT_ABORT`` is set
+     - everything else
+
+The core and AXI resets are asserted and released on their own clock's rising edges (two-stage synchronizers without
+asynchronous assertion), so every register that the AXI domain reads changes only on clock edges, reset included.
+The host reset asserts asynchronously and releases through a two-stage synchronizer. Either ``rst_core_n`` or
+``rst_host_n`` clears both pointer sets of the stream FIFO, and the FIFO stays in reset until both sides are released.
+
+No port accepts a transfer while the logic behind it is in reset:
+
+* ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the AXI domain is in reset, including the
+  two ``clk_axi`` cycles of synchronizer delay after ``rst_axi_n`` rises. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low.
+* Time stamps and pushes are ignored while the core domain is in reset (nothing is counted then).
+* ``m_axis_tvalid`` is low while the host side is in reset.
+
+While the core domain is in reset and the AXI domain is not, the slave answers SLVERR to every access of a core-side
+register (marked *core* in the register map) and returns zero read data. Writes to AXI-domain registers complete
+normally.
+
+In ``test_mode`` each reset synchronizer passes its reset port straight through, so that shifting scan data through
+synchronizer flops never resets the chains.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``tsN_valid`` (N = 0 to 3)
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - a time stamp for anode N in this cycle
+   * - ``tsN_time``
+     - in
+     - 22
+     - ``clk_core``
+     - west
+     - push-relative time in samples (unsigned)
+   * - ``push``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - one cycle per push; the stamps of the same cycle belong to the push that ends
+   * - ``s_axil_*``
+     - in/out
+     - AXI4-Lite, 12-bit address, 32-bit data, no protection signals
+     - ``clk_axi``
+     - east
+     - register access
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk_host``
+     - east
+     - spectrum word: bin 2w in bits 31:0, bin 2w + 1 in bits 63:32
+   * - ``m_axis_tvalid``, ``m_axis_tready``, ``m_axis_tlast``
+     - out, in, out
+     - 1
+     - ``clk_host``
+     - east
+     - valid/ready handshake; ``m_axis_tlast`` on the last word of a packet
+   * - ``clk_core``, ``rst_core_n``
+     - in
+     - 1
+     -
+     - west
+     -
+   * - ``clk_axi``, ``rst_axi_n``, ``clk_host``, ``rst_host_n``
+     - in
+     - 1
+     -
+     - east
+     -
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan; both low in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     -
+     - south
+     - chains 0 to 7 are anode N's chains 2N and 2N + 1, chains 8 and 9 the top's ``clk_core`` registers,
+       chain 10 its ``clk_axi`` registers and chain 11 its ``clk_host`` registers
+
+Time stamps and mass
+--------------------
+
+A time stamp t is an unsigned 22-bit sample count from the push. The calibration maps it to mass in bin units,
+m = a + b t + c t\ :sup:`2`, evaluated as m = a + t (b + c t) with these integer registers, all two's complement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Coefficient
+     - Register value
+     - Meaning
+     - Range
+   * - a
+     - A, signed 32-bit
+     - a = A x 2\ :sup:`-20` bin
+     - +/- 2,048 bins
+   * - b
+     - B, signed 32-bit
+     - b = B x 2\ :sup:`-42` bin per sample
+     - +/- 2\ :sup:`-11`
+   * - c
+     - C, signed 32-bit
+     - c = C x 2\ :sup:`-64` bin per sample squared
+     - +/- 2\ :sup:`-33`
+
+The conversion is exact integer arithmetic:
+
+* P = B + floor(C t / 2\ :sup:`22`)
+* S = A x 2\ :sup:`22` + P t
+* M = floor((S + 2\ :sup:`33`) / 2\ :sup:`34`)
+
+M is the mass in bins with 8 fraction bits (Q11.8). The only rounding before the last step is the floor in P, which
+is below 2\ :sup:`-42` in P and so below 2\ :sup:`-20` bin in m over the whole 22-bit time range. That is far below half
+a weight step (2\ :sup:`-9` bin). The last step rounds half up to the weight grid of 2\ :sup:`-8` bin.
+
+A stamp with 0 <= M < 524,032 (bin 2,046 plus its fraction) is accumulated. Others are discarded and counted in
+``RANGE_N``. Bin i = M[18:8] and fraction f = M[7:0]. Bin i gains 255 - f and bin i + 1 gains f, so every accumulated
+stamp adds exactly 255 to the spectrum. Both bins are updated even when f is zero. A count saturates at
+2\ :sup:`32` - 1.
+
+Acquisition
+-----------
+
+Acquisition runs while ``CTRL.ACQ_EN`` is set, the calibration is valid and no readout or clear is busy
+(``STATUS.ACQ_ACTIVE``). A stamp is accumulated when all of these hold:
+
+* acquisition is active and the core domain is out of reset;
+* the anode has seen a push since acquisition became active (before that, stamps are dropped, because they would be
+  converted with a calibration that no push has committed);
+* the anode's input FIFO has two free entries (a push always finds room);
+* its mass is in range.
+
+A stamp dropped for any of the first three reasons is counted in ``DROPS_N``. A stamp in the cycle of the first push
+is dropped, because it belongs to the period before that push.
+
+Each push commits exactly one coefficient set. The stamps after a push are converted with the set of that push's
+commit, which comes within 256 cycles of the push strobe. The front end leaves at least 256 cycles without stamps
+after each push, so at full rate no stamp is dropped. A push strobe during that gap, or stamps that arrive before the
+commit, are still handled exactly: the anode's FIFO holds them until the commit, and drops stamps only once it is full.
+
+The throughput is one stamp per cycle on every anode at once, with no stall, for any ``FIFO_DEPTH`` from 16 to 64.
+
+Calibration and lock mass
+-------------------------
+
+Coefficient sets
+~~~~~~~~~~~~~~~~
+
+You write a set into ``STAGE_A``, ``STAGE_B`` and ``STAGE_C``. Nothing uses the staging set until you write
+``COMMAND.APPLY``, which copies it into the pending set on the same ``clk_axi`` edge and sets
+``STATUS.APPLY_PENDING``. Later writes to the staging registers do not change the pending set. The next commit
+moves the pending set into the working set (``WORK_A``, ``WORK_B``, ``WORK_C``), resets the lock ratio to 1,
+restarts the lock accumulation, sets ``STATUS.CAL_VALID`` and clears ``STATUS.APPLY_PENDING``. An APPLY that
+meets a commit on one edge is taken by that commit, or by the next one, whole in either case.
+
+The calibration is invalid after a core reset, and stays invalid until an applied set is committed. Stamps are dropped
+and counted meanwhile, so acquisition never converts with a set that the host did not load.
+
+Commit
+~~~~~~
+
+The top counts push strobes and commits exactly once per push. Each anode echoes a push once every stamp before it
+has passed the lock-window test. The commit for a push is issued when all four anodes have echoed it and any lock
+update that it closes has finished, or when ``COMMIT_TIMEOUT`` cycles have passed since its push strobe. A timed-out
+commit carries the unchanged set, skips the lock update of that window, restarts the accumulation and sets
+``STATUS.COMMIT_TIMEOUT``. ``COMMIT_LATENCY`` holds the cycles from the ``clk_core`` edge that samples a push at its
+pin to the commit leaving the top, and ``COMMIT_LATENCY_MAX`` its largest value since ``COMMAND.CLEAR_COUNTERS``.
+With the default settings every commit, lock update included, comes within 256 cycles.
+
+Lock-mass tracking
+~~~~~~~~~~~~~~~~~~
+
+Each anode sends the top every accumulated stamp whose mass M lies in [``MONO_LO``, ``M1_HI``]. While ``CTRL.LOCK_EN``
+is set, the top accumulates, over ``LOCK_PUSHES`` pushes (a window), the count n0 and mass sum s0 of the stamps in
+[``MONO_LO``, ``MONO_HI``] (monoisotopic peak) and n1, s1 of those in [``M1_LO``, ``M1_HI``] (M+1 peak), both windows
+inclusive. A stamp in both windows counts in both. A window closes when all four anodes have echoed its last push. The
+update then runs, and the commit of that push carries its result:
+
+#. Reject if n0 < ``MIN_COUNT``, n1 = 0, or a count passed 2\ :sup:`24` - 1.
+#. Centroids in Q11.16: c0 = floor(s0 x 2\ :sup:`8` / n0), c1 = floor(s1 x 2\ :sup:`8` / n1).
+#. Reject unless ``SPACING_MIN`` <= c1 - c0 <= ``SPACING_MAX``.
+#. Reject unless ``RATIO_MIN`` x n0 <= n1 x 2\ :sup:`15` <= ``RATIO_MAX`` x n0.
+#. q = floor(``LOCK_REF`` x 2\ :sup:`30` / c0), in UQ2.30. Reject if q >= 2\ :sup:`32`.
+#. Q' = floor(Q x q / 2\ :sup:`30`), the total ratio since the last applied set. Reject if Q' >= 2\ :sup:`32`.
+#. k = floor(sqrt(Q' x 2\ :sup:`30`)), so k / 2\ :sup:`30` is the square root of Q' / 2\ :sup:`30`.
+#. b' = floor(B0 x k / 2\ :sup:`30`) and c' = floor(C0 x Q' / 2\ :sup:`30`), from the working set's B0 and C0.
+   Reject if c' does not fit 32 bits.
+#. Commit a = A0, b', c', and keep Q = Q'.
+
+A rejected window commits the set unchanged, counts in ``REJECT_COUNT`` and sets ``STATUS.LOCK_REJECT``. An accepted
+one counts in ``UPDATE_COUNT``. Because b' and c' always scale the host's own B0 and C0 by the total ratio, the
+rounding of one update never carries into the next, and b and c cannot drift apart over many updates. With
+``CTRL.LOCK_EN`` clear, nothing is accumulated and every commit carries the working set unchanged.
+
+Readout and clear
+-----------------
+
+``COMMAND.READOUT`` starts a read-and-clear of the whole spectrum and ``COMMAND.CLEAR`` a clear without stream. Either
+sets ``STATUS.READOUT_BUSY`` or ``STATUS.CLEAR_BUSY`` at once, which makes acquisition inactive. Stamps arriving then
+are dropped and counted. The banks are entered only once every anode's pipeline holds no stamp. Then word w of every
+anode (bins 2w and 2w + 1), w = 0 to 1,023 in order, is read and cleared in lockstep. The four values of each bin are
+summed, saturating at 2\ :sup:`32` - 1, and word w is sent as ``m_axis_tdata`` = {bin 2w + 1, bin 2w}. A spectrum is one
+packet of 1,024 words, with ``m_axis_tlast`` on word 1,023.
+
+A readout issues a word only while the words in the stream FIFO plus those in flight stay below 512, so holding
+``m_axis_tready`` low for any time loses nothing. A command that arrives while a readout or clear is busy is ignored
+and sets ``STATUS.COMMAND_IGNORED``. Setting ``CTRL.ACQ_EN`` during a readout or clear takes effect when it ends,
+and ``STATUS.ENABLE_PENDING`` shows it meanwhile.
+
+Aborted spectra
+~~~~~~~~~~~~~~~
+
+A ``rst_host_n`` during a readout aborts it: the core stops issuing words, sets ``STATUS.READOUT_ABORT``, and the words
+not yet read keep their counts.
+
+A ``rst_core_n`` alone during a readout also stops it. The host side then keeps a word that it is offering until the
+host takes it, so no word is withdrawn without a handshake. If a packet is open (some of its words were taken and not
+its last), the host side ends it with a closing word of zero data and ``m_axis_tlast`` high. If that closing word would
+make the packet exactly 1,024 words long, a zero word without ``m_axis_tlast`` goes first. A packet whose length is not
+1,024 words is therefore an aborted spectrum.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - two or more stamps of one anode on one bin, at any distance
+     - every count is added; the bank forwards the last three results
+   * - stamps of several anodes on one bin
+     - each anode has its own banks; the readout sums them
+   * - a readout and acquisition
+     - the readout makes acquisition inactive and waits until no stamp is in any pipeline; stamps meanwhile are dropped
+       and counted
+   * - a push and a full FIFO
+     - the push always gets an entry; a stamp needs two free entries
+   * - a push and a stamp in one cycle
+     - one FIFO entry carries both; the stamp belongs to the push that ends
+   * - an APPLY and a commit on one edge
+     - the commit takes the whole pending set, or the next commit does
+   * - a staging write after APPLY
+     - no effect on the pending set
+   * - an AXI write and read of one register in one cycle
+     - the slave serves the write first
+   * - a command while a readout or clear is busy
+     - ignored, ``STATUS.COMMAND_IGNORED`` set
+   * - ``CTRL.ACQ_EN`` set during a readout or clear
+     - takes effect when it ends (``STATUS.ENABLE_PENDING``)
+   * - a counter increment and ``COMMAND.CLEAR_COUNTERS`` in one cycle
+     - the counter clears; the increment is lost
+
+AXI4-Lite
+---------
+
+The slave takes one transaction at a time. A write needs the address and data channels; they may come in either order
+or together. Byte strobes apply to read-write registers. A read and a write that are both waiting are served write
+first. Responses are OKAY, or SLVERR for an unmapped address, a write to a read-only register, and any access of a
+core-side register while the core is in reset. Read data of an SLVERR is zero.
+
+Register map
+------------
+
+Unlisted bits read as zero. *core* registers live in the ``clk_core`` domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - axi
+     - 0x47534143
+     - identification ("GSAC")
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - axi
+     - 0
+     - 0 ``ACQ_EN``, 1 ``LOCK_EN``
+   * - 0x008
+     - ``COMMAND``
+     - WO (reads 0)
+     - axi
+     -
+     - write 1 to start: 0 ``READOUT``, 1 ``CLEAR``, 2 ``APPLY``, 3 ``CLEAR_COUNTERS``
+   * - 0x00C
+     - ``STATUS``
+     - RO, bits 8 to 12 write 1 to clear
+     - core
+     - 0
+     - 0 ``ACQ_ACTIVE``, 1 ``ENABLE_PENDING``, 2 ``READOUT_BUSY``, 3 ``CLEAR_BUSY``, 4 ``CAL_VALID``,
+       5 ``APPLY_PENDING``, 6 ``ALL_IDLE``, 7 ``LOCK_BUSY``; sticky: 8 ``COMMIT_TIMEOUT``, 9 ``READOUT_ABORT``,
+       10 ``LOCK_REJECT``, 11 ``LOCK_OVERFLOW``, 12 ``COMMAND_IGNORED``
+   * - 0x010, 0x014, 0x018
+     - ``STAGE_A``, ``STAGE_B``, ``STAGE_C``
+     - RW
+     - axi
+     - 0
+     - staging coefficients A, B, C
+   * - 0x020, 0x024, 0x028
+     - ``WORK_A``, ``WORK_B``, ``WORK_C``
+     - RO
+     - core
+     - 0
+     - working set A0, B0, C0 (the last applied set)
+   * - 0x02C, 0x030
+     - ``ACTIVE_B``, ``ACTIVE_C``
+     - RO
+     - core
+     - 0
+     - b and c of the last commit (the corrected ones)
+   * - 0x034
+     - ``LOCK_RATIO``
+     - RO
+     - core
+     - 0x40000000
+     - total ratio Q, UQ2.30
+   * - 0x040, 0x044
+     - ``MONO_LO``, ``MONO_HI``
+     - RW
+     - axi
+     - 0
+     - bits 18:0, monoisotopic window, Q11.8
+   * - 0x048, 0x04C
+     - ``M1_LO``, ``M1_HI``
+     - RW
+     - axi
+     - 0
+     - bits 18:0, M+1 window, Q11.8
+   * - 0x050
+     - ``LOCK_REF``
+     - RW
+     - axi
+     - 0
+     - bits 26:0, reference mass of the monoisotopic peak, Q11.16
+   * - 0x054, 0x058
+     - ``SPACING_MIN``, ``SPACING_MAX``
+     - RW
+     - axi
+     - 0
+     - bits 26:0, centroid spacing bounds, Q11.16
+   * - 0x05C, 0x060
+     - ``RATIO_MIN``, ``RATIO_MAX``
+     - RW
+     - axi
+     - 0
+     - bits 15:0, bounds of n1 / n0, UQ1.15
+   * - 0x064
+     - ``LOCK_PUSHES``
+     - RW
+     - axi
+     - 1
+     - bits 15:0, pushes per lock window (0 acts as 1)
+   * - 0x068
+     - ``MIN_COUNT``
+     - RW
+     - axi
+     - 1
+     - bits 23:0, least n0 for an update
+   * - 0x06C
+     - ``COMMIT_TIMEOUT``
+     - RW
+     - axi
+     - 64
+     - bits 7:0, cycles from push strobe to a forced commit (0 acts as 1)
+   * - 0x070, 0x074
+     - ``LOCK_MONO``, ``LOCK_M1``
+     - RO
+     - core
+     - 0
+     - centroids c0, c1 of the last window that reached step 2, Q11.16
+   * - 0x078
+     - ``COMMIT_LATENCY``
+     - RO
+     - core
+     - 0
+     - cycles from the last push strobe to its commit
+   * - 0x07C
+     - ``COMMIT_LATENCY_MAX``
+     - RO
+     - core
+     - 0
+     - largest ``COMMIT_LATENCY`` since ``CLEAR_COUNTERS``
+   * - 0x080 to 0x090
+     - ``PUSH_COUNT``, ``COMMIT_COUNT``, ``UPDATE_COUNT``, ``REJECT_COUNT``, ``TIMEOUT_COUNT``
+     - RO
+     - core
+     - 0
+     - event counters, 32-bit, saturating
+   * - 0x0A0 + 0x10 N
+     - ``EVENTS_N``
+     - RO
+     - core
+     - 0
+     - stamps of anode N accumulated
+   * - 0x0A4 + 0x10 N
+     - ``DROPS_N``
+     - RO
+     - core
+     - 0
+     - stamps of anode N dropped before conversion
+   * - 0x0A8 + 0x10 N
+     - ``RANGE_N``
+     - RO
+     - core
+     - 0
+     - stamps of anode N out of mass range
+
+Every counter saturates at 2\ :sup:`32` - 1 and is cleared by ``COMMAND.CLEAR_COUNTERS`` and by ``rst_core_n``.

@@ -269,6 +269,9 @@ anode (bins 2w and 2w + 1), w = 0 to 1,023 in order, is read and cleared in lock
 summed, saturating at 2\ :sup:`32` - 1, and word w is sent as ``m_axis_tdata`` = {bin 2w + 1, bin 2w}. A spectrum is one
 packet of 1,024 words, with ``m_axis_tlast`` on word 1,023.
 
+The SRAM holds no defined value after power-up, and no reset clears it. Write ``COMMAND.CLEAR`` once before the
+first acquisition.
+
 A readout issues a word only while the words in the stream FIFO plus those in flight stay below 512, so holding
 ``m_axis_tready`` low for any time loses nothing. A command that arrives while a readout or clear is busy is ignored
 and sets ``STATUS.COMMAND_IGNORED``. Setting ``CTRL.ACQ_EN`` during a readout or clear takes effect when it ends,

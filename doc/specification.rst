@@ -1,0 +1,258 @@
+Gadulka-SAC specification
+=========================
+
+Gadulka-SAC accumulates time-of-flight mass spectra for the four anodes of a portable mass spectrometer. It sits in the
+acquisition chip between the four-channel TDC front end and the host link. Every anode delivers one 22-bit time stamp
+per cycle at 115 MHz, which is 1/32 of the front end's 3.68 GS/s sample rate. The block converts each stamp to mass,
+splits the count between the two neighbouring mass bins, and adds it into a 2,048-bin spectrum held in SRAM. Between
+pushes it measures a known lock mass and corrects the calibration. At readout it sums the four spectra and streams the
+sum to the host. The ports and registers are specified in *Gadulka-SAC interface*. This page gives the structure, the
+numbers behind it and the floorplan.
+
+The block is closed on IHP SG13G2 with the new memory release, in which the 1,024 x 32 two-port SRAM is withdrawn. Each
+anode therefore keeps its bins on four RM_IHPSG13_2P_512x32_c2_bm_bist macros, and the stream FIFO uses two more, 18 in
+all. The kit set-up script installs the release into the build tree without the withdrawn macro, so that synthesis and
+layout fail on any reference to it, and a check fails if any netlist names it.
+
+Structure
+---------
+
+The design is built in two levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``gsac_anode``
+     - ``u_anode0`` to ``u_anode3``, hardened
+     - ``gsac_ingress``, ``gsac_convert``, ``gsac_split``, two ``gsac_bank`` on four SRAM macros
+   * - ``gadulka_sac``
+     - the die
+     - ``gsac_landing``, ``gsac_lock_tracker``, ``gsac_lock_update``, ``gsac_readout``, ``gsac_stream_fifo`` (two SRAM
+       macros), ``gsac_axil_regs``
+
+The SRAMs, clock gates and synchronizers are used only through the wrappers ``gsac_sram_2p``, ``gsac_clock_gate``
+(sg13g2_slgcp_1), ``gsac_sync`` and ``gsac_reset_sync``.
+
+Partition pipeline
+------------------
+
+Each stage is one ``clk_core`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Unit
+     - Work
+   * - input register
+     - ``gsac_ingress``
+     - registers ``ts_valid``, ``ts_time`` and ``ts_push`` at the partition's pins
+   * - input FIFO
+     - ``gsac_ingress``
+     - ``FIFO_DEPTH`` entries (32, legal 16 to 64) of push flag, stamp valid and time; holds the entries behind a push
+       until its commit
+   * - conversion
+     - ``gsac_convert``
+     - m = a + t (b + c t) in two split 22 x 34 multiplies and two adds, rounded to Q11.8
+   * - split
+     - ``gsac_split``
+     - range test, bin and fraction, weights, bank routing, lock-window test, push echo
+   * - bank read-modify-write
+     - ``gsac_bank`` (two)
+     - four cycles from the registered word address to the write, with forwarding
+
+Even bins live in bank E and odd bins in bank O, so bins i and i + 1 always fall in different banks and each bank
+takes at most one update per cycle. A bank holds 1,024 words on two macros. Word address bit 9 selects the macro and
+bits 8 to 0 address it.
+
+Bank read-modify-write
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Registers
+     - Work
+   * - B0
+     - word address, weight, operation
+     - drives the read port (B) of the selected macro
+   * - B1
+     - read data of both macros, next to their pins
+     - SRAM access
+   * - B2
+     - sum
+     - macro select, forward select and 32-bit saturating add
+   * - B3
+     - write
+     - drives the write port (A), which writes at the end of B3
+
+The read of operation k cannot see the writes of k - 1, k - 2 and k - 3, and the write of k - 3 meets the read of k on
+one clock edge, where the macro has no conflict handling. The bank therefore keeps the last three results with their
+addresses, compares the addresses in B1 and registers a one-hot select. In B2 the youngest match wins over the read
+data, so back-to-back hits on one word run at full rate. Readout and clear use the same pipeline as operations that
+write zero, and readout returns the forwarded value.
+
+The macro's slow-corner clock-to-output is 6.62 ns of the 8.695 ns period, so its read data is registered with no logic
+in front. Its address and data hold times at the slow corner reach 0.85 and 1.03 ns, so delay cells are expected on
+every SRAM input. The bit masks are tied high, ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are tied off
+inside ``gsac_sram_2p``, the only module that names the macro.
+
+Top
+---
+
+``gsac_landing`` registers every time stamp and the push strobe next to the west pins. ``gsac_lock_tracker`` accumulates
+the lock events of the four anodes, up to four per cycle. ``gsac_lock_update`` commits one coefficient set per push and
+runs the lock-mass update with a sequential divider, a sequential square root and a shared multiplier.
+``gsac_readout`` reads and clears the four spectra in lockstep and sums them. ``gsac_stream_fifo`` holds 512 words of
+64 bits on two macros, written on ``clk_core`` and read on ``clk_host``, with Gray pointers through two-flop
+synchronizers. ``gsac_axil_regs`` is the AXI4-Lite slave with the control, coefficient, window, counter and status
+registers.
+
+Commit budget
+~~~~~~~~~~~~~
+
+A push that closes a lock window must be committed within 256 cycles of its strobe, the gap that the front end leaves
+after each push.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - landing, partition input register, FIFO, conversion and split, echo back to the top
+     - about 20
+   * - tracker drain
+     - 4
+   * - two centroid divisions in parallel (27 quotient bits)
+     - about 30
+   * - ratio division (32 quotient bits)
+     - about 35
+   * - three multiplies on one pipelined multiplier
+     - about 12
+   * - square root (31 result bits)
+     - about 33
+   * - broadcast and commit
+     - 6
+   * - total
+     - about 140
+
+Clocks
+------
+
+``clk_core`` runs acquisition, calibration, readout and the stream's write side. ``clk_axi`` is ``clk_core`` divided by
+two outside the block with a fixed phase and enters on its own port, so paths between the two are timed as one
+``clk_core`` period and need no synchronizer. ``clk_host`` is asynchronous, and only the stream FIFO crosses into it,
+through Gray pointers and the reset synchronizers. Each partition has its own tree. The top's tree runs along the
+spine from ``clk_core`` at the west edge and is balanced against the partitions' insertion delay from their timing
+models.
+
+The core and AXI domains assert and release their resets on their own clock edges. Registers of the core domain that
+the AXI slave reads, and registers of the AXI domain that feed the core, therefore change only on clock edges, and
+their paths are timed. In ``test_mode`` every reset synchronizer passes its reset port through, so that scan data in
+the synchronizer flops never resets the chains.
+
+Timing budget
+~~~~~~~~~~~~~
+
+All figures are at the slow corner (1.08 V, 125 C) with 260 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - time stamp pin to landing register
+     - 8.695 - 5.65 - 0.26 = 2.79 ns less setup
+   * - push pin to landing register
+     - 8.695 - 4.30 - 0.26 = 4.14 ns less setup
+   * - landing register to partition input register
+     - one cycle, up to about 2 mm of wire
+   * - SRAM read data to its register
+     - 8.695 - 0.26 - 6.95 (6.62 with 5% derate) = 1.5 ns less setup and skew
+   * - bank B2 select and add
+     - one cycle, about 4 ns planned
+   * - stream FIFO read data at 10 ns
+     - 10 - 0.26 - 6.95 = 2.8 ns to the output register
+   * - AXI4-Lite ports
+     - 7.8 ns outside of the 17.39 ns period
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, and every register group with an enable has a clock gate whose test enable is
+``scan_en``. The flow swaps the flops after the floorplan and stitches the chains by location after the first global
+placement. A chain holds one clock domain, so it needs no lock-up latch, and no chain ends on a synchronizer's first
+stage. Each partition has two chains, and the top has two on ``clk_core``, one on ``clk_axi`` and one on ``clk_host``.
+Scan shift runs every clock at 25 MHz.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Main contents
+   * - ``gsac_anode``
+     - 15,000 placed
+     - FIFO 2,600, conversion 6,500, split 800, two banks 3,000, registers and counters 1,500
+   * - ``gadulka_sac`` own logic
+     - 13,000 placed
+     - lock tracker 2,500, update 3,000, readout 1,500, stream FIFO 800, AXI and registers 4,000, landing and the rest
+       1,000
+
+The target counts placed cells, about 73,000 in all. Placement adds 15 to 20% to the synthesized count (clock tree,
+hold delay cells on the SRAM inputs, port buffers, repeaters and ties). ``FIFO_DEPTH`` moves a partition by about 70
+cells an entry and is set within 16 to 64 from the placed count of the first placement. The measured counts are in
+the run table.
+
+Floorplan
+---------
+
+Utilization is standard-cell area over the core area less the macros, measured before the clock tree and repair.
+Partitions start at 52%.
+
+Partition
+~~~~~~~~~
+
+The partition has two columns. The west column holds its four macros as two facing pairs, one pair for each bank.
+From the top down it holds a macro in R0 with its pins down, bank E's band, a macro mirrored (MX) with its pins up,
+then the same again for bank O. Each bank's read-modify-write sits in its band between the pin edges of its two
+macros, and the band opens east onto the logic column. The macros block Metal1 to Metal4, so only Metal5 crosses the
+west column. The east column holds ingress, conversion, split and the interfaces, and its south end is the pin edge,
+with signal pins on Metal2 and Metal4. The column widths and band heights follow from the first synthesis and are
+derived in the partition's floorplan note.
+
+Die
+~~~
+
+A spine of top logic runs west to east across the middle of the die. The north partitions (anode 0 west, anode 1
+east) sit in R0 above it, and the south partitions (anode 2 west, anode 3 east) are mirrored (MX) below it, so all four
+pin edges face the spine. The channel between the west and east partitions is at most 40 um. The landing registers sit
+at the west end of the spine, the lock and readout units in its middle, and the AXI registers and the stream FIFO's
+output at its east end. The two stream FIFO macros sit against the spine's north edge in R0, pins down, where no
+partition's pin region faces the spine. The time stamps and push enter on the west edge in anode order (anode 0
+northmost), and the host stream and AXI4-Lite leave on the east edge.
+
+The outline is a rectangle with an aspect of at most 1.5:1. With partitions of about 1,090 x 1,120 um the die is about
+2,260 x 2,690 um (1.19:1).
+
+Power
+-----
+
+Partitions build their grid on Metal5 and TopMetal1. Metal5 stripes cross the SRAMs' vertical Metal4 supply pins, and
+the partition's supply pins are on TopMetal1. The top adds TopMetal2 stripes across the die and joins them to the
+partitions' TopMetal1. TopMetal2 lines wider than 5 um keep 5 um from their neighbours where they run side by side for
+over 50 um (TM2.bR), in straps and rings too. The 3% static drop is shared as 1.5% in the partition and 1.5% in the
+top, because the drops of the two levels add.
+
+Routing layers
+--------------
+
+Partitions route signals on Metal1 to Metal5. The top also routes signals on Metal1 to Metal5 and uses TopMetal2 only
+for power.

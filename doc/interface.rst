@@ -226,13 +226,17 @@ and counted meanwhile, so acquisition never converts with a set that the host di
 Commit
 ~~~~~~
 
-The top counts push strobes and commits exactly once per push. Each anode echoes a push once every stamp before it
-has passed the lock-window test. The commit for a push is issued when all four anodes have echoed it and any lock
-update that it closes has finished, or when ``COMMIT_TIMEOUT`` cycles have passed since its push strobe. A timed-out
-commit carries the unchanged set, skips the lock update of that window, restarts the accumulation and sets
-``STATUS.COMMIT_TIMEOUT``. ``COMMIT_LATENCY`` holds the cycles from the ``clk_core`` edge that samples a push at its
-pin to the commit leaving the top, and ``COMMIT_LATENCY_MAX`` its largest value since ``COMMAND.CLEAR_COUNTERS``.
-With the default settings every commit, lock update included, comes within 256 cycles.
+The top counts push strobes and commits exactly once per push, oldest first. Each anode echoes a push once every stamp
+before it has passed the lock-window test. The commit for a push is issued when all four anodes have echoed it and any
+lock update that it closes has finished. If the four echoes have not all arrived ``COMMIT_TIMEOUT`` cycles after the
+push strobe, the push is committed at once with the working set unchanged (an apply stays pending for a later
+commit), the lock update of that window is skipped, the accumulation restarts, ``TIMEOUT_COUNT`` counts and
+``STATUS.COMMIT_TIMEOUT`` is set. A lock update that is still running when the next push strobe arrives is abandoned,
+and its push is committed unchanged, so that commits never fall behind pushes that come closer than the 256-cycle gap.
+An echo that arrives after its push was committed by time-out causes no second commit.
+
+``COMMIT_LATENCY`` holds the cycles from the ``clk_core`` edge that samples a push at its pin to the commit leaving the
+top, and ``COMMIT_LATENCY_MAX`` its largest value since ``COMMAND.CLEAR_COUNTERS``. With the default settings every commit, lock update included, comes within 256 cycles.
 
 Lock-mass tracking
 ~~~~~~~~~~~~~~~~~~

@@ -220,7 +220,9 @@ moves the pending set into the working set (``WORK_A``, ``WORK_B``, ``WORK_C``),
 restarts the lock accumulation, sets ``STATUS.CAL_VALID`` and clears ``STATUS.APPLY_PENDING``. An APPLY that
 meets a commit on one edge is taken by that commit, or by the next one, whole in either case.
 
-The calibration is invalid after a core reset, and stays invalid until an applied set is committed. Stamps are dropped
+The calibration is invalid after a core reset, and stays invalid until an applied set is committed. A core reset also
+cancels an apply that was pending, so you must write ``COMMAND.APPLY`` again after it (the pending registers keep
+their contents). Stamps are dropped
 and counted meanwhile, so acquisition never converts with a set that the host did not load.
 
 Commit
@@ -229,7 +231,7 @@ Commit
 The top counts push strobes and commits exactly once per push, oldest first. Each anode echoes a push once every stamp
 before it has passed the lock-window test. The commit for a push is issued when all four anodes have echoed it and any
 lock update that it closes has finished. If the four echoes have not all arrived ``COMMIT_TIMEOUT`` cycles after the
-push strobe, the push is committed at once with the working set unchanged (an apply stays pending for a later
+push strobe, the push is committed at once with the last committed set (an apply stays pending for a later
 commit), the lock update of that window is skipped, the accumulation restarts, ``TIMEOUT_COUNT`` counts and
 ``STATUS.COMMIT_TIMEOUT`` is set. A lock update that is still running when the next push strobe arrives is abandoned,
 and its push is committed unchanged, so that commits never fall behind pushes that come closer than the 256-cycle gap.
@@ -261,7 +263,8 @@ update then runs, and the commit of that push carries its result:
 A rejected window commits the set unchanged, counts in ``REJECT_COUNT`` and sets ``STATUS.LOCK_REJECT``. An accepted
 one counts in ``UPDATE_COUNT``. Because b' and c' always scale the host's own B0 and C0 by the total ratio, the
 rounding of one update never carries into the next, and b and c cannot drift apart over many updates. With
-``CTRL.LOCK_EN`` clear, nothing is accumulated and every commit carries the working set unchanged.
+``CTRL.LOCK_EN`` clear, nothing is accumulated and every commit carries the last committed set, unless it takes an
+applied set.
 
 Readout and clear
 -----------------

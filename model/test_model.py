@@ -1,0 +1,430 @@
+# Reference model tests
+
+import math
+import subprocess
+import sys
+from decimal import Decimal, getcontext
+from pathlib import Path
+
+import pytest
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parent
+CASES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(HERE))
+
+import gsac_model as gsac  # noqa: E402
+from gsac_model import (  # noqa: E402
+    ACQ_EN, APPLY, COUNT_MAX, LOCK_EN, MASS_LIMIT, ONE, OKAY, REGISTERS, SLVERR, GadulkaSac, LockSettings,
+    convert, encode_coefficients, lock_update, split, time_for_mass,
+)
+from gsac_scenario import ScenarioError, replay  # noqa: E402
+
+BOUND = 2.0 ** -9 + 2.0 ** -20
+
+
+class Sequence:
+    def __init__(self, seed):
+        self.state = seed
+
+    def next(self, bits):
+        self.state = (self.state * 6364136223846793005 + 1442695040888963407) % (1 << 64)
+        return self.state >> (64 - bits)
+
+    def signed(self, bits):
+        return self.next(bits) - (1 << (bits - 1))
+
+
+def conversion_cases(count=4000):
+    sequence = Sequence(7)
+    cases = []
+    for _ in range(count):
+        cases.append((sequence.signed(32), sequence.signed(32), sequence.signed(32), sequence.next(22)))
+    for a_reg in (-(1 << 31), (1 << 31) - 1, 0, -1):
+        for b_reg in (-(1 << 31), (1 << 31) - 1, 0, -1):
+            for c_reg in (-(1 << 31), (1 << 31) - 1, 0, -1):
+                for time in (0, 1, (1 << 21) + 1, (1 << 22) - 1):
+                    cases.append((a_reg, b_reg, c_reg, time))
+    return cases
+
+
+def truncating_convert(a_reg, b_reg, c_reg, time):
+    def divide(numerator, denominator):
+        quotient = abs(numerator) // denominator
+        return quotient if numerator >= 0 else -quotient
+
+    product = b_reg + divide(c_reg * time, 1 << 22)
+    total = (a_reg << 22) + product * time
+    return divide(total + (1 << 33), 1 << 34)
+
+
+def conversion_errors(converter, cases):
+    errors = []
+    for a_reg, b_reg, c_reg, time in cases:
+        mass = a_reg / 2.0 ** 20 + b_reg / 2.0 ** 42 * time + c_reg / 2.0 ** 64 * time * time
+        error = abs(converter(a_reg, b_reg, c_reg, time) / 256 - mass)
+        if error > BOUND + 1e-9:
+            errors.append((a_reg, b_reg, c_reg, time, error))
+    return errors
+
+
+def split_errors(splitter):
+    errors = []
+    for mass in range(0, MASS_LIMIT, 97):
+        index, low, high = splitter(mass)
+        if low + high != 255 or index != mass >> 8 or high != mass & 0xFF or not 0 <= index <= 2046:
+            errors.append(mass)
+    return errors
+
+
+def wide_split(mass):
+    return mass >> 8, 256 - (mass & 0xFF), mass & 0xFF
+
+
+# conversion
+
+def test_conversion_within_bound_of_real_law():
+    cases = conversion_cases()
+    print(f"checking {len(cases)} stamps against the real-number law")
+    assert conversion_errors(convert, cases) == []
+
+
+def test_conversion_check_fails_on_truncation():
+    cases = conversion_cases()
+    errors = conversion_errors(truncating_convert, cases)
+    print(f"truncating division: {len(errors)} stamps off the bound")
+    assert errors
+
+
+def test_conversion_floors_product_on_negative_c():
+    # P = floor(-1 / 2^22) = -1, so S + 2^33 lands one below 2^34
+    assert convert(2048, 0, -1, 1) == 0
+    assert truncating_convert(2048, 0, -1, 1) == 1
+
+
+def test_conversion_rounds_half_up():
+    assert convert(1 << 11, 0, 0, 0) == 1
+    assert convert((1 << 11) - 1, 0, 0, 0) == 0
+    assert convert(-(1 << 11), 0, 0, 0) == 0
+    assert convert(-(1 << 11) - 1, 0, 0, 0) == -1
+
+
+def test_encoding_of_flight_law():
+    a, b, c = gsac.flight_law(-150_000.0, 96_000.0)
+    registers = encode_coefficients(a, b, c)
+    for real, decoded, unit in zip((a, b, c), gsac.decode_coefficients(*registers), (2 ** -20, 2 ** -42, 2 ** -64)):
+        assert abs(real - decoded) <= unit / 2
+    for mass in (3.0, 100.0, 921.35, 2000.0):
+        time = round(-150_000.0 + 96_000.0 * math.sqrt(mass))
+        assert abs(convert(*registers, time) / 256 - mass) < 0.01
+
+
+def test_encoding_out_of_range_fails():
+    with pytest.raises(ValueError):
+        encode_coefficients(0.0, 0.0, 2.0 ** -33)
+    with pytest.raises(ValueError):
+        encode_coefficients(2048.0, 0.0, 0.0)
+
+
+def test_time_for_mass_hits_code_or_fails():
+    registers = (-(1 << 20), 0x7FF0_0000, 1 << 22)
+    for mass in (-256, -1, 0, 255, 256, 524_031, 524_032):
+        assert convert(*registers, time_for_mass(registers, mass)) == mass
+    with pytest.raises(ValueError):
+        time_for_mass(registers, 600_000)
+    with pytest.raises(ValueError):
+        time_for_mass(registers, -257)
+
+
+# split and saturation
+
+def test_split_weights_sum_to_255():
+    assert split_errors(split) == []
+    assert split(524_031) == (2046, 0, 255)
+    assert split(0) == (0, 255, 0)
+
+
+def test_split_check_fails_on_wrong_weights():
+    assert split_errors(wide_split)
+
+
+def armed_model(coefficients=(0, 1 << 30, 0)):
+    model = GadulkaSac()
+    for name, value in zip(("STAGE_A", "STAGE_B", "STAGE_C"), coefficients):
+        model.set_register(name, value)
+    model.set_register("COMMAND", APPLY)
+    model.set_register("CTRL", ACQ_EN)
+    model.push()
+    model.push()
+    return model
+
+
+def test_bin_saturates():
+    model = armed_model()
+    time = time_for_mass(model.active, (10 << 8) | 100)
+    model.bins[0][10] = COUNT_MAX - 20
+    model.bins[0][11] = COUNT_MAX - 200
+    model.stamp(0, time)
+    assert model.bins[0][10] == COUNT_MAX
+    assert model.bins[0][11] == COUNT_MAX - 100
+
+
+def test_readout_sum_saturates_and_clears():
+    model = armed_model()
+    for anode in range(4):
+        model.bins[anode][6] = 1 << 30
+        model.bins[anode][7] = 5 + anode
+    words = model.readout()
+    assert words[3] == ((1 << 32) - 1, 26)
+    assert model.readout()[3] == (0, 0)
+
+
+def test_counter_saturates():
+    model = armed_model()
+    model.counters["DROPS_2"] = COUNT_MAX
+    model.set_register("CTRL", 0)
+    model.stamp(2, 1000)
+    assert model.register("DROPS_2") == COUNT_MAX
+
+
+def test_saturation_check_fails_without_saturation(monkeypatch):
+    monkeypatch.setattr(gsac, "saturate", lambda value: value)
+    with pytest.raises(AssertionError):
+        test_bin_saturates()
+
+
+# acquisition rules
+
+def test_stamps_before_arming_are_dropped():
+    model = GadulkaSac()
+    assert model.stamp(0, 1000) == "dropped"
+    model.set_register("STAGE_B", 1 << 30)
+    model.set_register("COMMAND", APPLY)
+    model.set_register("CTRL", ACQ_EN)
+    assert model.cycle([1000, None, None, None], push=True) == ["dropped", None, None, None]
+    assert model.register("STATUS") & gsac.ACQ_ACTIVE
+    assert model.cycle([1000, 1000, None, None], push=True) == ["dropped", "dropped", None, None]
+    assert model.cycle([1000, None, None, None], push=True) == ["accumulated", None, None, None]
+    assert model.register("DROPS_0") == 3
+    assert model.register("EVENTS_0") == 1
+    model.readout()
+    assert model.stamp(0, 1000) == "dropped"
+
+
+def test_core_reset_ignores_stamps_and_keeps_bins():
+    model = armed_model()
+    model.stamp(1, time_for_mass(model.active, 5000))
+    model.set_core_reset(True)
+    assert model.stamp(1, 1000) == "ignored"
+    assert model.read_register(REGISTERS["EVENTS_1"].offset) == (0, SLVERR)
+    assert model.write_register(REGISTERS["MONO_LO"].offset, 5) == OKAY
+    model.set_core_reset(False)
+    assert model.register("EVENTS_1") == 0
+    assert not model.register("STATUS") & gsac.CAL_VALID
+    words = model.readout()
+    assert words[9:11] == [(0, 255 - 136), (136, 0)]
+
+
+def test_register_map():
+    model = GadulkaSac()
+    assert model.register("ID") == 0x4753_4143
+    assert model.register("LOCK_RATIO") == ONE
+    assert model.register("COMMIT_TIMEOUT") == 64
+    assert model.read_register(0x01C) == (0, SLVERR)
+    assert model.write_register(0x000, 1) == SLVERR
+    assert model.write_register(0x040, 0xFFFF_FFFF, 0x3) == OKAY
+    assert model.register("MONO_LO") == 0xFFFF
+    assert model.write_register(0x00C, 0xFFFF_FFFF) == OKAY
+    assert model.register("COMMAND") == 0
+
+
+# lock update
+
+def settings(reference):
+    return LockSettings(
+        lock_ref=reference, spacing_min=0, spacing_max=1 << 26, ratio_min=0, ratio_max=1 << 16, min_count=1,
+    )
+
+
+def test_update_hand_worked():
+    # c0 = 1024 x 2^8 = 2^18, q = 409600 x 2^30 / 2^18 = 25/16, k = 5/4
+    update = lock_update(settings(409_600), 2, 2048, 1, 1280, False, ONE, -1001, -17)
+    assert update.accepted
+    assert update.c0 == 1 << 18
+    assert update.c1 == 1280 << 8
+    assert update.q == 1_677_721_600
+    assert update.ratio == 1_677_721_600
+    assert update.k == 1_342_177_280
+    assert update.b == -1252
+    assert update.c == -27
+    update = lock_update(settings(409_600), 2, 2048, 1, 1280, False, ONE, 1000, 16)
+    assert (update.b, update.c) == (1250, 25)
+
+
+def test_update_second_step_hand_worked():
+    # q = floor(0.8 x 2^30), Q = floor(25/16 q) = 5/4 x 2^30 - 1
+    update = lock_update(settings(409_600), 1, 2000, 1, 3000, False, 1_677_721_600, 1_000_000, 1_000_000)
+    assert update.q == 858_993_459
+    assert update.ratio == 1_342_177_279
+    getcontext().prec = 60
+    root = int((Decimal(update.ratio) * (1 << 30)).sqrt())
+    assert update.k == root
+    assert update.b == 1_000_000 * root >> 30
+    assert update.c == 1_000_000 * 1_342_177_279 >> 30
+
+
+@pytest.mark.parametrize(
+    "counts, reference, total, step",
+    [
+        ((7, 7 * 1000, 1, 1100), 256_000, ONE, 1),
+        ((8, 8 * 1000, 0, 0), 256_000, ONE, 1),
+        ((8, 8 * 1000, 1, 1000), 256_000, ONE, 3),
+        ((80, 80 * 1000, 1, 1100), 256_000, ONE, 4),
+        ((8, 8 * 1000, 8, 8 * 1100), 256_000, ONE, 4),
+        ((8, 8 * 1000, 2, 2200), 4 * 256_000, ONE, 5),
+        ((8, 8 * 1000, 2, 2200), 256_001, 4 * ONE - 1, 6),
+    ],
+)
+def test_update_rejects(counts, reference, total, step):
+    bounds = LockSettings(
+        lock_ref=reference, spacing_min=90 << 8, spacing_max=110 << 8,
+        ratio_min=4096, ratio_max=16384, min_count=8,
+    )
+    update = lock_update(bounds, *counts, False, total, 1 << 20, 1 << 20)
+    assert not update.accepted
+    assert update.step == step
+
+
+def test_update_rejects_c_overflow_and_count_overflow():
+    update = lock_update(settings(270_000), 1, 1024, 1, 1280, False, ONE, 0, 0x7F00_0000)
+    assert (update.accepted, update.step) == (False, 8)
+    update = lock_update(settings(262_144), 1, 1024, 1, 1280, True, ONE, 0, 0)
+    assert (update.accepted, update.step) == (False, 1)
+
+
+def test_lock_count_overflow_rejects_window():
+    model = armed_model()
+    model.set_register("MONO_LO", 0)
+    model.set_register("MONO_HI", 0x7FFFF)
+    model.set_register("M1_LO", 0)
+    model.set_register("M1_HI", 0x7FFFF)
+    model.set_register("CTRL", ACQ_EN | LOCK_EN)
+    model.window.n0 = gsac.LOCK_COUNT_MAX - 1
+    model.window.n1 = gsac.LOCK_COUNT_MAX - 1
+    model.stamp(0, 100_000)
+    assert not model.register("STATUS") & gsac.LOCK_OVERFLOW
+    model.stamp(0, 100_000)
+    assert model.register("STATUS") & gsac.LOCK_OVERFLOW
+    update = model.push()
+    assert (update.accepted, update.step, update.reason) == (False, 1, "count overflow")
+    assert model.register("REJECT_COUNT") == 1
+
+
+def drift_run(model, windows, chained=False):
+    """Lock windows on a stretching time axis. Returns (B0, C0) and the sets after each update."""
+    law = gsac.flight_law(-150_000.0, 96_000.0)
+    registers = encode_coefficients(*law)
+    model.set_register("MONO_LO", gsac.mass_code(920.0))
+    model.set_register("MONO_HI", gsac.mass_code(923.0))
+    model.set_register("M1_LO", gsac.mass_code(924.0))
+    model.set_register("M1_HI", gsac.mass_code(927.0))
+    model.set_register("LOCK_REF", gsac.centroid_code(921.5))
+    model.set_register("SPACING_MAX", gsac.centroid_code(5.0))
+    model.set_register("RATIO_MAX", 0xFFFF)
+    for name, value in zip(("STAGE_A", "STAGE_B", "STAGE_C"), registers):
+        model.set_register(name, value)
+    model.set_register("COMMAND", APPLY)
+    model.set_register("CTRL", ACQ_EN)
+    model.push()
+    model.push()
+    model.set_register("CTRL", ACQ_EN | LOCK_EN)
+    history = []
+    for window in range(windows):
+        stretch = 1.0 + 3e-6 * window
+        for mass in (921.3, 921.5, 921.7, 925.5):
+            model.stamp(0, round(stretch * (-150_000.0 + 96_000.0 * math.sqrt(mass))))
+        update = model.push()
+        assert update.accepted
+        if chained and len(history):
+            # a chained update scales the last committed set by this window's ratio
+            _, b_last, c_last = history[-1]
+            k = gsac.isqrt_ratio(update.q)
+            model.active = (model.active[0], b_last * k >> 30, c_last * update.q >> 30)
+        history.append(model.active)
+    return registers, history
+
+
+def drift_errors(registers, history, ratios):
+    a0, b0, c0 = registers
+    errors = []
+    for active, ratio in zip(history, ratios):
+        expected = (a0, b0 * gsac.isqrt_ratio(ratio) >> 30, c0 * ratio >> 30)
+        if active != expected:
+            errors.append((active, expected))
+    return errors
+
+
+def test_lock_drift_keeps_b_and_c_on_the_working_set():
+    model = GadulkaSac()
+    registers, history = drift_run(model, 300)
+    ratios = [update.ratio for update in model.updates]
+    print(f"{len(history)} updates, final Q = {ratios[-1] / ONE:.6f}")
+    assert drift_errors(registers, history, ratios) == []
+    assert abs(model.updates[-1].c0 - gsac.centroid_code(921.5)) < gsac.centroid_code(0.02)
+
+
+def test_lock_drift_check_fails_on_chained_update():
+    model = GadulkaSac()
+    registers, history = drift_run(model, 300, chained=True)
+    ratios = [update.ratio for update in model.updates]
+    assert drift_errors(registers, history, ratios)
+
+
+# scenario files
+
+SCENARIOS = sorted(CASES.glob("*.scn"))
+
+
+def test_scenarios_present():
+    names = {path.stem for path in SCENARIOS}
+    assert {"workload", "hazards", "coef_sets", "prepush", "lock_drift", "axi_map"} <= names
+    assert sum(path.stat().st_size for path in SCENARIOS) < 1 << 20
+
+
+@pytest.mark.parametrize("path", SCENARIOS, ids=lambda path: path.stem)
+def test_scenario_replays_on_model(path):
+    text = path.read_text()
+    assert text.startswith("# generated by tests/cases/gen_cases.py")
+    assert replay(text) == []
+
+
+def test_scenario_replay_finds_a_wrong_expectation():
+    lines = (CASES / "hazards.scn").read_text().splitlines()
+    index = lines.index("readout") + 1
+    even, odd = lines[index].split()
+    lines[index] = f"{int(even, 16) + 1:08x} {odd}"
+    assert replay("\n".join(lines)) != []
+
+
+def test_scenario_replay_refuses_a_malformed_line():
+    text = (CASES / "prepush.scn").read_text() + "cycle 1 5\n"
+    with pytest.raises(ScenarioError):
+        replay(text)
+
+
+def test_generated_files_are_current():
+    command = [sys.executable, str(CASES / "gen_cases.py"), "--check"]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    print(result.stdout)
+    assert result.returncode == 0
+
+
+def test_generator_check_fails_on_a_stale_file(tmp_path):
+    for path in SCENARIOS:
+        (tmp_path / path.name).write_text(path.read_text())
+    stale = tmp_path / "coef_sets.scn"
+    stale.write_text(stale.read_text().replace("wait_commit", "idle 300", 1))
+    command = [sys.executable, str(CASES / "gen_cases.py"), "--check", "--out", str(tmp_path)]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    assert result.returncode == 1
+    assert "coef_sets" in result.stdout

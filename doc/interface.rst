@@ -222,7 +222,7 @@ meets a commit on one edge is taken by that commit, or by the next one, whole in
 
 The calibration is invalid after a core reset, and stays invalid until an applied set is committed. A core reset also
 cancels an apply that was pending, so you must write ``COMMAND.APPLY`` again after it (the pending registers keep
-their contents). Stamps are dropped
+their contents). An AXI reset clears the pending set and cancels a pending apply in the same way. Stamps are dropped
 and counted meanwhile, so acquisition never converts with a set that the host did not load.
 
 Commit
@@ -325,6 +325,10 @@ Requests that meet
      - ignored, ``STATUS.COMMAND_IGNORED`` set
    * - ``CTRL.ACQ_EN`` set during a readout or clear
      - takes effect when it ends (``STATUS.ENABLE_PENDING``)
+   * - ``COMMAND.READOUT`` and ``COMMAND.CLEAR`` in one write
+     - the readout runs; the clear is ignored and sets ``STATUS.COMMAND_IGNORED``
+   * - a readout requested while ``rst_host_n`` holds the stream FIFO in reset
+     - it waits, with acquisition inactive, until the FIFO leaves reset
    * - a counter increment and ``COMMAND.CLEAR_COUNTERS`` in one cycle
      - the counter clears; the increment is lost
 

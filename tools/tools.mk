@@ -1,0 +1,30 @@
+# Tool commands
+
+THREADS ?= 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# Synthesis: $(SYNTHESIZE) TOP OUT SDC THREADS RTL...
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# One layout stage: $(LAYOUT) -log LOG SCRIPT
+LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+
+# Equivalence of a layout netlist with the RTL: $(EQUIVALENCE) --top TOP --netlist NET --out DIR RTL...
+EQUIVALENCE = python3 tools/eqcheck_run.py --threads $(THREADS)
+
+# Versions, for the run records
+tool-versions:
+	@$(GATESYN) --version
+	@$(LAYPNR) --version
+	@$(POPPY) --version
+	@$(EQCHECK) --version
+
+.PHONY: tool-versions
+
+# Elaboration against the kit's Liberty alone: $(KIT_ELABORATE) --top TOP FILES...
+KIT_ELABORATE = $(GATESYN) elab --lib build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach lib,$(sort $(wildcard build/kit/lib/RM_IHPSG13_*_slow_1p08V_125C.lib)),--lib $(lib)) -o /dev/null

@@ -1,0 +1,98 @@
+# Anode partition flow
+
+ANODE := build/gsac_anode
+ANODE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gsac_anode.json"))["files"]))')
+ANODE_SDC := $(sort $(wildcard constraints/gsac_anode/*.sdc))
+ANODE_FLOW := flow/lib.tcl flow/gsac_anode/settings.tcl
+ANODE_PLACED := $(ANODE)/scan_stitch
+
+synth-anode: $(ANODE)/synth/gsac_anode.v
+floorplan-anode: $(ANODE)/floorplan.odb
+place-anode: $(ANODE_PLACED).odb
+
+# Synthesis
+$(ANODE)/synth.inputs: build/kit/manifest.tsv FORCE
+	@python3 scripts/stage_inputs.py $@ designs/gsac_anode.json $(ANODE_RTL) $(ANODE_SDC) tools/synth.tcl build/kit/manifest.tsv
+
+$(ANODE)/synth/gsac_anode.v: $(ANODE)/synth.inputs
+	mkdir -p $(ANODE)/synth
+	$(SYNTHESIZE) gsac_anode $(ANODE)/synth constraints/gsac_anode/flow.sdc $(THREADS) $(ANODE_RTL) 2>&1 | tee $(ANODE)/synth.log
+	python3 scripts/check_withdrawn.py $@
+
+# Layout stages, each from the one before; a stage redoes only when an input's content changes
+define anode_stage
+$(ANODE)/$(1).inputs: $(2) FORCE
+	@python3 scripts/stage_inputs.py $$@ $(2) $(ANODE_FLOW) flow/gsac_anode/$(1).tcl $(ANODE_SDC)
+
+$(ANODE)/$(1).odb: $(ANODE)/$(1).inputs
+	$(LAYOUT) -log $(ANODE)/$(1).log flow/gsac_anode/$(1).tcl
+endef
+
+$(eval $(call anode_stage,setup,$(ANODE)/synth/gsac_anode.v))
+$(eval $(call anode_stage,floorplan,$(ANODE)/setup.odb))
+$(eval $(call anode_stage,scan_swap,$(ANODE)/floorplan.odb))
+$(eval $(call anode_stage,grid,$(ANODE)/scan_swap.odb))
+$(eval $(call anode_stage,place,$(ANODE)/grid.odb))
+$(eval $(call anode_stage,scan_stitch,$(ANODE)/place.odb))
+
+# CI: synthesis through placement, held to constraints, macros and supplies
+ci-flow-anode: $(ANODE)/ci_checks.ok
+
+$(ANODE)/ci_checks.ok: $(ANODE_PLACED).odb flow/gsac_anode/ci_checks.tcl $(ANODE_FLOW) $(ANODE_SDC)
+	rm -f $@
+	$(LAYOUT) -log $(ANODE)/ci_checks.log flow/gsac_anode/ci_checks.tcl
+	python3 scripts/check_withdrawn.py $(ANODE)/synth/gsac_anode.v $(ANODE_PLACED).v $(ANODE_PLACED).def
+	touch $@
+
+# Equivalence of the placed netlist with the RTL
+eqcheck-anode: $(ANODE_PLACED).odb
+	$(EQUIVALENCE) --top gsac_anode --netlist $(ANODE_PLACED).v --stages $(ANODE)/synth/stages \
+	    --out $(ANODE)/equivalence --lib build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	    --lib build/kit/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+	    --clock clk_core --hold scan_en=0 --hold test_mode=0 --remove-port scan_out $(ANODE_RTL)
+
+# Early sign-off on the placed DEF
+early-anode: $(ANODE_PLACED).odb
+	signoff run signoff/gsac_anode.toml -j $(THREADS) --early $(ANODE_PLACED).def --out build/signoff/gsac_anode.early
+
+# Floorplan and scan targets
+check-floorplan-anode: $(ANODE_PLACED).odb
+	python3 scripts/check_floorplan.py --placed $(ANODE_PLACED).def --unrepaired $(ANODE)/place.def \
+	    --settings flow/gsac_anode/settings.tcl --limits signoff/gsac_anode.limits.toml
+
+test-check-floorplan:
+	@echo "test-check-floorplan: a floorplan with a turned macro, a pin on the west edge and a broken chain must fail"
+	@if python3 scripts/check_floorplan.py --placed tests/cases/floorplan_bad.def --unrepaired tests/cases/floorplan_bad.def \
+	    --settings flow/gsac_anode/settings.tcl --limits signoff/gsac_anode.limits.toml; then \
+	    echo "test-check-floorplan: FAIL, the bad floorplan passed"; exit 1; \
+	else echo "test-check-floorplan: pass, the bad floorplan was refused"; fi
+
+# Picture of the placed partition
+picture-anode: doc/gsac_anode_placed.png
+
+doc/gsac_anode_placed.png: $(ANODE_PLACED).odb flow/picture.tcl
+	DEF=$(ANODE_PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/picture.tcl
+
+.PHONY: synth-anode floorplan-anode place-anode ci-flow-anode eqcheck-anode early-anode \
+    check-floorplan-anode test-check-floorplan picture-anode
+
+test-ci-checks: $(ANODE_PLACED).odb
+	@echo "test-ci-checks: a macro off the grid, an open supply pin, a constraint on nothing and an untimed output must fail"
+	$(LAYOUT) -log $(ANODE)/ci_faults.log tests/cases/ci_faults.tcl
+	@if CHECKED_DB=$(ANODE)/ci_faults.odb CHECKED_SDC=tests/cases/ci_faults.sdc \
+	    $(LAYOUT) -log $(ANODE)/ci_checks_faults.log flow/gsac_anode/ci_checks.tcl > $(ANODE)/ci_checks_faults.out; then \
+	    echo "test-ci-checks: FAIL, the faults passed"; exit 1; fi
+	@for fault in "matches nothing" "check_setup" "off the manufacturing grid" "is unconnected"; do \
+	    if ! grep -q "FAIL.*$$fault" $(ANODE)/ci_checks_faults.out; then \
+	        echo "test-ci-checks: FAIL, no report of '$$fault'"; exit 1; fi; \
+	    echo "test-ci-checks: '$$fault' reported"; done
+	@echo "test-ci-checks: pass"
+
+.PHONY: test-ci-checks
+
+# Timing of the placed design in each mode, ideal clocks
+report-anode: $(ANODE_PLACED).odb
+	for mode in func shift; do \
+	    MODE=$$mode $(LAYOUT) -log $(ANODE)/timing_$$mode.log flow/gsac_anode/timing.tcl; done
+
+.PHONY: report-anode

@@ -1,0 +1,62 @@
+# Anode partition settings
+
+set design gsac_anode
+set build build/gsac_anode
+set netlist $build/synth/gsac_anode.v
+set sdc constraints/gsac_anode/flow.sdc
+
+# Cells that layout must not add: a gate without a test enable, latches, three-state drivers, a keeper
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold}
+
+# Inputs that the SDC bounds by set_max_delay alone, with no input delay
+set asynchronous_inputs {rst_core_n}
+
+# Setup
+set site CoreSite
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+
+# Floorplan: west column of macros, east column of logic
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_width 685.49
+set sram_height 219.77
+set row_height 3.78
+set site_width 0.48
+set die_margin_x 10.08
+set die_margin_y 11.34
+set band_rows 27
+set macro_halo_pins 10.0
+set macro_halo_side 20.0
+# The first synthesis reads as 213,589 um2 of cells once its 2,068 flops are scan flops. At 52%
+# the core less the four macros (602,601 um2) is 410,748 um2, so the core is 1,013,349 um2. The
+# macro column fixes its height at 287 rows (1,084.86 um), which leaves 934.08 um (1,946 sites)
+# of width, 705.49 um of it for the macros and their east halo.
+set east_column_width 228.58
+set target_utilization 0.52
+
+# Floorplan: pins on the south edge of the east column
+set pin_layers {Metal2 Metal4}
+set pin_edge_margin 10.0
+
+# Power grid
+set rail_width 0.44
+set topmetal1_strap_width 5.0
+set topmetal1_strap_pitch 75.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# Scan
+set scan_chains 2
+set scan_map {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_strip_height 30.24
+set sync_first_stage {*first_stage*}
+
+# Placement
+set place_density 0.62
+set tie_fanout 8

@@ -234,7 +234,8 @@ lock update that it closes has finished. If the four echoes have not all arrived
 push strobe, the push is committed at once with the last committed set (an apply stays pending for a later
 commit), the lock update of that window is skipped, the accumulation restarts, ``TIMEOUT_COUNT`` counts and
 ``STATUS.COMMIT_TIMEOUT`` is set. A lock update that is still running when the next push strobe arrives is abandoned,
-and its push is committed unchanged, so that commits never fall behind pushes that come closer than the 256-cycle gap.
+and its push is committed with the last committed set and counted as a rejected window, so that commits never fall
+behind pushes that come closer than the 256-cycle gap.
 An echo that arrives after its push was committed by time-out causes no second commit.
 
 ``COMMIT_LATENCY`` holds the cycles from the ``clk_core`` edge that samples a push at its pin to the commit leaving the
@@ -257,7 +258,7 @@ update then runs, and the commit of that push carries its result:
 #. Q' = floor(Q x q / 2\ :sup:`30`), the total ratio since the last applied set. Reject if Q' >= 2\ :sup:`32`.
 #. k = floor(sqrt(Q' x 2\ :sup:`30`)), so k / 2\ :sup:`30` is the square root of Q' / 2\ :sup:`30`.
 #. b' = floor(B0 x k / 2\ :sup:`30`) and c' = floor(C0 x Q' / 2\ :sup:`30`), from the working set's B0 and C0.
-   Reject if c' does not fit 32 bits.
+   Reject if b' or c' does not fit 32 bits.
 #. Commit a = A0, b', c', and keep Q = Q'.
 
 A rejected window commits the set unchanged, counts in ``REJECT_COUNT`` and sets ``STATUS.LOCK_REJECT``. An accepted

@@ -298,6 +298,9 @@ def lock_update(settings, n0, s0, n1, s1, overflow, total_ratio, b0, c0_reg):
     if not fits_signed32(result.c):
         result.reason = "c overflow"
         return result
+    if not fits_signed32(result.b):
+        result.reason = "b overflow"
+        return result
 
     result.step = 9
     result.accepted = True
@@ -498,7 +501,6 @@ class GadulkaSac:
             return None
 
         if not self.lock_enabled:
-            self.active = self.working
             self._restart_window()
             return None
 
@@ -516,8 +518,7 @@ class GadulkaSac:
             self.lock_mono = update.c0
             self.lock_m1 = update.c1
         if update.accepted:
-            # b' has no reject rule of its own; it is kept to 32 bits like the register.
-            self.active = (a0, signed32(update.b), update.c)
+            self.active = (a0, update.b, update.c)
             self.total_ratio = update.ratio
             self._count("UPDATE_COUNT")
         else:

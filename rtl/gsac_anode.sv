@@ -1,7 +1,7 @@
 // Anode partition
 
 module gsac_anode #(
-  parameter int FIFO_DEPTH = 32
+  parameter int FIFO_DEPTH = 64
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -534,6 +534,7 @@ module gsac_axil_regs (
 
   assign command_first = command & ~command_seen;
 
+  // Flip the toggle only for a new apply, so that a second APPLY before the commit replaces the pending set
   // Cancel a pending apply while the AXI domain is in reset, because its pending set is then cleared
   // The AXI reset is asserted on clock edges, so it is sampled here over a timed path.
   logic apply_cancel;
@@ -554,7 +555,7 @@ module gsac_axil_regs (
       status_clear_seen <= status_clear;
       start_readout <= command_first[0];
       start_clear <= command_first[1];
-      apply_toggle <= apply_toggle ^ command_first[2] ^ apply_cancel;
+      apply_toggle <= apply_toggle ^ (command_first[2] & ~apply_pending) ^ apply_cancel;
       counters_clear <= command_first[3];
     end
   end

@@ -1,7 +1,7 @@
 // Time stamp ingress
 
 module gsac_ingress #(
-  parameter int FIFO_DEPTH = 32
+  parameter int FIFO_DEPTH = 64
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -5,6 +5,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
+include tools/checks.mk
 include $(sort $(wildcard flow/*.mk))
 
 help:
@@ -40,3 +41,22 @@ test-kit-withdrawn: build/kit/manifest.tsv
 FORCE:
 
 .PHONY: help kit test-checks test-check-withdrawn test-kit-withdrawn FORCE
+
+# Reference model and its generated scenarios
+test-model:
+	python3 -m pytest model -q
+	python3 tests/cases/gen_cases.py --check
+
+# Sign-off groups that need only the sources
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+signoff-sources-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/$*.sources
+
+# Everything a landing must pass
+ci: kit test-model test-checks signoff-sources-gsac_anode signoff-sources-gadulka_sac \
+    ci-flow-anode eqcheck-anode early-anode check-floorplan-anode \
+    check-scan-anode test-check-scan-anode check-xreset-top check-xreset-anode test-check-xreset early-top
+	@echo "ci: every step passed"
+
+.PHONY: test-model ci

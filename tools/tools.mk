@@ -10,6 +10,9 @@ EQCHECK ?= eqcheck
 # Synthesis: $(SYNTHESIZE) TOP OUT SDC THREADS RTL...
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 
+# Top synthesis, partitions as hardened blocks: $(SYNTHESIZE_TOP) TOP OUT SDC THREADS BLOCKS RTL...
+SYNTHESIZE_TOP = $(GATESYN) tools/synth_top.tcl
+
 # One layout stage: $(LAYOUT) -log LOG SCRIPT
 LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 

@@ -10,7 +10,8 @@ include $(sort $(wildcard flow/*.mk))
 
 help:
 	@echo "kit, synth-anode, floorplan-anode, place-anode, ci-flow-anode, eqcheck-anode,"
-	@echo "early-anode, check-floorplan-anode, report-anode, picture-anode, test-checks"
+	@echo "early-anode, check-floorplan-anode, report-anode, picture-anode, test-checks,"
+	@echo "synth-top, floorplan-top, place-top, timing-top, early-top, check-tm2-top, picture-top, ci"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -19,7 +20,7 @@ build/kit/manifest.tsv: kit/install_kit.py
 	python3 kit/install_kit.py --out build/kit
 
 # Checks of the project's own scripts on inputs that must fail
-test-checks: test-check-withdrawn test-kit-withdrawn test-check-floorplan test-ci-checks
+test-checks: test-check-withdrawn test-kit-withdrawn test-check-floorplan test-ci-checks test-check-tm2
 
 test-check-withdrawn:
 	@echo "test-check-withdrawn: a netlist with the withdrawn macro must fail"

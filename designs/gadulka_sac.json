@@ -1,0 +1,60 @@
+{
+  "top": "gadulka_sac",
+  "files": [
+    "rtl/gsac_clock_gate.sv",
+    "rtl/gsac_sync.sv",
+    "rtl/gsac_reset_sync.sv",
+    "rtl/gsac_sram_2p.sv",
+    "rtl/gsac_ingress.sv",
+    "rtl/gsac_convert.sv",
+    "rtl/gsac_split.sv",
+    "rtl/gsac_bank.sv",
+    "rtl/gsac_anode.sv",
+    "rtl/gsac_byte_register.sv",
+    "rtl/gsac_event_counter.sv",
+    "rtl/gsac_multiplier.sv",
+    "rtl/gsac_divider.sv",
+    "rtl/gsac_sqrt.sv",
+    "rtl/gsac_landing.sv",
+    "rtl/gsac_lock_tracker.sv",
+    "rtl/gsac_lock_update.sv",
+    "rtl/gsac_readout.sv",
+    "rtl/gsac_stream_fifo.sv",
+    "rtl/gsac_axil_regs.sv",
+    "rtl/gadulka_sac.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "clk_axi", "period_ns": 17.39, "target_ns": 17.39},
+    {"port": "clk_host", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_axi_n", "active": "low", "sync": false},
+    {"port": "rst_host_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "tb_gadulka_sac",
+    "files": [
+      "tb/tb_gadulka_sac_pkg.sv",
+      "tb/tb_clocks.sv",
+      "tb/tb_frontend.sv",
+      "tb/tb_axil_master.sv",
+      "tb/tb_axis_sink.sv",
+      "tb/tb_watchdog.sv",
+      "tb/tb_scenario_player.sv",
+      "tb/tb_directed_tests.sv",
+      "tb/tb_gadulka_sac.sv"
+    ],
+    "inc": [],
+    "plusargs": []
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/gsac_model.py",
+  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "gsac_anode"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/gadulka_sac/settings.tcl", "sdc": ["constraints/gadulka_sac/func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,78 @@
+# Top-level flow
+
+TOP := build/gadulka_sac
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gadulka_sac.json"))["files"]))')
+TOP_SDC := $(sort $(wildcard constraints/gadulka_sac/*.sdc))
+TOP_FLOW := flow/lib.tcl flow/gadulka_sac/settings.tcl flow/gadulka_sac/top_lib.tcl
+TOP_PLACED := $(TOP)/scan_stitch
+
+# Views of the hardened partition, as its flow writes them
+ANODE_VIEWS ?= build/gsac_anode/views
+export ANODE_VIEWS
+ANODE_LEF ?= $(ANODE_VIEWS)/gsac_anode.lef
+ANODE_LIB ?= $(ANODE_VIEWS)/gsac_anode_slow_1p08V_125C.lib
+
+# Synthesis takes the partition as a black box with its RTL ports until its timing view exists
+TOP_BLOCKS = gsac_anode $(if $(wildcard $(ANODE_LIB)),$(ANODE_LIB),-)
+
+synth-top: $(TOP)/synth/gadulka_sac.v
+floorplan-top: $(TOP)/floorplan.odb
+place-top: $(TOP_PLACED).odb
+
+# Synthesis
+$(TOP)/synth.inputs: build/kit/manifest.tsv FORCE
+	python3 scripts/stage_inputs.py $@ designs/gadulka_sac.json $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl \
+	    build/kit/manifest.tsv $(wildcard $(ANODE_LIB))
+
+$(TOP)/synth/gadulka_sac.v: $(TOP)/synth.inputs
+	mkdir -p $(TOP)/synth
+	$(SYNTHESIZE_TOP) gadulka_sac $(TOP)/synth constraints/gadulka_sac/flow.sdc $(THREADS) "$(TOP_BLOCKS)" $(TOP_RTL) \
+	    2>&1 | tee $(TOP)/synth.log
+	python3 scripts/check_withdrawn.py $@
+
+# Layout stages, each from the one before; a stage redoes only when an input's content changes
+define top_stage
+$(TOP)/$(1).inputs: $(2) FORCE
+	python3 scripts/stage_inputs.py $$@ $(2) $(TOP_FLOW) flow/gadulka_sac/$(1).tcl $(TOP_SDC) $(ANODE_LEF) $(ANODE_LIB)
+
+$(TOP)/$(1).odb: $(TOP)/$(1).inputs
+	$(LAYOUT) -log $(TOP)/$(1).log flow/gadulka_sac/$(1).tcl
+endef
+
+$(eval $(call top_stage,setup,$(TOP)/synth/gadulka_sac.v))
+$(eval $(call top_stage,floorplan,$(TOP)/setup.odb))
+$(eval $(call top_stage,scan_swap,$(TOP)/floorplan.odb))
+$(eval $(call top_stage,grid,$(TOP)/scan_swap.odb))
+$(eval $(call top_stage,place,$(TOP)/grid.odb))
+$(eval $(call top_stage,scan_stitch,$(TOP)/place.odb))
+
+# Timing of the placed top in each sign-off mode, slow corner, ideal clocks
+timing-top: $(TOP)/scan_stitch.func.timing.rpt $(TOP)/scan_stitch.shift.timing.rpt
+
+$(TOP)/scan_stitch.%.timing.rpt: $(TOP_PLACED).odb flow/gadulka_sac/timing.tcl $(TOP_SDC)
+	MODE=$* $(LAYOUT) -log $(TOP)/timing.$*.log flow/gadulka_sac/timing.tcl
+
+# Early sign-off: on the placed DEF once there is one, else on the synthesized netlist
+TOP_EARLY_INPUT = $(if $(wildcard $(TOP_PLACED).def),$(TOP_PLACED).def,$(TOP)/synth/gadulka_sac.v)
+
+early-top: $(TOP)/synth/gadulka_sac.v
+	signoff run signoff/gadulka_sac.toml -j $(THREADS) -D anode_views=$(ANODE_VIEWS) --early $(TOP_EARLY_INPUT) \
+	    --out build/signoff/gadulka_sac.early
+
+# TopMetal2 spacing of the grid, and its check on a layout that must fail
+check-tm2-top: $(TOP)/grid.def
+	python3 scripts/check_tm2_spacing.py $(TOP)/grid.def --lef build/kit/lef/sg13g2_tech.lef
+
+test-check-tm2:
+	@echo "test-check-tm2: two wide TopMetal2 straps 3 um apart over 250 um must fail"
+	@if python3 scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def --lef build/kit/lef/sg13g2_tech.lef; then \
+	    echo "test-check-tm2: FAIL, the bad layout passed"; exit 1; \
+	else echo "test-check-tm2: pass, the bad layout was refused"; fi
+
+# Picture of the placed top
+picture-top: doc/gadulka_sac_placed.png
+
+doc/gadulka_sac_placed.png: $(TOP_PLACED).odb flow/gadulka_sac/picture.tcl
+	DEF=$(TOP_PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gadulka_sac/picture.tcl
+
+.PHONY: synth-top floorplan-top place-top timing-top early-top check-tm2-top test-check-tm2 picture-top

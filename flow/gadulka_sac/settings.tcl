@@ -1,0 +1,84 @@
+# Top-level settings
+
+set design gadulka_sac
+set build build/gadulka_sac
+set netlist $build/synth/gadulka_sac.v
+set sdc constraints/gadulka_sac/flow.sdc
+
+# Cells that layout must not add: a gate without a test enable, latches, three-state drivers, a keeper
+set layout_dont_use {sg13g2_lgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold}
+
+# Hardened partition views, from the partition's own flow
+set anode_master gsac_anode
+set anode_views build/gsac_anode/views
+if {[info exists ::env(ANODE_VIEWS)]} {
+    set anode_views $::env(ANODE_VIEWS)
+}
+set anode_lef $anode_views/gsac_anode.lef
+set anode_lib $anode_views/gsac_anode_slow_1p08V_125C.lib
+
+# Setup
+set site CoreSite
+set signal_layers Metal1-Metal5
+set clock_layers Metal2-Metal5
+
+# Floorplan: four partitions around a west-to-east spine
+set sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+set row_height 3.78
+set site_width 0.48
+# Die margins of whole sites and rows, so that the rows start on the core's edge
+set die_margin_x 10.08
+set die_margin_y 11.34
+# The spine carries the top's logic (about 250,000 um2 synthesized, about 292,000 um2 with scan flops)
+# and the two stream FIFO macros (2 x 150,650 um2) along its north edge. At 106 rows (400.68 um) across
+# partitions of 1,056.96 um it holds about 558,000 um2 beside the macros, so it starts near 52%.
+set spine_rows 106
+# West-east channel between the partitions: 64 sites, within the 40 um of the floorplan
+set channel_sites 64
+set partition_halo 10.0
+set channel_halo 16.0
+set sram_halo_pins 10.0
+set sram_halo_side 10.0
+
+# Floorplan: landing registers within 150 um of the west pins
+set landing_pattern {u_landing.*}
+set landing_reach 150.0
+
+# Floorplan: pins by edge, on the spine's stretch of each side edge
+set pin_layers_side {Metal3 Metal5}
+set pin_layers_south {Metal2 Metal4}
+set pin_edge_margin 10.0
+
+# Power grid
+set rail_width 0.44
+# TopMetal1 straps come in VDD-VSS pairs 5 um apart. The offset puts one pair in the middle of the channel,
+# where it joins the TopMetal2 straps of the north, spine and south parts of the die.
+set topmetal1_strap_width 5.0
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_spacing 5.0
+set topmetal2_strap_width 12.0
+set topmetal2_strap_pitch 90.0
+set topmetal2_strap_spacing 33.0
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+
+# Scan: chains 8 and 9 on clk_core, 10 on clk_axi, 11 on clk_host
+set scan_chains {
+    8 clk_core
+    9 clk_core
+    10 clk_axi
+    11 clk_host
+}
+set scan_map {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_strip_height 30.24
+set sync_first_stage {*first_stage*}
+
+# Placement
+set place_density 0.70
+set tie_fanout 8

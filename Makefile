@@ -11,7 +11,9 @@ include $(sort $(wildcard flow/*.mk))
 help:
 	@echo "kit, synth-anode, floorplan-anode, place-anode, ci-flow-anode, eqcheck-anode,"
 	@echo "early-anode, check-floorplan-anode, report-anode, picture-anode, test-checks,"
-	@echo "synth-top, floorplan-top, place-top, timing-top, early-top, check-tm2-top, picture-top, ci"
+	@echo "cts-anode, route-anode, gds-anode, views-anode, signoff-anode, picture-routed-anode,"
+	@echo "synth-top, floorplan-top, place-top, timing-top, early-top, check-tm2-top, picture-top,"
+	@echo "flat-timing, measure-anode, measure-top, check-scan-anode, check-scan-top, check-xreset-top, ci"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -57,7 +59,8 @@ signoff-sources-%:
 # Everything a landing must pass
 ci: kit test-model test-checks signoff-sources-gsac_anode signoff-sources-gadulka_sac \
     ci-flow-anode eqcheck-anode early-anode check-floorplan-anode \
-    check-scan-anode test-check-scan-anode check-xreset-top check-xreset-anode test-check-xreset early-top
+    check-scan-anode test-check-scan-anode check-xreset-top check-xreset-anode test-check-xreset \
+    test-flat-timing test-measure early-top
 	@echo "ci: every step passed"
 
 .PHONY: test-model ci

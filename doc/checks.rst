@@ -1,0 +1,255 @@
+Flat timing and level figures
+=============================
+
+Gadulka-SAC is closed in two levels: four hardened ``gsac_anode`` partitions (``u_anode0`` to ``u_anode3``) and the
+``gadulka_sac`` top around them. Sign-off times each level alone. At the top, each partition is timed by its Liberty
+model, so the top's slack leaves out the paths inside the partitions, and its clock skew and latency count only the
+top's own registers. Two checks of the project's own cover that gap. ``make flat-timing`` times the whole design with
+every partition as its routed netlist, and ``make measure-anode`` and ``make measure-top`` count each level's cells
+and measure its clock trees. Both run in the router, with OpenROAD commands only (``flow/checks/``), and write
+their results under ``build/checks/``.
+
+Flat timing
+-----------
+
+The check links the top's netlist with the partition's netlist, so that every anode instance is timed cell by cell.
+It reads the top's parasitics, then the partition's parasitics into each of the four instances, and the top's SDC of
+the mode, with the clock trees taken as built. Clocks are propagated through the top's tree and on through each
+partition's tree, so a path from a landing register into a partition sees both. Every mode and corner runs in a
+session of its own, as in sign-off, so that no two corners mix their clock latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Corners
+   * - ``func``
+     - ``constraints/gadulka_sac/func.sdc``
+     - ``slow_1p08V_125C`` with maximum RC, ``fast_1p32V_m40C`` with minimum RC
+   * - ``shift``
+     - ``constraints/gadulka_sac/shift.sdc``
+     - the same
+
+The corner names are sign-off's, and so are the RC corners, because the parasitics are the ones that sign-off
+extracted. Each corner reads the kit's cell Liberty and the SRAM's Liberty of that corner. The SRAM has no
+``m40C`` view, so the fast corner uses its ``fast_1p32V_m55C`` view.
+
+Running it
+~~~~~~~~~~
+
+Run the whole sign-off of both levels first. Flat timing then reads their output folders:
+
+.. code-block:: sh
+
+   make flat-timing
+
+Every input is a make variable, so you can point the check at other files. Keep each netlist together with the
+parasitics that were extracted from the same layout, or the names will not match and the annotation check fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``FLAT_TOP_RUN``
+     - ``build/signoff/gadulka_sac``
+     - sign-off output folder of the top
+   * - ``FLAT_ANODE_RUN``
+     - ``build/signoff/gsac_anode``
+     - sign-off output folder of the partition
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_ANODE_NETLIST``
+     - ``layout/final.v`` in each run
+     - netlists (the flows' ``final.v`` can stand in)
+   * - ``FLAT_TOP_PARASITICS``, ``FLAT_ANODE_PARASITICS``
+     - ``parasitics`` in each run
+     - folders that hold ``CORNER.spef``
+   * - ``FLAT_PARASITICS_u_anodeN``
+     - unset
+     - a folder of parasitics for one instance alone
+   * - ``FLAT_MODES``, ``FLAT_CORNERS``
+     - ``func shift``, ``slow_1p08V_125C fast_1p32V_m40C``
+     - the runs
+   * - ``FLAT_REPORTS``
+     - ``build/checks/flat_timing``
+     - output folder
+
+A run of one mode and corner takes about 15 seconds at four threads.
+
+Results
+~~~~~~~
+
+``summary.tsv`` holds one row for each mode and corner, and make prints it as a table. Times are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Content
+   * - ``setup_wns_ns``, ``hold_wns_ns``
+     - worst negative slack (0 when every path meets)
+   * - ``setup_tns_ns``, ``hold_tns_ns``
+     - total negative slack
+   * - ``setup_worst_ns``, ``hold_worst_ns``
+     - worst slack, positive or negative
+   * - ``verdict``
+     - ``pass``, ``fail`` or ``error:`` with the reason
+
+Setup includes recovery and the ``set_max_delay`` bounds of the crossings and resets, and hold includes removal. For
+each run the folder also holds ``MODE.CORNER.paths.rpt`` (up to ten setup and ten hold paths of each path group,
+sorted by slack), ``MODE.CORNER.annotation.rpt`` (drivers without parasitics) and ``MODE.CORNER.log``.
+
+The check fails in any of these cases:
+
+* a netlist, parasitics file, Liberty file or SDC is missing,
+* the netlists do not link as ``gadulka_sac``, or an instance named for parasitics does not exist,
+* a driver that reaches any load has no parasitics or only part of them,
+* a slack report cannot be read,
+* any worst slack is negative.
+
+Drivers that reach nothing (the SRAMs' unread port A outputs, unused address bits) have no wire and are not held to
+the annotation check. A net that crosses a partition edge gets its top part from the top's file and its inner part
+from the partition's file, so a missing or misnamed partition file shows up as unannotated drivers.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* Only the top's SDC is read. The partition's own constraints, such as its 4 ns bound on ``rst_core_n``, do not apply
+  in the flat run, where the top's reset bound covers the same wire.
+* Port budgets count from the mean clock arrival of every register, the partitions' included, where the top's
+  sign-off counts only the top's own registers. Port paths can therefore differ from sign-off by a little.
+* The typical corner, slew, capacitance and fanout limits, and pulse width. Sign-off judges these at each level.
+* Coupling capacitance is counted to ground, as in sign-off.
+
+Level figures
+-------------
+
+``measure-anode`` and ``measure-top`` read a level twice. The first placement gives the starting utilization, and a
+stage after the clock tree gives the clock figures at the slow and fast corners. Each stage can be a database or a
+DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ``standard_cells``
+     - placed instances of class CORE, including flops, clock and repair buffers, hold delay cells and tie cells
+   * - ``fill_and_decap_cells``, ``tap_cells``, ``antenna_diodes``
+     - counted apart (LEF classes CORE SPACER, CORE WELLTAP and CORE ANTENNACELL), never as standard cells
+   * - ``macros``, ``macro_area``
+     - instances of class BLOCK (the SRAMs, and at the top also the partitions), in all and by master
+   * - ``utilization``
+     - standard-cell area over the core area less the macro area, in %
+   * - ``insertion_min``, ``insertion_mean``, ``insertion_max``
+     - clock arrival at the sinks, each sink's arrival taken midway between its early and late rising arrival
+   * - ``insertion_spread``
+     - ``insertion_max`` less ``insertion_min``
+   * - ``path_skew``
+     - the worst setup skew that ``report_clock_skew`` gives between registers joined by a path, with uncertainty and
+       CRPR
+   * - ``sinks``
+     - number of sinks in the group
+
+The specification gives utilization as it stands before the clock tree and repair (*Gadulka-SAC specification*,
+Floorplan), so only the ``place`` row of it is held to the 52% start. The row of the later stage shows what the tree,
+repair and routing added.
+
+Clock figures are given per clock and per group of sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+   * - ``registers``
+     - clock pins of the flops (clock gates are not sinks)
+   * - ``macros``
+     - clock pins of the SRAMs
+   * - ``partition_pins``
+     - at the top, the partitions' ``clk_core`` pins
+   * - ``partition_registers``
+     - at the top, each partition pin's arrival plus the clock tree delay inside the partition
+   * - ``all``
+     - registers, SRAMs and, at the top, the partition registers
+
+The delay inside a partition comes from its timing view at that corner (``min_clock_tree_path`` and
+``max_clock_tree_path`` of ``clk_core``), read at the slew that the pin sees. Compare ``partition_registers`` with
+``registers`` to see how well the top's tree is balanced against the partitions.
+
+``path_skew`` can read far above ``insertion_spread``. It also counts the clock gating checks, whose capture pin is
+the gate's clock input, early in the tree, and it adds the setup uncertainty.
+
+Running it
+~~~~~~~~~~
+
+.. code-block:: sh
+
+   make measure-anode
+   make measure-top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``MEASURE_ANODE_PLACED``, ``MEASURE_TOP_PLACED``
+     - ``build/gsac_anode/place.odb``, ``build/gadulka_sac/place.odb``
+   * - ``MEASURE_ANODE_STAGE``, ``MEASURE_TOP_STAGE``
+     - ``build/gsac_anode/final.odb``, ``build/gadulka_sac/final.odb``
+   * - ``ANODE_VIEWS``
+     - ``build/gsac_anode/views`` (the partition's timing views, for the top)
+   * - ``MEASURE_REPORTS``
+     - ``build/checks/measure``
+
+To measure an earlier stage, give it by name, for example ``make measure-top
+MEASURE_TOP_STAGE=build/gadulka_sac/repair.odb``. A DEF is read with the kit's LEF, and at the top with the
+partition's LEF as well. The script prints the two tables and writes ``LEVEL.tsv`` with the columns ``level``,
+``stage``, ``corner``, ``clock``, ``group``, ``figure``, ``value`` and ``unit``. The group is the group of sinks, or the
+master for the macro counts of each master. It fails if an input is missing, if the
+router stops, or if a line of the layout script's output cannot be read.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* A routed stage is extracted with the kit's reference rules at nominal RC, and an earlier stage is estimated from the
+  placement. Sign-off's maximum and minimum RC corners are not applied, so the figures are a little low at the slow
+  corner and a little high at the fast one. Flat timing uses sign-off's own parasitics.
+* Only the clocks of the ``func`` mode are measured.
+* The delay inside a partition is taken from its view without derates, and ``partition_registers`` counts each
+  partition once in its mean, however many registers it holds.
+* Registers on a falling clock edge would stop the run. The design has none.
+
+Tests of the checks
+-------------------
+
+``make test-flat-timing`` and ``make test-measure`` each run a good case, which must pass, and then cases that must
+fail with a given message.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Case
+     - Expected failure
+   * - ``test-flat-timing``
+     - parasitics of ``u_block1`` missing
+     - ``missing input``
+   * - ``test-flat-timing``
+     - parasitics of ``u_block1`` without one of its nets
+     - ``parasitics missing``
+   * - ``test-flat-timing``
+     - a chain of 24 buffers in front of the capture register, at a 2 ns clock
+     - ``negative slack``
+   * - ``test-measure``
+     - a stage that does not exist
+     - ``missing``
+   * - ``test-measure``
+     - a layout script whose core area line has lost its value
+     - ``unparsed line``
+
+The flat timing cases are a small hand-made design in ``tests/cases/flat_timing/`` (two instances of a register,
+inverter and register block between two registers) with its own SDC. ``parasitics.py`` there writes a lumped SPEF for
+every net of each case under ``build/checks/flat_timing_tests``, so the test needs only the kit. The level figure cases
+run on the partition's first placement, which ``make place-anode`` builds.

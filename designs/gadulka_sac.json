@@ -25,36 +25,89 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "clk_axi", "period_ns": 17.39, "target_ns": 17.39},
-    {"port": "clk_host", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_axi",
+      "period_ns": 17.39,
+      "target_ns": 17.39
+    },
+    {
+      "port": "clk_host",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_axi_n", "active": "low", "sync": false},
-    {"port": "rst_host_n", "active": "low", "sync": false}
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_host_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_gadulka_sac",
     "files": [
       "tb/tb_gadulka_sac_pkg.sv",
+      "tb/tb_gadulka_sac_if.sv",
+      "tb/tb_frontend_pkg.sv",
+      "tb/tb_axil_master_pkg.sv",
+      "tb/tb_environment_pkg.sv",
+      "tb/tb_scenario_player_pkg.sv",
+      "tb/tb_directed_tests_pkg.sv",
       "tb/tb_clocks.sv",
-      "tb/tb_frontend.sv",
-      "tb/tb_axil_master.sv",
       "tb/tb_axis_sink.sv",
       "tb/tb_watchdog.sv",
-      "tb/tb_scenario_player.sv",
-      "tb/tb_directed_tests.sv",
       "tb/tb_gadulka_sac.sv"
     ],
     "inc": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +case=tests/cases/workload.scn",
+      "+case=tests/cases/hazards.scn",
+      "+case=tests/cases/coef_sets.scn",
+      "+case=tests/cases/prepush.scn",
+      "+case=tests/cases/lock_drift.scn",
+      "+case=tests/cases/lock_reject.scn",
+      "+case=tests/cases/axi_map.scn",
+      "+test=readout_traffic,stream_stall,stream_random",
+      "+test=prepush_drops,push_fifo,lock_ratio",
+      "+test=pointer_resets",
+      "+test=domain_resets",
+      "+test=min_resets +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/gsac_model.py",
-  "macros": ["RM_IHPSG13_2P_512x32_c2_bm_bist", "gsac_anode"],
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "gsac_anode"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/gadulka_sac/settings.tcl", "sdc": ["constraints/gadulka_sac/func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/gadulka_sac/settings.tcl",
+    "sdc": [
+      "constraints/gadulka_sac/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -40,9 +40,13 @@
       "rtl/gsac_axil_regs.sv",
       "rtl/gadulka_sac.sv",
       "tb/tb_gadulka_sac_pkg.sv",
+      "tb/tb_gadulka_sac_if.sv",
+      "tb/tb_frontend_pkg.sv",
+      "tb/tb_axil_master_pkg.sv",
+      "tb/tb_environment_pkg.sv",
+      "tb/tb_scenario_player_pkg.sv",
+      "tb/tb_directed_tests_pkg.sv",
       "tb/tb_clocks.sv",
-      "tb/tb_frontend.sv",
-      "tb/tb_axil_master.sv",
       "tb/tb_axis_sink.sv",
       "tb/tb_watchdog.sv",
       "tb/tb_gadulka_sac.sv"
@@ -50,7 +54,7 @@
     "inc": [],
     "instance": "dut.u_anode0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=tests/cases/workload.scn"
     ]
   },
   "spec": "doc/specification.rst",

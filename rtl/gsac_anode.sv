@@ -256,9 +256,10 @@ module gsac_anode #(
   end
 
   // Check that events and read-and-clear never meet
-  assert property (@(posedge clk_core) rd_valid_q |-> !even_valid && !odd_valid);
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) rd_valid_q |-> !even_valid && !odd_valid);
 
   // Check that both banks return a read together
-  assert property (@(posedge clk_core) even_rd_valid || odd_rd_valid |-> even_rd_valid && odd_rd_valid);
+  assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    even_rd_valid || odd_rd_valid |-> even_rd_valid && odd_rd_valid);
 
 endmodule

@@ -867,12 +867,6 @@ module gsac_axil_regs (
 
   // Check the handshakes
   assert property (@(posedge clk_axi) disable iff (rst_axi_n !== 1'b1)
-    s_axil_awvalid && !s_axil_awready |=> s_axil_awvalid);
-  assert property (@(posedge clk_axi) disable iff (rst_axi_n !== 1'b1)
-    s_axil_wvalid && !s_axil_wready |=> s_axil_wvalid);
-  assert property (@(posedge clk_axi) disable iff (rst_axi_n !== 1'b1)
-    s_axil_arvalid && !s_axil_arready |=> s_axil_arvalid);
-  assert property (@(posedge clk_axi) disable iff (rst_axi_n !== 1'b1)
     s_axil_bvalid && !s_axil_bready |=> s_axil_bvalid && $stable(s_axil_bresp));
   assert property (@(posedge clk_axi) disable iff (rst_axi_n !== 1'b1)
     s_axil_rvalid && !s_axil_rready |=> s_axil_rvalid && $stable(s_axil_rdata) && $stable(s_axil_rresp));

@@ -154,7 +154,7 @@ module gsac_convert (
   // Check that a new set never meets a stamp between its uses of C and A
   // The top commits after the push has left the split, so the stamps ahead of it are past
   // the last use of A and those behind it wait in the FIFO.
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     load && (load_a != active_a || load_b != active_b || load_c != active_c)
     |-> commit_due && !in_stamp && !ct_stamp && !slope_stamp);
 

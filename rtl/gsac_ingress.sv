@@ -250,6 +250,6 @@ module gsac_ingress #(
   end
 
   // Check that a push always finds an entry
-  assert property (@(posedge clk) pin_push |-> count != FULL);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pin_push |-> count != FULL);
 
 endmodule

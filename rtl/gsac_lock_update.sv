@@ -423,7 +423,6 @@ module gsac_lock_update (
       QUOTIENT: fail_now = (step_count == PRODUCT_STEPS) & ratio_high_fail;
       TOTAL:    fail_now = total_done & total_fail;
       ROOT:     fail_now = (step_count == PRODUCT_STEPS) & ~fits_32;
-      SLOPE:    fail_now = (step_count == PRODUCT_STEPS) & ~fits_32;
       default:  fail_now = 1'b0;
     endcase
   end
@@ -591,7 +590,7 @@ module gsac_lock_update (
   // Resolve the commit
   // A timed-out commit keeps the set and leaves an apply pending for the next commit. Without lock tracking a
   // commit keeps the last committed set, so that Q and the broadcast set stay consistent. b' is still in the
-  // multiplier when the update reaches LOAD, and SLOPE has already rejected a b' that does not fit 32 bits.
+  // multiplier when the update reaches LOAD, so a b' that does not fit 32 bits is rejected there.
   logic take_apply;
   logic lock_path;
   logic accept;
@@ -600,8 +599,8 @@ module gsac_lock_update (
 
   assign take_apply = commit_load & ~forced & apply_pending;
   assign lock_path = commit_load & ~forced & ~apply_pending & update_run;
-  assign accept = lock_path & ~reject;
-  assign rejected = lock_path & reject;
+  assign accept = lock_path & ~reject & fits_32;
+  assign rejected = lock_path & (reject | ~fits_32);
   assign restart = forced | apply_pending | update_run | ~lock_enable | window_closes;
 
   // Take the applied set

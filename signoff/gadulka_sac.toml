@@ -14,12 +14,86 @@ synth = "build/gadulka_sac/synth/gadulka_sac.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The die is over 5 mm2 and the decks run in tiles. The extra rules would add over an hour, and a
+# release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false
+
+# Feed points of the rails. The chip's supply ring runs round the block and meets both ends of every
+# TopMetal2 strap at the west and east die edges. The straps run the full width of the die, VDD at
+# y = 78.84 + 90k um and VSS at y = 33.84 + 90k um (k = 0 to 28). Each point lies 6 um inside the
+# edge, in the middle of its 12 um strap.
+[power]
+sources.VDD = [
+    ["TopMetal2", 6.0, 78.84], ["TopMetal2", 2158.8, 78.84],
+    ["TopMetal2", 6.0, 168.84], ["TopMetal2", 2158.8, 168.84],
+    ["TopMetal2", 6.0, 258.84], ["TopMetal2", 2158.8, 258.84],
+    ["TopMetal2", 6.0, 348.84], ["TopMetal2", 2158.8, 348.84],
+    ["TopMetal2", 6.0, 438.84], ["TopMetal2", 2158.8, 438.84],
+    ["TopMetal2", 6.0, 528.84], ["TopMetal2", 2158.8, 528.84],
+    ["TopMetal2", 6.0, 618.84], ["TopMetal2", 2158.8, 618.84],
+    ["TopMetal2", 6.0, 708.84], ["TopMetal2", 2158.8, 708.84],
+    ["TopMetal2", 6.0, 798.84], ["TopMetal2", 2158.8, 798.84],
+    ["TopMetal2", 6.0, 888.84], ["TopMetal2", 2158.8, 888.84],
+    ["TopMetal2", 6.0, 978.84], ["TopMetal2", 2158.8, 978.84],
+    ["TopMetal2", 6.0, 1068.84], ["TopMetal2", 2158.8, 1068.84],
+    ["TopMetal2", 6.0, 1158.84], ["TopMetal2", 2158.8, 1158.84],
+    ["TopMetal2", 6.0, 1248.84], ["TopMetal2", 2158.8, 1248.84],
+    ["TopMetal2", 6.0, 1338.84], ["TopMetal2", 2158.8, 1338.84],
+    ["TopMetal2", 6.0, 1428.84], ["TopMetal2", 2158.8, 1428.84],
+    ["TopMetal2", 6.0, 1518.84], ["TopMetal2", 2158.8, 1518.84],
+    ["TopMetal2", 6.0, 1608.84], ["TopMetal2", 2158.8, 1608.84],
+    ["TopMetal2", 6.0, 1698.84], ["TopMetal2", 2158.8, 1698.84],
+    ["TopMetal2", 6.0, 1788.84], ["TopMetal2", 2158.8, 1788.84],
+    ["TopMetal2", 6.0, 1878.84], ["TopMetal2", 2158.8, 1878.84],
+    ["TopMetal2", 6.0, 1968.84], ["TopMetal2", 2158.8, 1968.84],
+    ["TopMetal2", 6.0, 2058.84], ["TopMetal2", 2158.8, 2058.84],
+    ["TopMetal2", 6.0, 2148.84], ["TopMetal2", 2158.8, 2148.84],
+    ["TopMetal2", 6.0, 2238.84], ["TopMetal2", 2158.8, 2238.84],
+    ["TopMetal2", 6.0, 2328.84], ["TopMetal2", 2158.8, 2328.84],
+    ["TopMetal2", 6.0, 2418.84], ["TopMetal2", 2158.8, 2418.84],
+    ["TopMetal2", 6.0, 2508.84], ["TopMetal2", 2158.8, 2508.84],
+    ["TopMetal2", 6.0, 2598.84], ["TopMetal2", 2158.8, 2598.84],
+]
+sources.VSS = [
+    ["TopMetal2", 6.0, 33.84], ["TopMetal2", 2158.8, 33.84],
+    ["TopMetal2", 6.0, 123.84], ["TopMetal2", 2158.8, 123.84],
+    ["TopMetal2", 6.0, 213.84], ["TopMetal2", 2158.8, 213.84],
+    ["TopMetal2", 6.0, 303.84], ["TopMetal2", 2158.8, 303.84],
+    ["TopMetal2", 6.0, 393.84], ["TopMetal2", 2158.8, 393.84],
+    ["TopMetal2", 6.0, 483.84], ["TopMetal2", 2158.8, 483.84],
+    ["TopMetal2", 6.0, 573.84], ["TopMetal2", 2158.8, 573.84],
+    ["TopMetal2", 6.0, 663.84], ["TopMetal2", 2158.8, 663.84],
+    ["TopMetal2", 6.0, 753.84], ["TopMetal2", 2158.8, 753.84],
+    ["TopMetal2", 6.0, 843.84], ["TopMetal2", 2158.8, 843.84],
+    ["TopMetal2", 6.0, 933.84], ["TopMetal2", 2158.8, 933.84],
+    ["TopMetal2", 6.0, 1023.84], ["TopMetal2", 2158.8, 1023.84],
+    ["TopMetal2", 6.0, 1113.84], ["TopMetal2", 2158.8, 1113.84],
+    ["TopMetal2", 6.0, 1203.84], ["TopMetal2", 2158.8, 1203.84],
+    ["TopMetal2", 6.0, 1293.84], ["TopMetal2", 2158.8, 1293.84],
+    ["TopMetal2", 6.0, 1383.84], ["TopMetal2", 2158.8, 1383.84],
+    ["TopMetal2", 6.0, 1473.84], ["TopMetal2", 2158.8, 1473.84],
+    ["TopMetal2", 6.0, 1563.84], ["TopMetal2", 2158.8, 1563.84],
+    ["TopMetal2", 6.0, 1653.84], ["TopMetal2", 2158.8, 1653.84],
+    ["TopMetal2", 6.0, 1743.84], ["TopMetal2", 2158.8, 1743.84],
+    ["TopMetal2", 6.0, 1833.84], ["TopMetal2", 2158.8, 1833.84],
+    ["TopMetal2", 6.0, 1923.84], ["TopMetal2", 2158.8, 1923.84],
+    ["TopMetal2", 6.0, 2013.84], ["TopMetal2", 2158.8, 2013.84],
+    ["TopMetal2", 6.0, 2103.84], ["TopMetal2", 2158.8, 2103.84],
+    ["TopMetal2", 6.0, 2193.84], ["TopMetal2", 2158.8, 2193.84],
+    ["TopMetal2", 6.0, 2283.84], ["TopMetal2", 2158.8, 2283.84],
+    ["TopMetal2", 6.0, 2373.84], ["TopMetal2", 2158.8, 2373.84],
+    ["TopMetal2", 6.0, 2463.84], ["TopMetal2", 2158.8, 2463.84],
+    ["TopMetal2", 6.0, 2553.84], ["TopMetal2", 2158.8, 2553.84],
+]
+
 # The memory release as the kit set-up installs it, without the withdrawn shape
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 lef = "build/kit/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 gds = "build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
 lib = { slow = "build/kit/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/kit/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+model = ["tb/sram_2p_model.sv"]
 
 # The hardened anode partition, with the views that its own flow writes
 [[macro]]

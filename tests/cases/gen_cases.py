@@ -133,13 +133,13 @@ def case_workload():
         (120, peak(180.3, 0.8)),
         (100, isotope),
         (120, peak(612.4, 0.8)),
-        (6, (flight_time(2047.3), TIME_MAX)),
+        (6, peak(2045.5, 0.8)),
         (120, peak(1203.9, 0.8)),
         (100, (0, TIME_MAX)),
         (60, peak(1760.2, 0.8)),
         (123, mono),
     ]
-    last_cycle = [flight_time(mass, stretch) for mass in (LOCK_MASS, 355.7, LOCK_MASS + LOCK_SPACING, 2046.9)]
+    last_cycle = [flight_time(mass, stretch) for mass in (LOCK_MASS, 355.7, LOCK_MASS + LOCK_SPACING, 2046.5)]
     seed = 0
     for window in range(1, 4):
         writer.comment(f"window {window}: 1,200 cycles at full rate, the push in the last")

@@ -29,20 +29,20 @@ First review
        in flight, so their words are lost and ``m_axis_tlast`` falls on the wrong word.
      - medium
      - The readout issues a word only while the words in the FIFO plus those in flight stay below 512.
-     - bench ``test=backpressure``
+     - bench ``test=stream_stall``, ``test=stream_random``
    * - R3
      - The host writes b, a push commits, then the host writes c, so a push is converted with new b and old c. The lock
        update either undoes itself or overwrites a host write.
      - medium
      - Staging, pending and working sets. The update reads the working set. APPLY moves the set in at the next
        commit and restarts the lock accumulation.
-     - bench ``case=coef_sets``, ``case=lock_drift``
+     - bench ``case=coef_sets``, ``case=lock_drift``, ``test=lock_ratio``
    * - R4
      - After reset or enable, stamps arrive before the first push and are converted with the reset coefficients,
        adding 255 to bin 0 for every stamp.
      - medium
      - Stamps are dropped, and counted, until the first push after acquisition becomes active.
-     - bench ``case=prepush``
+     - bench ``case=prepush``, ``test=prepush_drops``
    * - R5
      - A push meets a full FIFO, or comes in the cycle of a stamp. The push marker is lost, the top never commits, and
        every partition hangs. A commit that comes before its marker leaves the FIFO is missed.
@@ -56,7 +56,7 @@ First review
      - high
      - Either reset clears both pointer sets. Each reset is synchronized into the other domain, the FIFO stays in reset
        until both sides are released, and the readout aborts with a status bit.
-     - bench ``test=stream_resets``
+     - bench ``test=pointer_resets``, ``test=min_resets``
    * - R7
      - ``rst_axi_n`` alone asserts asynchronously and clears AXI registers that feed ``clk_core`` flops over timed
        paths, so a capture flop can go metastable. With ``rst_core_n`` alone, the slave answers OKAY to writes that the
@@ -64,26 +64,26 @@ First review
      - medium
      - AXI-domain registers take a reset asserted and released on ``clk_axi`` edges. The slave answers SLVERR to
        core-side registers while the core is in reset.
-     - bench ``test=resets``; crossings in sign-off
+     - bench ``test=domain_resets``, ``test=min_resets``; sign-off ``crossings``
    * - R8
      - In scan shift, a 0 shifted through a reset synchronizer's second stage resets every flop of its domain, so the
        chains are cleared mid-shift.
      - medium
      - In ``test_mode`` each reset synchronizer passes its reset port through.
-     - scan shift simulation of every chain with patterns that hold zeros
+     - ``make check-scan-anode``, ``make check-scan-top`` (scan shift of every chain with runs of zeros and the resets pulled low)
    * - R9
      - Two macros side by side fix the partition at about 1,430 um wide, so it starts near 40%, and at 52% it would be
        1.77:1.
      - high
      - Each partition stacks its macros in one column of two facing pairs beside a logic column, sized from the first
        synthesis. The die becomes about 2,260 x 2,690 um.
-     - first placement at both levels, with the floorplan check
+     - first placement at both levels (runs anode-05 and top-03), ``make check-floorplan-anode``
    * - R10
      - ``FIFO_DEPTH`` was to be set from the synthesized count, but the target counts placed cells, and placement adds
        15 to 20%.
      - medium
      - ``FIFO_DEPTH`` is set from the placed count of the first placement. Constant macro pins share a few tie cells.
-     - placed counts in the run table
+     - placed counts in the run table (run anode-05)
 
 Second review
 -------------
@@ -103,20 +103,20 @@ Second review
      - high
      - The working set keeps the host's B0 and C0. The update keeps the total ratio Q and computes b' = B0 sqrt(Q) and
        c' = C0 Q every time, so rounding never accumulates between b and c.
-     - bench ``case=lock_drift``
+     - bench ``case=lock_drift`` (200 accepted updates), ``test=lock_ratio``
    * - S2
      - An asynchronous core reset changes core registers that AXI flops sample, inside their setup window.
      - medium
      - The core domain's reset is asserted and released on ``clk_core`` edges, so every core register that the AXI
        domain reads changes only on edges, and those paths are timed.
-     - bench ``test=resets``; timing sign-off
+     - bench ``test=domain_resets``, ``test=min_resets``; sign-off ``slack``
    * - S3
      - After a core reset alone, ``CTRL.ACQ_EN`` stays set, the first push commits the reset set, and every stamp adds
        255 to bin 0.
      - medium
      - A calibration-valid flag, cleared by the core reset and set when an applied set is committed. Stamps are dropped
        and counted until it is set.
-     - bench ``test=resets``
+     - bench ``test=domain_resets``
    * - S4
      - APPLY took the staging set at the next commit, up to a push later, so a staging write in between committed a
        mixed set.
@@ -127,11 +127,11 @@ Second review
      - Enabling acquisition during a stalled readout mixed new counts into the unread bins.
      - medium
      - An enable takes effect only when the readout or clear has ended, and ``STATUS.ENABLE_PENDING`` shows it.
-     - bench ``test=backpressure``
+     - bench ``test=domain_resets``
    * - S6
      - A core reset alone during readout withdrew ``m_axis_tvalid`` without a handshake and left the packet open, so two
        spectra joined into one packet.
      - medium
      - The host side holds the offered word until it is taken, then closes an open packet with a zero word and
        ``m_axis_tlast``. A packet whose length is not 1,024 words is an aborted spectrum.
-     - bench ``test=stream_resets``
+     - bench ``test=domain_resets``, ``test=pointer_resets``

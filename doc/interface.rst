@@ -60,7 +60,9 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are low while the AXI domain is in reset, including the
   two ``clk_axi`` cycles of synchronizer delay after ``rst_axi_n`` rises. ``s_axil_bvalid`` and ``s_axil_rvalid`` are low.
-* Time stamps and pushes are ignored while the core domain is in reset (nothing is counted then).
+* Time stamps and pushes are ignored while the core domain is in reset, and are taken from the fourth rising edge of
+  ``clk_core`` after ``rst_core_n`` rises. Those sampled earlier are not counted. The top leaves reset on the second
+  edge, and the partitions two edges later.
 * ``m_axis_tvalid`` is low while the host side is in reset.
 
 While the core domain is in reset and the AXI domain is not, the slave answers SLVERR to every access of a core-side

@@ -16,6 +16,9 @@ SYNTHESIZE_TOP = $(GATESYN) tools/synth_top.tcl
 # One layout stage: $(LAYOUT) -log LOG SCRIPT
 LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
+# The router's own settings, which layout scripts source by step
+export LAYOUT_HOOKS := $(CURDIR)/tools/hooks
+
 # Equivalence of a layout netlist with the RTL: $(EQUIVALENCE) --top TOP --netlist NET --out DIR RTL...
 EQUIVALENCE = python3 tools/eqcheck_run.py --threads $(THREADS)
 

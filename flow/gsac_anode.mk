@@ -3,7 +3,7 @@
 ANODE := build/gsac_anode
 ANODE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gsac_anode.json"))["files"]))')
 ANODE_SDC := $(sort $(wildcard constraints/gsac_anode/*.sdc))
-ANODE_FLOW := flow/lib.tcl flow/gsac_anode/settings.tcl
+ANODE_FLOW := flow/lib.tcl flow/gsac_anode/settings.tcl $(wildcard tools/hooks/anode_*.tcl)
 ANODE_PLACED := $(ANODE)/scan_stitch
 
 synth-anode: $(ANODE)/synth/gsac_anode.v
@@ -34,6 +34,64 @@ $(eval $(call anode_stage,scan_swap,$(ANODE)/floorplan.odb))
 $(eval $(call anode_stage,grid,$(ANODE)/scan_swap.odb))
 $(eval $(call anode_stage,place,$(ANODE)/grid.odb))
 $(eval $(call anode_stage,scan_stitch,$(ANODE)/place.odb))
+$(eval $(call anode_stage,clock,$(ANODE)/scan_stitch.odb))
+$(eval $(call anode_stage,repair,$(ANODE)/clock.odb))
+$(eval $(call anode_stage,route,$(ANODE)/repair.odb))
+$(eval $(call anode_stage,final,$(ANODE)/route.odb))
+
+# Clock tree and timing repair, routing with fill, GDS, views for the top
+cts-anode: $(ANODE)/repair.odb
+route-anode: $(ANODE)/final.odb
+gds-anode: $(ANODE)/final.gds
+views-anode: $(ANODE)/views/gsac_anode.lef
+
+# GDS: the routed DEF with the kit's cell and SRAM layouts, merged by KLayout
+ANODE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ANODE_STREAM_LEF := build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef \
+    build/kit/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+ANODE_STREAM_GDS := build/kit/gds/sg13g2_stdcell.gds build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+$(ANODE)/gds.inputs: $(ANODE)/final.odb FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def flow/stream.py $(ANODE_PLATFORM)/sg13g2.map \
+	    $(ANODE_STREAM_LEF) $(ANODE_STREAM_GDS)
+
+$(ANODE)/final.gds: $(ANODE)/gds.inputs
+	klayout -zz -r flow/stream.py -rd def=$(ANODE)/final.def -rd out=$(ANODE)/final.part.gds -rd map=$(ANODE_PLATFORM)/sg13g2.map \
+	    -rd lef="$(ANODE_STREAM_LEF)" -rd gds="$(ANODE_STREAM_GDS)" > $(ANODE)/gds.log 2>&1 || { tail -5 $(ANODE)/gds.log; exit 1; }
+	grep "^stream:" $(ANODE)/gds.log
+	mv $(ANODE)/final.part.gds $@
+
+# Views, each corner in a session of its own
+$(ANODE)/views.inputs: $(ANODE)/final.odb FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.odb $(ANODE_FLOW) flow/gsac_anode/views.tcl $(ANODE_SDC)
+
+$(ANODE)/views/gsac_anode.lef: $(ANODE)/views.inputs
+	for corner in fast typical slow; do \
+	    CORNER=$$corner $(LAYOUT) -log $(ANODE)/views.$$corner.log flow/gsac_anode/views.tcl; done
+
+# Whole sign-off, redone when the layout, the sign-off files or the design's sources change.
+# SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
+ANODE_SIGNOFF := build/signoff/gsac_anode
+signoff-anode: $(ANODE)/signoff.done
+
+$(ANODE)/signoff.inputs: $(ANODE)/final.gds FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def $(ANODE)/final.gds $(ANODE)/synth/gsac_anode.v \
+	    signoff/gsac_anode.toml signoff/gsac_anode.limits.toml designs/gsac_anode.json $(ANODE_RTL) $(ANODE_SDC) \
+	    $(wildcard signoff/pending tb/*.sv)
+
+$(ANODE)/signoff.done: $(ANODE)/signoff.inputs
+	rm -f $@
+	signoff run signoff/gsac_anode.toml -j $(THREADS) --out $(ANODE_SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee $(ANODE)/signoff.log
+	touch $@
+
+# Picture of the routed partition
+picture-routed-anode: doc/gsac_anode_routed.png
+
+doc/gsac_anode_routed.png: $(ANODE)/final.odb flow/gsac_anode/picture.tcl
+	DEF=$(ANODE)/final.def IMAGE=$@ WIDTH=420 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gsac_anode/picture.tcl
+	@size=$$(stat -c %s $@); if [ $$size -gt 300000 ]; then echo "picture: $@ is $$size bytes, over 300 KB"; rm $@; exit 1; fi
+
+.PHONY: cts-anode route-anode gds-anode views-anode signoff-anode picture-routed-anode
 
 # CI: synthesis through placement, held to constraints, macros and supplies
 ci-flow-anode: $(ANODE)/ci_checks.ok

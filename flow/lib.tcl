@@ -30,9 +30,32 @@ proc read_kit_timing {} {
     }
 }
 
-# Load an earlier stage with its timing views and constraints
-proc load_stage {name} {
-    read_kit_timing
+# Liberty of each corner: the cells' and the memory release's own names for it
+set ::corner_views {
+    slow    {slow_1p08V_125C slow_1p08V_125C}
+    typical {typ_1p20V_25C typ_1p20V_25C}
+    fast    {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+proc read_kit_corners {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        lassign [dict get $::corner_views $corner] cells macros
+        read_liberty -corner $corner $::kit/lib/sg13g2_stdcell_$cells.lib
+        foreach lib [lsort [glob $::kit/lib/RM_IHPSG13_*_$macros.lib]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Load an earlier stage with its timing views and constraints, at the slow corner or at each
+# of the corners given
+proc load_stage {name {corners {}}} {
+    if {[llength $corners]} {
+        read_kit_corners $corners
+    } else {
+        read_kit_timing
+    }
     read_db [stage_file $name odb]
     read_constraints
 }
@@ -41,6 +64,20 @@ proc read_constraints {} {
     read_sdc $::sdc
     source $::rc_script
     set_dont_use $::layout_dont_use
+}
+
+# Source the router's own commands for a step, which the tool layer keeps. A missing hook stops
+# the stage, so that no step is left out unseen.
+proc source_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} {
+        error "LAYOUT_HOOKS names no folder of layout hooks"
+    }
+    set hook $::env(LAYOUT_HOOKS)/$name.tcl
+    if {![file exists $hook]} {
+        error "no layout hook $hook"
+    }
+    puts "== hook: $hook"
+    uplevel #0 [list source $hook]
 }
 
 proc save_stage {} {
@@ -94,21 +131,23 @@ proc report_utilization {} {
         $cells $macros $core [expr {100.0 * $share}]]
 }
 
-# Timing summary of the stage, ideal clocks
-proc report_stage_timing {} {
-    set report [stage_file $::stage timing.rpt]
+# Timing summary of the stage, or of a step within it
+proc report_stage_timing {{step ""}} {
+    set report [stage_file $::stage[expr {$step eq "" ? "" : ".$step"}] timing.rpt]
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
     report_checks -path_delay min -group_path_count 5 -digits 3 >> $report
     report_tns -digits 3 >> $report
     report_wns -digits 3 >> $report
     report_worst_slack -max -digits 3 >> $report
     report_worst_slack -min -digits 3 >> $report
-    puts [format "== timing: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+    puts [format "== timing%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" \
+        [expr {$step eq "" ? "" : " ($step)"}] \
         [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
 
 # Share tie cells along a macro's pin edge: up to limit neighbouring pins of one value take one
-# tie cell, placed just outside the edge. Repair leaves one tie cell per pin.
+# tie cell, placed just outside the edge. Repair leaves one tie cell per pin, and later repairs
+# and the clock tree split them again, so the shared cells and nets are kept dont_touch.
 proc share_macro_ties {macro limit clearance} {
     set tied {}
     foreach iterm [$macro getITerms] {
@@ -148,8 +187,48 @@ proc share_macro_ties {macro limit clearance} {
             set y [expr {$edge_up ? [$box yMax] + [dbu $clearance] : [$box yMin] - [dbu $clearance] - [[[$driver getInst] getMaster] getHeight]}]
             [$driver getInst] setLocation $x $y
             [$driver getInst] setPlacementStatus PLACED
+            [$driver getInst] setDoNotTouch 1
+            $net setDoNotTouch 1
             incr kept
         }
     }
     return [list $kept $removed]
+}
+
+# Mean clock arrival at a set of pins, midway between early and late, at one corner or the only one
+proc mean_arrival {pins corner} {
+    set scene [expr {$corner eq "" ? {} : [list -scene $corner]}]
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable report [list report_arrival {*}$scene -digits 6 $pin]
+        foreach {- early late} [regexp -all -inline {\(clk_core \^\) r ([-0-9.]+):([-0-9.]+)} $report] {
+            set sum [expr {$sum + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    if {!$count} {
+        return NaN
+    }
+    return [expr {$sum / $count}]
+}
+
+# Clock arrival at the macros' clock pins against the registers that feed and capture them
+proc report_macro_clocks {master {corners {}}} {
+    if {![llength $corners]} {
+        set corners {{}}
+    }
+    foreach macro [instances_of $master] {
+        set name [$macro getName]
+        set clock_pins [get_pins [list $name/A_CLK $name/B_CLK]]
+        set inputs [get_pins [list $name/A_DIN* $name/A_ADDR* $name/A_MEN $name/B_ADDR* $name/B_MEN]]
+        set feeding [get_pins -of_objects [get_fanin -to $inputs -startpoints_only -only_cells] -filter "is_register_clock"]
+        set capturing [get_pins -of_objects [get_fanout -from [get_pins $name/B_DOUT*] -endpoints_only -only_cells] \
+            -filter "is_register_clock"]
+        foreach corner $corners {
+            puts [format "== clock at %s%s: pins %.3f ns, %d feeding registers %.3f ns, %d capturing registers %.3f ns" \
+                $name [expr {$corner eq "" ? "" : " ($corner)"}] [mean_arrival $clock_pins $corner] \
+                [llength $feeding] [mean_arrival $feeding $corner] [llength $capturing] [mean_arrival $capturing $corner]]
+        }
+    }
 }

@@ -3,3 +3,16 @@ anode-01,synthesis,-0.378,-4.714,,,,183522,10561
 anode-02,grid,,,,,,213589,10561
 anode-03,scan_stitch,0.609,0.000,-0.590,0.0989,,231066,12711
 anode-04,scan_stitch,0.607,0.000,-0.589,0.0989,,224592,11819
+anode-05,scan_stitch,-0.147,-0.883,-0.640,0.0993,,286588,13885
+top-01,synthesis,-1.139,-89.221,,,,250510,13036
+top-02,grid,,,,,,292530,12948
+top-03,scan_stitch,0.855,0.000,-0.612,0.0989,,312066,15272
+anode-06,final,0.649,0.000,-0.007,0,0,309132,15111
+anode-07,final,0.642,0.000,0.015,0,0,313891,15769
+top-04,route,0.007,0.000,0.083,0,0,359545,
+anode-08,final,1.079,0.000,0.032,0,0,314475,16003
+top-05,route,0.058,0.000,0.080,0,719,376978,
+top-06,final,0.619,0.000,0.075,0,0,359483,19373
+anode-09,final,1.230,0.000,-0.074,0,0,312331,15801
+anode-10,final,1.116,0.000,0.028,0,0,306416,15689
+top-07,final,0.927,0.000,0.087,0,0,355927,19182

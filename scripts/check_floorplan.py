@@ -126,8 +126,10 @@ def main():
     height = number("sram_height")
     if len(stack) == 4:
         gaps = [round(stack[i][0] - stack[i + 1][0] - height, 3) for i in range(3)]
-        check(abs(gaps[0] - band) < 0.01 and abs(gaps[2] - band) < 0.01 and abs(gaps[1]) < 0.01,
-              f"bands between pin edges {gaps[0]:.2f} and {gaps[2]:.2f} um ({band:.2f} planned), pairs {gaps[1]:.2f} um apart")
+        pair_gap = number("macro_pair_gap")
+        check(abs(gaps[0] - band) < 0.01 and abs(gaps[2] - band) < 0.01 and abs(gaps[1] - pair_gap) < 0.01,
+              f"bands between pin edges {gaps[0]:.2f} and {gaps[2]:.2f} um ({band:.2f} planned), "
+              f"pairs {gaps[1]:.2f} um apart ({pair_gap:.2f} planned)")
 
     # Keep-outs: no cell inside a macro's halo
     halo_x, halo_y = number("macro_halo_side"), number("macro_halo_pins")

@@ -8,4 +8,5 @@ set_case_analysis 0 [get_ports scan_en]
 # Test mode off: every reset synchronizer drives its domain, and the test bypass is not timed here.
 set_case_analysis 0 [get_ports test_mode]
 
+source constraints/gsac_anode/drivers.sdc
 source constraints/gsac_anode/interface.sdc

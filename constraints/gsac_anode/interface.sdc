@@ -1,7 +1,6 @@
 # Anode partition interfaces
 
-# Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Loads
 set_load 0.020 [all_outputs]
 
 # Port budgets. Every port faces a register of the top: its landing and control registers

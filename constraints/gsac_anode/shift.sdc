@@ -8,4 +8,5 @@ set_case_analysis 1 [get_ports scan_en]
 # Test mode passes rst_core_n straight to every flop, so shifting through the reset synchronizers resets nothing.
 set_case_analysis 1 [get_ports test_mode]
 
+source constraints/gsac_anode/drivers.sdc
 source constraints/gsac_anode/interface.sdc

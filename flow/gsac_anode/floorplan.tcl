@@ -9,7 +9,7 @@ load_stage setup
 # pin edges; the east column width comes from the first synthesis (see the floorplan note).
 set band_height [expr {$band_rows * $row_height}]
 set west_width [expr {$sram_width + $macro_halo_side}]
-set rows [expr {int(ceil((4 * $sram_height + 2 * $band_height) / $row_height))}]
+set rows [expr {int(ceil((4 * $sram_height + 2 * $band_height + $macro_pair_gap) / $row_height))}]
 set sites [expr {int(ceil(($west_width + $east_column_width) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
@@ -44,8 +44,9 @@ if {[dict size $macros_by_bank] != 2 || [llength [instances_of $sram_master]] !=
 }
 
 # Stack the west column from the top: per bank a macro in R0 with pins down, the bank's band,
-# and a macro mirrored (MX) with pins up. The two pairs meet at their pinless edges.
-set top [expr {$core_y + 4 * $sram_height + 2 * $band_height}]
+# and a macro mirrored (MX) with pins up. The two pairs face each other at their pinless edges,
+# a gap apart, because abutted macros break Metal2 and NWell spacing across the shared edge.
+set top [expr {$core_y + 4 * $sram_height + 2 * $band_height + $macro_pair_gap}]
 foreach bank [lsort [dict keys $macros_by_bank]] {
     lassign [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
         [dict get $macros_by_bank $bank]] upper lower
@@ -57,7 +58,7 @@ foreach bank [lsort [dict keys $macros_by_bank]] {
     $lower setPlacementStatus FIRM
     puts [format "== bank %s: %s R0 at y %.2f, %s MX at y %.2f, band %.2f to %.2f" $bank \
         [$upper getName] $upper_y [$lower getName] $lower_y [expr {$lower_y + $sram_height}] $upper_y]
-    set top $lower_y
+    set top [expr {$lower_y - $macro_pair_gap}]
 }
 
 # Keep rows away from the macros: the pin edges leave room for the router to reach the pins,

@@ -4,6 +4,8 @@ source flow/lib.tcl
 source flow/gsac_anode/settings.tcl
 stage_begin scan_stitch
 load_stage place
+source_hook anode_parasitics
+source_hook anode_repair
 
 # Scan flops in the order of a serpentine through strips from south to north, so that each
 # link of a chain is short. The chains split the partition at the median x.

@@ -26,13 +26,14 @@ set site_width 0.48
 set die_margin_x 10.08
 set die_margin_y 11.34
 set band_rows 27
+set macro_pair_gap 3.78
 set macro_halo_pins 10.0
 set macro_halo_side 20.0
-# The first synthesis reads as 213,589 um2 of cells once its 2,068 flops are scan flops. At 52%
-# the core less the four macros (602,601 um2) is 410,748 um2, so the core is 1,013,349 um2. The
-# macro column fixes its height at 287 rows (1,084.86 um), which leaves 934.08 um (1,946 sites)
-# of width, 705.49 um of it for the macros and their east halo.
-set east_column_width 228.58
+# The synthesis at FIFO_DEPTH 64 reads as 271,344 um2 of cells once its 2,840 flops are scan flops.
+# At 52% the core less the four macros (602,601 um2) is 521,815 um2, so the core is 1,124,416 um2.
+# The macro column and the row between its pairs fix its height at 288 rows (1,088.64 um), which
+# leaves 1,032.96 um (2,152 sites) of width, 705.49 um of it for the macros and their east halo.
+set east_column_width 327.47
 set target_utilization 0.52
 
 # Floorplan: pins on the south edge of the east column
@@ -60,3 +61,34 @@ set sync_first_stage {*first_stage*}
 # Placement
 set place_density 0.62
 set tie_fanout 8
+
+# Clock tree: the cells' fanout limit of 8 binds the tree too
+set port_buffer sg13g2_buf_2
+set clock_gate_master sg13g2_slgcp_1
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_small_buffer sg13g2_buf_2
+set cts_cluster_size 8
+set cts_cluster_diameter 120
+set cts_buffer_distance 151.2
+set cts_max_skew 0.15
+
+# Timing repair after the tree. The SRAM inputs hold 0.85 to 1.03 ns at the slow corner and
+# need delay cells; a hold margin of 0.1 ns leaves room for routing.
+set repair_corners {slow fast}
+set setup_margin 0.1
+set hold_margin 0.1
+
+# Routing
+set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set route_hold_margin 0.15
+
+# Fill cells, without decap
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Views for the top
+set views $build/views
+set views_sdc constraints/gsac_anode/views.sdc

@@ -1,0 +1,28 @@
+# Anode partition views for the top
+
+source flow/lib.tcl
+source flow/gsac_anode/settings.tcl
+set corner $::env(CORNER)
+stage_begin views.$corner
+file mkdir $views
+
+# Load one corner alone. With several corners in a session, every model would get the slow
+# corner's clock to output, which hides hold misses at the top.
+set sdc $views_sdc
+set ::clock_tree_built 1
+load_stage final [list $corner]
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rcx_rules
+
+# Write the timing model, and the abstract once, from the slow session. Each file is written under
+# another name first, because the top's runs may read the views at any time.
+lassign [dict get $::corner_views $corner] cells
+set model $views/${design}_$cells.lib
+write_timing_model -library_name ${design}_$cells -cell_name $design $model.part
+file rename -force $model.part $model
+puts "== $model written"
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.part.lef
+    file rename -force $views/$design.part.lef $views/$design.lef
+    puts "== $views/$design.lef written"
+}

@@ -52,7 +52,7 @@ Each stage is one ``clk_core`` cycle.
      - registers ``ts_valid``, ``ts_time`` and ``ts_push`` at the partition's pins
    * - input FIFO
      - ``gsac_ingress``
-     - ``FIFO_DEPTH`` entries (32, legal 16 to 64) of push flag, stamp valid and time; holds the entries behind a push
+     - ``FIFO_DEPTH`` entries (64, legal 16 to 64) of push flag, stamp valid and time; holds the entries behind a push
        until its commit
    * - conversion
      - ``gsac_convert``
@@ -207,9 +207,11 @@ Sizes
        1,000
 
 The target counts placed cells, about 73,000 in all. Placement adds 15 to 20% to the synthesized count (clock tree,
-hold delay cells on the SRAM inputs, port buffers, repeaters and ties). ``FIFO_DEPTH`` moves a partition by about 70
-cells an entry and is set within 16 to 64 from the placed count of the first placement. The measured counts are in
-the run table.
+hold delay cells on the SRAM inputs, port buffers, repeaters and ties). ``FIFO_DEPTH`` moves a partition by about 65
+cells an entry and is set within 16 to 64 from the placed count of the first placement. At 32 the first placement
+gave 11,815 cells a partition and the top's own logic synthesized to 14,354, about 61,600 in all. At 64, the largest
+legal depth and so the nearest to 73,000, the first placement gives 13,881 cells a partition and 15,272 at the top,
+about 70,800 in all (runs anode-05 and top-03).
 
 Floorplan
 ---------

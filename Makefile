@@ -51,7 +51,7 @@ test-model:
 	python3 tests/cases/gen_cases.py --check
 
 # Sign-off groups that need only the sources
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-sources-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/$*.sources

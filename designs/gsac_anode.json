@@ -54,7 +54,18 @@
     "inc": [],
     "instance": "dut.u_anode0",
     "plusargs": [
-      "+test=workload +case=tests/cases/workload.scn"
+      "+test=workload +case=tests/cases/workload.scn",
+      "+case=tests/cases/hazards.scn",
+      "+case=tests/cases/coef_sets.scn",
+      "+case=tests/cases/prepush.scn",
+      "+case=tests/cases/lock_drift.scn",
+      "+case=tests/cases/lock_reject.scn",
+      "+case=tests/cases/axi_map.scn",
+      "+test=readout_traffic,stream_stall,stream_random",
+      "+test=prepush_drops,push_fifo,lock_ratio",
+      "+test=pointer_resets",
+      "+test=domain_resets",
+      "+test=min_resets +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

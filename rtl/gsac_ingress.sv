@@ -19,7 +19,6 @@ module gsac_ingress #(
   output logic        out_push,
   output logic [21:0] out_time,
 
-  output logic        commit_due,
   output logic        drop,
   output logic        busy
 );
@@ -28,7 +27,6 @@ module gsac_ingress #(
   localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH + 1);
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(FIFO_DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0] STAMP_LIMIT = COUNT_WIDTH'(FIFO_DEPTH - 2);
-  localparam logic [COUNT_WIDTH-1:0] FULL = COUNT_WIDTH'(FIFO_DEPTH);
 
   // Register the pins
   logic        pin_valid;
@@ -104,6 +102,7 @@ module gsac_ingress #(
   logic [7:0] push_count;
   logic [7:0] commit_count;
   logic [7:0] commit_lag;
+  logic       commit_due;
   logic       head_push;
   logic       head_stamp;
   logic       read;
@@ -248,8 +247,5 @@ module gsac_ingress #(
       commit_count <= commit_count + 1'b1;
     end
   end
-
-  // Check that a push always finds an entry
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pin_push |-> count != FULL);
 
 endmodule

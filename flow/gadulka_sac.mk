@@ -76,3 +76,67 @@ doc/gadulka_sac_placed.png: $(TOP_PLACED).odb flow/gadulka_sac/picture.tcl
 	DEF=$(TOP_PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gadulka_sac/picture.tcl
 
 .PHONY: synth-top floorplan-top place-top timing-top early-top check-tm2-top test-check-tm2 picture-top
+
+# Clock tree, repair, routing and fill, each timed at the corners of the partition's views
+ANODE_FAST_LIB ?= $(ANODE_VIEWS)/gsac_anode_fast_1p32V_m40C.lib
+ANODE_GDS ?= build/gsac_anode/final.gds
+TOP_LATE_FLOW := $(TOP_FLOW) flow/gadulka_sac/late_lib.tcl $(sort $(wildcard tools/hooks/*.tcl))
+TOP_FINAL := $(TOP)/final
+
+cts-top: $(TOP)/repair.odb
+route-top: $(TOP_FINAL).odb
+gds-top: $(TOP_FINAL).gds
+
+define top_late_stage
+$(TOP)/$(1).inputs: $(2) FORCE
+	python3 scripts/stage_inputs.py $$@ $(2) $(TOP_LATE_FLOW) flow/gadulka_sac/$(1).tcl $(TOP_SDC) \
+	    $(ANODE_LEF) $(ANODE_LIB) $(ANODE_FAST_LIB)
+
+$(TOP)/$(1).odb: $(TOP)/$(1).inputs
+	$(LAYOUT) -log $(TOP)/$(1).log flow/gadulka_sac/$(1).tcl
+endef
+
+$(eval $(call top_late_stage,clock,$(TOP_PLACED).odb))
+$(eval $(call top_late_stage,repair,$(TOP)/clock.odb))
+$(eval $(call top_late_stage,route,$(TOP)/repair.odb))
+$(eval $(call top_late_stage,final,$(TOP)/route.odb))
+
+# GDS: the routed DEF with the kit's cells, the stream macros and the four partitions
+TOP_GDS_CELLS = build/kit/gds/sg13g2_stdcell.gds build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+$(TOP)/gds.inputs: $(TOP_FINAL).odb FORCE
+	python3 scripts/stage_inputs.py $@ $(TOP_FINAL).def flow/gadulka_sac/gds.py $(TOP_GDS_CELLS) $(ANODE_GDS) $(ANODE_LEF) \
+	    build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef build/kit/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+$(TOP_FINAL).gds: $(TOP)/gds.inputs
+	klayout -b -r flow/gadulka_sac/gds.py -rd def_arg=$(TOP_FINAL).def -rd out_arg=$@ -rd cells_arg="$(TOP_GDS_CELLS)" \
+	    -rd lefs_arg="build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef \
+	    build/kit/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(ANODE_LEF)" \
+	    -rd partition_arg=gsac_anode -rd partition_gds_arg=$(ANODE_GDS) 2>&1 | tee $(TOP)/gds.log
+
+# The merge must refuse a layout whose partitions have no GDS behind them
+test-check-gds-top: $(TOP_FINAL).odb
+	@echo "test-check-gds-top: a merge without the partition's GDS must fail"
+	@if klayout -b -r flow/gadulka_sac/gds.py -rd def_arg=$(TOP_FINAL).def -rd out_arg=$(TOP)/gds_test.gds \
+	    -rd cells_arg="$(TOP_GDS_CELLS)" -rd lefs_arg="build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef \
+	    build/kit/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef $(ANODE_LEF)" -rd partition_arg=gsac_anode \
+	    -rd partition_gds_arg=build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds > $(TOP)/gds_test.log 2>&1; then \
+	    echo "test-check-gds-top: FAIL, the merge passed"; exit 1; fi
+	@grep -m1 "gds: FAIL" $(TOP)/gds_test.log
+	@echo "test-check-gds-top: pass, the merge was refused"
+
+# Whole sign-off of the top. Only one whole run may go at a time on the machine. SIGNOFF_TOP_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_TOP_ARGS ?=
+
+signoff-top: $(TOP_FINAL).gds
+	signoff run signoff/gadulka_sac.toml -j $(THREADS) -D anode_views=$(ANODE_VIEWS) $(SIGNOFF_TOP_ARGS) \
+	    --out build/signoff/gadulka_sac
+
+# Picture of the routed top
+picture-routed-top: doc/gadulka_sac_routed.png
+
+doc/gadulka_sac_routed.png: $(TOP_FINAL).odb flow/gadulka_sac/picture.tcl
+	DEF=$(TOP_FINAL).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gadulka_sac/picture.tcl
+
+.PHONY: cts-top route-top gds-top test-check-gds-top signoff-top picture-routed-top

@@ -16,3 +16,4 @@ top-06,final,0.619,0.000,0.075,0,0,359483,19373
 anode-09,final,1.230,0.000,-0.074,0,0,312331,15801
 anode-10,final,1.116,0.000,0.028,0,0,306416,15689
 top-07,final,0.927,0.000,0.087,0,0,355927,19182
+top-08,final,0.874,0.000,0.089,0,0,356856,19240

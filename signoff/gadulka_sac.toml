@@ -25,66 +25,66 @@ extra_rules = false
 # edge, in the middle of its 12 um strap.
 [power]
 sources.VDD = [
-    ["TopMetal2", 6.0, 78.84], ["TopMetal2", 2158.8, 78.84],
-    ["TopMetal2", 6.0, 168.84], ["TopMetal2", 2158.8, 168.84],
-    ["TopMetal2", 6.0, 258.84], ["TopMetal2", 2158.8, 258.84],
-    ["TopMetal2", 6.0, 348.84], ["TopMetal2", 2158.8, 348.84],
-    ["TopMetal2", 6.0, 438.84], ["TopMetal2", 2158.8, 438.84],
-    ["TopMetal2", 6.0, 528.84], ["TopMetal2", 2158.8, 528.84],
-    ["TopMetal2", 6.0, 618.84], ["TopMetal2", 2158.8, 618.84],
-    ["TopMetal2", 6.0, 708.84], ["TopMetal2", 2158.8, 708.84],
-    ["TopMetal2", 6.0, 798.84], ["TopMetal2", 2158.8, 798.84],
-    ["TopMetal2", 6.0, 888.84], ["TopMetal2", 2158.8, 888.84],
-    ["TopMetal2", 6.0, 978.84], ["TopMetal2", 2158.8, 978.84],
-    ["TopMetal2", 6.0, 1068.84], ["TopMetal2", 2158.8, 1068.84],
-    ["TopMetal2", 6.0, 1158.84], ["TopMetal2", 2158.8, 1158.84],
-    ["TopMetal2", 6.0, 1248.84], ["TopMetal2", 2158.8, 1248.84],
-    ["TopMetal2", 6.0, 1338.84], ["TopMetal2", 2158.8, 1338.84],
-    ["TopMetal2", 6.0, 1428.84], ["TopMetal2", 2158.8, 1428.84],
-    ["TopMetal2", 6.0, 1518.84], ["TopMetal2", 2158.8, 1518.84],
-    ["TopMetal2", 6.0, 1608.84], ["TopMetal2", 2158.8, 1608.84],
-    ["TopMetal2", 6.0, 1698.84], ["TopMetal2", 2158.8, 1698.84],
-    ["TopMetal2", 6.0, 1788.84], ["TopMetal2", 2158.8, 1788.84],
-    ["TopMetal2", 6.0, 1878.84], ["TopMetal2", 2158.8, 1878.84],
-    ["TopMetal2", 6.0, 1968.84], ["TopMetal2", 2158.8, 1968.84],
-    ["TopMetal2", 6.0, 2058.84], ["TopMetal2", 2158.8, 2058.84],
-    ["TopMetal2", 6.0, 2148.84], ["TopMetal2", 2158.8, 2148.84],
-    ["TopMetal2", 6.0, 2238.84], ["TopMetal2", 2158.8, 2238.84],
-    ["TopMetal2", 6.0, 2328.84], ["TopMetal2", 2158.8, 2328.84],
-    ["TopMetal2", 6.0, 2418.84], ["TopMetal2", 2158.8, 2418.84],
-    ["TopMetal2", 6.0, 2508.84], ["TopMetal2", 2158.8, 2508.84],
-    ["TopMetal2", 6.0, 2598.84], ["TopMetal2", 2158.8, 2598.84],
+    ["TopMetal2", 6.0, 78.84], ["TopMetal2", 2151.12, 78.84],
+    ["TopMetal2", 6.0, 168.84], ["TopMetal2", 2151.12, 168.84],
+    ["TopMetal2", 6.0, 258.84], ["TopMetal2", 2151.12, 258.84],
+    ["TopMetal2", 6.0, 348.84], ["TopMetal2", 2151.12, 348.84],
+    ["TopMetal2", 6.0, 438.84], ["TopMetal2", 2151.12, 438.84],
+    ["TopMetal2", 6.0, 528.84], ["TopMetal2", 2151.12, 528.84],
+    ["TopMetal2", 6.0, 618.84], ["TopMetal2", 2151.12, 618.84],
+    ["TopMetal2", 6.0, 708.84], ["TopMetal2", 2151.12, 708.84],
+    ["TopMetal2", 6.0, 798.84], ["TopMetal2", 2151.12, 798.84],
+    ["TopMetal2", 6.0, 888.84], ["TopMetal2", 2151.12, 888.84],
+    ["TopMetal2", 6.0, 978.84], ["TopMetal2", 2151.12, 978.84],
+    ["TopMetal2", 6.0, 1068.84], ["TopMetal2", 2151.12, 1068.84],
+    ["TopMetal2", 6.0, 1158.84], ["TopMetal2", 2151.12, 1158.84],
+    ["TopMetal2", 6.0, 1248.84], ["TopMetal2", 2151.12, 1248.84],
+    ["TopMetal2", 6.0, 1338.84], ["TopMetal2", 2151.12, 1338.84],
+    ["TopMetal2", 6.0, 1428.84], ["TopMetal2", 2151.12, 1428.84],
+    ["TopMetal2", 6.0, 1518.84], ["TopMetal2", 2151.12, 1518.84],
+    ["TopMetal2", 6.0, 1608.84], ["TopMetal2", 2151.12, 1608.84],
+    ["TopMetal2", 6.0, 1698.84], ["TopMetal2", 2151.12, 1698.84],
+    ["TopMetal2", 6.0, 1788.84], ["TopMetal2", 2151.12, 1788.84],
+    ["TopMetal2", 6.0, 1878.84], ["TopMetal2", 2151.12, 1878.84],
+    ["TopMetal2", 6.0, 1968.84], ["TopMetal2", 2151.12, 1968.84],
+    ["TopMetal2", 6.0, 2058.84], ["TopMetal2", 2151.12, 2058.84],
+    ["TopMetal2", 6.0, 2148.84], ["TopMetal2", 2151.12, 2148.84],
+    ["TopMetal2", 6.0, 2238.84], ["TopMetal2", 2151.12, 2238.84],
+    ["TopMetal2", 6.0, 2328.84], ["TopMetal2", 2151.12, 2328.84],
+    ["TopMetal2", 6.0, 2418.84], ["TopMetal2", 2151.12, 2418.84],
+    ["TopMetal2", 6.0, 2508.84], ["TopMetal2", 2151.12, 2508.84],
+    ["TopMetal2", 6.0, 2598.84], ["TopMetal2", 2151.12, 2598.84],
 ]
 sources.VSS = [
-    ["TopMetal2", 6.0, 33.84], ["TopMetal2", 2158.8, 33.84],
-    ["TopMetal2", 6.0, 123.84], ["TopMetal2", 2158.8, 123.84],
-    ["TopMetal2", 6.0, 213.84], ["TopMetal2", 2158.8, 213.84],
-    ["TopMetal2", 6.0, 303.84], ["TopMetal2", 2158.8, 303.84],
-    ["TopMetal2", 6.0, 393.84], ["TopMetal2", 2158.8, 393.84],
-    ["TopMetal2", 6.0, 483.84], ["TopMetal2", 2158.8, 483.84],
-    ["TopMetal2", 6.0, 573.84], ["TopMetal2", 2158.8, 573.84],
-    ["TopMetal2", 6.0, 663.84], ["TopMetal2", 2158.8, 663.84],
-    ["TopMetal2", 6.0, 753.84], ["TopMetal2", 2158.8, 753.84],
-    ["TopMetal2", 6.0, 843.84], ["TopMetal2", 2158.8, 843.84],
-    ["TopMetal2", 6.0, 933.84], ["TopMetal2", 2158.8, 933.84],
-    ["TopMetal2", 6.0, 1023.84], ["TopMetal2", 2158.8, 1023.84],
-    ["TopMetal2", 6.0, 1113.84], ["TopMetal2", 2158.8, 1113.84],
-    ["TopMetal2", 6.0, 1203.84], ["TopMetal2", 2158.8, 1203.84],
-    ["TopMetal2", 6.0, 1293.84], ["TopMetal2", 2158.8, 1293.84],
-    ["TopMetal2", 6.0, 1383.84], ["TopMetal2", 2158.8, 1383.84],
-    ["TopMetal2", 6.0, 1473.84], ["TopMetal2", 2158.8, 1473.84],
-    ["TopMetal2", 6.0, 1563.84], ["TopMetal2", 2158.8, 1563.84],
-    ["TopMetal2", 6.0, 1653.84], ["TopMetal2", 2158.8, 1653.84],
-    ["TopMetal2", 6.0, 1743.84], ["TopMetal2", 2158.8, 1743.84],
-    ["TopMetal2", 6.0, 1833.84], ["TopMetal2", 2158.8, 1833.84],
-    ["TopMetal2", 6.0, 1923.84], ["TopMetal2", 2158.8, 1923.84],
-    ["TopMetal2", 6.0, 2013.84], ["TopMetal2", 2158.8, 2013.84],
-    ["TopMetal2", 6.0, 2103.84], ["TopMetal2", 2158.8, 2103.84],
-    ["TopMetal2", 6.0, 2193.84], ["TopMetal2", 2158.8, 2193.84],
-    ["TopMetal2", 6.0, 2283.84], ["TopMetal2", 2158.8, 2283.84],
-    ["TopMetal2", 6.0, 2373.84], ["TopMetal2", 2158.8, 2373.84],
-    ["TopMetal2", 6.0, 2463.84], ["TopMetal2", 2158.8, 2463.84],
-    ["TopMetal2", 6.0, 2553.84], ["TopMetal2", 2158.8, 2553.84],
+    ["TopMetal2", 6.0, 33.84], ["TopMetal2", 2151.12, 33.84],
+    ["TopMetal2", 6.0, 123.84], ["TopMetal2", 2151.12, 123.84],
+    ["TopMetal2", 6.0, 213.84], ["TopMetal2", 2151.12, 213.84],
+    ["TopMetal2", 6.0, 303.84], ["TopMetal2", 2151.12, 303.84],
+    ["TopMetal2", 6.0, 393.84], ["TopMetal2", 2151.12, 393.84],
+    ["TopMetal2", 6.0, 483.84], ["TopMetal2", 2151.12, 483.84],
+    ["TopMetal2", 6.0, 573.84], ["TopMetal2", 2151.12, 573.84],
+    ["TopMetal2", 6.0, 663.84], ["TopMetal2", 2151.12, 663.84],
+    ["TopMetal2", 6.0, 753.84], ["TopMetal2", 2151.12, 753.84],
+    ["TopMetal2", 6.0, 843.84], ["TopMetal2", 2151.12, 843.84],
+    ["TopMetal2", 6.0, 933.84], ["TopMetal2", 2151.12, 933.84],
+    ["TopMetal2", 6.0, 1023.84], ["TopMetal2", 2151.12, 1023.84],
+    ["TopMetal2", 6.0, 1113.84], ["TopMetal2", 2151.12, 1113.84],
+    ["TopMetal2", 6.0, 1203.84], ["TopMetal2", 2151.12, 1203.84],
+    ["TopMetal2", 6.0, 1293.84], ["TopMetal2", 2151.12, 1293.84],
+    ["TopMetal2", 6.0, 1383.84], ["TopMetal2", 2151.12, 1383.84],
+    ["TopMetal2", 6.0, 1473.84], ["TopMetal2", 2151.12, 1473.84],
+    ["TopMetal2", 6.0, 1563.84], ["TopMetal2", 2151.12, 1563.84],
+    ["TopMetal2", 6.0, 1653.84], ["TopMetal2", 2151.12, 1653.84],
+    ["TopMetal2", 6.0, 1743.84], ["TopMetal2", 2151.12, 1743.84],
+    ["TopMetal2", 6.0, 1833.84], ["TopMetal2", 2151.12, 1833.84],
+    ["TopMetal2", 6.0, 1923.84], ["TopMetal2", 2151.12, 1923.84],
+    ["TopMetal2", 6.0, 2013.84], ["TopMetal2", 2151.12, 2013.84],
+    ["TopMetal2", 6.0, 2103.84], ["TopMetal2", 2151.12, 2103.84],
+    ["TopMetal2", 6.0, 2193.84], ["TopMetal2", 2151.12, 2193.84],
+    ["TopMetal2", 6.0, 2283.84], ["TopMetal2", 2151.12, 2283.84],
+    ["TopMetal2", 6.0, 2373.84], ["TopMetal2", 2151.12, 2373.84],
+    ["TopMetal2", 6.0, 2463.84], ["TopMetal2", 2151.12, 2463.84],
+    ["TopMetal2", 6.0, 2553.84], ["TopMetal2", 2151.12, 2553.84],
 ]
 
 # The memory release as the kit set-up installs it, without the withdrawn shape
@@ -139,6 +139,18 @@ sdc = ["constraints/gadulka_sac/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gadulka_sac/shift.sdc"]
+
+# AXI4-Lite responses are OKAY or SLVERR, which differ in bit 1 alone
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+# The registers are 32-bit words, addressed by bits 11 to 2
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits 1 and 0 select nothing"
 
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -82,3 +82,53 @@ set sync_first_stage {*first_stage*}
 # Placement
 set place_density 0.70
 set tie_fanout 8
+
+# Clock tree: the cells' fanout limit of 8 binds the tree too. The root's buffers stand at most
+# 40 rows apart, the least spacing the builder takes.
+set port_buffer sg13g2_buf_2
+set clock_gate_master sg13g2_slgcp_1
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_small_buffer sg13g2_buf_2
+set cts_cluster_size 8
+set cts_cluster_diameter 120
+set cts_buffer_distance 151.2
+set cts_max_skew 0.15
+# Delay at the root of clk_axi: cell, its delay at the slow corner (ns), most cells, distance from the
+# port (um), and every nth register timed for the trees' mean arrival
+set axi_delay_cell sg13g2_buf_2
+set axi_delay_step 0.1
+set axi_delay_limit 60
+set axi_delay_inset 20.0
+set clock_sample 5
+set sram_clock_pins {A_CLK clk_core B_CLK clk_host}
+set sram_port_inputs {A_CLK {A_DIN* A_ADDR* A_MEN A_WEN} B_CLK {B_ADDR* B_MEN B_REN}}
+set sram_port_outputs {A_CLK {} B_CLK {B_DOUT*}}
+# Tree nets for a macro clock pin: the reach of a near one (um), a rough delay of the wire to the pin
+# and the time that each um of wire counts against a net (ns per um), and how many are tried of each kind
+set sram_clock_reach 300.0
+set sram_clock_wire_delay 0.0005
+set sram_clock_wire_penalty 0.0001
+set sram_clock_trials 6
+
+# Timing repair after the tree, at the slow and fast corners. The SRAM inputs hold 0.85 to 1.03 ns
+# at the slow corner, so every path into them needs delay cells, and they keep 0.1 ns of hold margin
+# for the routes. It is added to the constraints' 0.05 ns of hold uncertainty at the macros' clock
+# pins alone, because the same margin everywhere delays clock gate enables that have little setup
+# slack to give.
+set repair_corners {slow fast}
+set setup_margin 0.1
+set hold_margin 0.03
+set hold_uncertainty 0.05
+set sram_hold_margin 0.1
+
+# Routing
+set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.3 Metal5 0.3}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set route_hold_margin 0.03
+set route_setup_limit -0.1
+
+# Fill cells, without decap
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -1,0 +1,45 @@
+# Top-level fill and final database
+
+source flow/lib.tcl
+source flow/gadulka_sac/settings.tcl
+source flow/gadulka_sac/top_lib.tcl
+source flow/gadulka_sac/late_lib.tcl
+stage_begin final
+set ::clock_tree_built 1
+load_top_corners route $repair_corners
+run_hook parasitics
+set_propagated_clock [all_clocks]
+
+# Fill the rows with plain fill cells. Decap cells break the Metal1 spacing rule M1.b.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Check every instance on both supplies
+set open 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open
+            if {$open <= 10} {
+                puts "== open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+}
+if {$open} {
+    error "$open supply pins are open"
+}
+
+# Save before extraction, which drops the router's patches
+report_utilization
+save_stage
+
+# Time the routed layout on extracted wires at both corners
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_sram_clocks $repair_corners
+report_partition_clocks $repair_corners
+report_clock_skew -digits 3
+report_stage_timing extracted

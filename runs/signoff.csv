@@ -19,6 +19,7 @@ gadulka_sac,wire_length_um,1.9158e+06
 gsac_anode,bench_events_per_cycle,4
 gsac_anode,bench_lock_update_cycles,141
 gsac_anode,bench_rmw_latency_cycles,4
+gsac_anode,bench_stream_words_per_host_cycle,1
 gsac_anode,cell_area_um2,306416
 gsac_anode,core_area_um2,1.12452e+06
 gsac_anode,die_area_um2,1.17035e+06

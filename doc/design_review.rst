@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by engineers who had no part in it, each working concrete cases through
 it step by step. Every fault below was shown with a failing case. The plan carries the fix, and the last column names
-the bench run or flow run that covers it. Bench runs are the plusargs of ``tb_gadulka_sac``.
+the bench run or flow run that covers it. Bench runs are the plusargs of ``tb_gadulka_sac``, and every one of them
+passes in the sign-off runs of both levels.
 
 First review
 ------------

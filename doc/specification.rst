@@ -258,3 +258,10 @@ Routing layers
 
 Partitions route signals on Metal1 to Metal5. The top also routes signals on Metal1 to Metal5 and uses TopMetal2 only
 for power.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 40a822b, after the first whole sign-off runs of both levels and after the testbench reached
+the coverage and mutant bars. Since then every change to ``rtl/`` needs a reason from a report, a review or a failing
+test, and its commit message names it.

@@ -13,7 +13,8 @@ help:
 	@echo "early-anode, check-floorplan-anode, report-anode, picture-anode, test-checks,"
 	@echo "cts-anode, route-anode, gds-anode, views-anode, signoff-anode, picture-routed-anode,"
 	@echo "synth-top, floorplan-top, place-top, timing-top, early-top, check-tm2-top, picture-top,"
-	@echo "flat-timing, measure-anode, measure-top, check-scan-anode, check-scan-top, check-xreset-top, ci"
+	@echo "flat-timing, measure-anode, measure-top, check-scan-anode, check-scan-top, check-xreset-top, ci,"
+	@echo "views-top, check-withdrawn-netlists, handoff, test-handoff, own-checks, signoff"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -64,3 +65,63 @@ ci: kit test-model test-checks signoff-sources-gsac_anode signoff-sources-gadulk
 	@echo "ci: every step passed"
 
 .PHONY: test-model ci
+
+# Withdrawn macro in every netlist of both levels: synthesis, each layout stage and the sign-off export
+LAYOUT_STAGES := setup floorplan scan_swap grid place scan_stitch clock repair route final
+LEVEL_NETLISTS = $(foreach level,gsac_anode gadulka_sac,build/$(level)/synth/$(level).v \
+    $(foreach stage,$(LAYOUT_STAGES),build/$(level)/$(stage).v) \
+    build/signoff/$(level)/layout/final.v build/signoff/$(level)/layout/final.pg.v)
+
+check-withdrawn-netlists:
+	python3 scripts/check_withdrawn.py $(LEVEL_NETLISTS)
+
+# Hand-off views of both levels, as the flows and sign-off runs last wrote them
+HANDOFF := build/handoff
+HANDOFF_LEVELS = --level gsac_anode $(ANODE) $(ANODE_VIEWS) $(ANODE_SIGNOFF) constraints/gsac_anode \
+    --level gadulka_sac $(TOP) $(TOP_VIEWS) build/signoff/gadulka_sac constraints/gadulka_sac
+
+handoff:
+	python3 scripts/handoff.py --out $(HANDOFF) --kit kit/install_kit.py $(HANDOFF_LEVELS)
+
+# The hand-off must refuse a top without its views
+test-handoff:
+	@echo "test-handoff: a hand-off without the top's LEF and Liberty must fail"
+	@rm -rf build/checks/handoff_tests
+	@mkdir -p build/checks/handoff_tests/no_views
+	@if python3 scripts/handoff.py --out build/checks/handoff_tests/handoff --kit kit/install_kit.py \
+	    $(subst $(TOP_VIEWS),build/checks/handoff_tests/no_views,$(HANDOFF_LEVELS)) \
+	    > build/checks/handoff_tests/no_views.out 2>&1; then \
+	    echo "test-handoff: FAIL, the hand-off passed"; exit 1; fi
+	@grep -q "FAIL, gadulka_sac LEF missing" build/checks/handoff_tests/no_views.out || { \
+	    cat build/checks/handoff_tests/no_views.out; echo "test-handoff: FAIL, no report of the missing LEF"; exit 1; }
+	@test ! -e build/checks/handoff_tests/handoff || { echo "test-handoff: FAIL, a partial hand-off was left"; exit 1; }
+	@echo "test-handoff: pass, the hand-off was refused: $$(grep -m1 'LEF missing' build/checks/handoff_tests/no_views.out)"
+
+.PHONY: check-withdrawn-netlists handoff test-handoff
+
+# Own checks of both levels after sign-off, in order, up to the first failure
+OWN_CHECKS := check-scan-anode check-scan-top check-xreset-top check-xreset-anode flat-timing measure-anode \
+    measure-top check-tm2-top check-withdrawn-netlists handoff
+
+own-checks:
+	@for check in $(OWN_CHECKS); do \
+	    echo "own-checks: $$check"; \
+	    $(MAKE) --no-print-directory $$check || { \
+	        echo "own-checks: FAIL at $$check, the checks after it were not run"; exit 1; }; \
+	done
+	@echo "own-checks: every check passed"
+
+# Both levels from a clean checkout: the kit, each level to GDS and views, the partition first, then
+# sign-off of each level and the own checks. Each step runs in a make of its own, because the top's
+# synthesis takes the partition's timing view only if it exists when the makefile is read.
+SIGNOFF_STEPS := kit gds-anode views-anode gds-top views-top signoff-anode signoff-top own-checks
+
+signoff:
+	@for step in $(SIGNOFF_STEPS); do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || { \
+	        echo "signoff: FAIL at $$step, the steps after it were not run"; exit 1; }; \
+	done
+	@echo "signoff: both levels built, signed off and checked"
+
+.PHONY: own-checks signoff

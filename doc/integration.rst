@@ -8,7 +8,15 @@ specified in *Gadulka-SAC interface*, and the structure and floorplan in *Gadulk
 Hand-off views
 --------------
 
-``make handoff`` rebuilds every view from a clean checkout (it runs the whole flow of both levels).
+You receive the views of both levels in ``build/handoff``. ``make signoff`` builds both levels from a clean
+checkout, signs each off and runs the project's own checks, the last of which is ``make handoff``. ``make handoff``
+alone collects the views as the flows and the sign-off runs last wrote them, and rebuilds nothing. It fails, and
+leaves the previous hand-off in place, if an item is missing, if a view is older than its level's routed database, or
+if a netlist names the withdrawn macro. ``build/handoff/manifest.tsv`` lists every file with its level, kind, corner,
+source and SHA-256.
+
+The paths below are relative to ``build/handoff``. CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C``.
 
 .. list-table::
    :header-rows: 1
@@ -17,26 +25,42 @@ Hand-off views
      - Partition ``gsac_anode``
      - Top ``gadulka_sac``
    * - GDS
-     - ``build/gsac_anode/final.gds``
-     - ``build/gadulka_sac/final.gds``, with the partitions and the SRAMs merged in
-   * - LEF
-     - ``build/gsac_anode/views/gsac_anode.lef``
-     - ``build/gadulka_sac/views/gadulka_sac.lef``
+     - ``gsac_anode/gsac_anode.gds``
+     - ``gadulka_sac/gadulka_sac.gds``, with the partitions and the SRAMs merged in
+   * - LEF abstract
+     - ``gsac_anode/gsac_anode.lef``
+     - ``gadulka_sac/gadulka_sac.lef``
    * - Liberty timing model
-     - ``build/gsac_anode/views/gsac_anode_{slow_1p08V_125C,typ_1p20V_25C,fast_1p32V_m40C}.lib``
-     - ``build/gadulka_sac/views/gadulka_sac_{...}.lib``
+     - ``gsac_anode/gsac_anode_CORNER.lib``
+     - ``gadulka_sac/gadulka_sac_CORNER.lib``
    * - netlist
-     - ``build/gsac_anode/final.v``
-     - ``build/gadulka_sac/final.v``
+     - ``gsac_anode/gsac_anode.v``
+     - ``gadulka_sac/gadulka_sac.v``
    * - SPEF
-     - ``build/signoff/gsac_anode/parasitics/CORNER.spef``
-     - ``build/signoff/gadulka_sac/parasitics/CORNER.spef``
+     - ``gsac_anode/gsac_anode_CORNER.spef``
+     - ``gadulka_sac/gadulka_sac_CORNER.spef``
    * - SDC
-     - ``constraints/gsac_anode/func.sdc``, ``shift.sdc``
-     - ``constraints/gadulka_sac/func.sdc``, ``shift.sdc``
+     - ``constraints/gsac_anode/func.sdc`` and ``shift.sdc``, with the files they source
+     - ``constraints/gadulka_sac/func.sdc`` and ``shift.sdc``, with the files they source
    * - kit set-up script
-     - ``kit/install_kit.py``
+     - ``kit/install_kit.py``, for both levels
      -
+
+The GDS and the netlist come from each level's routed layout. The netlist contains the fill cells. The LEF abstract
+obstructs every layer that its level uses over the whole block, and carries the supply pins (TopMetal1 straps for the partition,
+TopMetal2 straps for the top). Each Liberty model is written from the routed database with extracted wires, one
+corner to a session, under the functional clocks and the port budgets below. The inputs have no driving cell in the
+models, so your own drivers are added at chip level. The top's models hold ``test_mode`` low and keep the arcs of
+``scan_en``. Exceptions with ``-through`` or ``-to`` are not carried into a model, so a model can be slightly
+pessimistic.
+
+The SPEF files come from the sign-off run of the level when that run extracted exactly the layout handed over, which
+is the case when its copy of the DEF is identical to the flow's. Otherwise the flow's own extraction is handed over
+under each corner's name. It has a single RC corner. The manifest's source column says which one you have.
+
+The SDC files source each other by paths from the hand-off folder, so read them with ``build/handoff`` as the working
+directory. They also source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which is not included. The
+manifest lists it with its SHA-256, and you must provide the same file.
 
 Memory release
 --------------

@@ -2,7 +2,9 @@
 
 TOP := build/gadulka_sac
 TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gadulka_sac.json"))["files"]))')
-TOP_SDC := $(sort $(wildcard constraints/gadulka_sac/*.sdc))
+# The views' constraints are read after layout alone, so a change to them reruns no layout stage
+TOP_VIEWS_SDC := constraints/gadulka_sac/views.sdc
+TOP_SDC := $(filter-out $(TOP_VIEWS_SDC),$(sort $(wildcard constraints/gadulka_sac/*.sdc)))
 TOP_FLOW := flow/lib.tcl flow/gadulka_sac/settings.tcl flow/gadulka_sac/top_lib.tcl
 TOP_PLACED := $(TOP)/scan_stitch
 
@@ -124,6 +126,20 @@ test-check-gds-top: $(TOP_FINAL).odb
 	    echo "test-check-gds-top: FAIL, the merge passed"; exit 1; fi
 	@grep -m1 "gds: FAIL" $(TOP)/gds_test.log
 	@echo "test-check-gds-top: pass, the merge was refused"
+
+# Views for the chip, each corner in a session of its own
+TOP_VIEWS := $(TOP)/views
+views-top: $(TOP_VIEWS)/gadulka_sac.lef
+
+$(TOP)/views.inputs: $(TOP_FINAL).odb FORCE
+	@python3 scripts/stage_inputs.py $@ $(TOP_FINAL).odb $(TOP_LATE_FLOW) flow/gadulka_sac/views.tcl $(TOP_SDC) $(TOP_VIEWS_SDC) \
+	    $(ANODE_VIEWS)/gsac_anode_slow_1p08V_125C.lib $(ANODE_VIEWS)/gsac_anode_typ_1p20V_25C.lib $(ANODE_FAST_LIB)
+
+$(TOP_VIEWS)/gadulka_sac.lef: $(TOP)/views.inputs
+	for corner in fast typical slow; do \
+	    CORNER=$$corner $(LAYOUT) -log $(TOP)/views.$$corner.log flow/gadulka_sac/views.tcl; done
+
+.PHONY: views-top
 
 # Whole sign-off of the top. Only one whole run may go at a time on the machine. SIGNOFF_TOP_ARGS=--record
 # writes the run's figures to runs/signoff.csv.

@@ -1,0 +1,41 @@
+# Top-level views
+
+source flow/lib.tcl
+source flow/gadulka_sac/settings.tcl
+source flow/gadulka_sac/top_lib.tcl
+source flow/gadulka_sac/late_lib.tcl
+set corner $::env(CORNER)
+stage_begin views.$corner
+set views $build/views
+file mkdir $views
+
+# Load one corner alone, with the partition's view of that corner. With several corners in one session
+# every model would get the slow corner's clock to output.
+set sdc constraints/gadulka_sac/views.sdc
+set ::clock_tree_built 1
+load_top_corners final [list $corner]
+set_propagated_clock [all_clocks]
+
+# Extract, and read the wires back. Timing sees the extraction only through a SPEF.
+extract_parasitics -ext_model_file $rcx_rules
+set spef $views/extracted.$corner.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Write the timing model under another name first, so that a reader never sees half a file
+lassign [dict get $::corner_views $corner] cells
+set model $views/${design}_$cells.lib
+write_timing_model -library_name ${design}_$cells -cell_name $design $model.part
+file rename -force $model.part $model
+puts "== $model written"
+
+# Write the abstract once, from the slow session. Its VDD and VSS pins are the TopMetal2 straps,
+# which the grid made the block's supply pins.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.part.lef
+    file rename -force $views/$design.part.lef $views/$design.lef
+    puts "== $views/$design.lef written"
+}

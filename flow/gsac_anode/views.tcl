@@ -14,6 +14,12 @@ load_stage final [list $corner]
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rcx_rules
 
+# Read the extracted wires back, because timing sees them only through a SPEF
+set spef $views/${design}_$corner.spef
+write_spef $spef
+read_spef $spef
+file delete $spef
+
 # Write the timing model, and the abstract once, from the slow session. Each file is written under
 # another name first, because the top's runs may read the views at any time.
 lassign [dict get $::corner_views $corner] cells

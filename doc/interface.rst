@@ -206,6 +206,8 @@ Each push commits exactly one coefficient set. The stamps after a push are conve
 commit, which comes within 256 cycles of the push strobe. The front end leaves at least 256 cycles without stamps
 after each push, so at full rate no stamp is dropped. A push strobe during that gap, or stamps that arrive before the
 commit, are still handled exactly: the anode's FIFO holds them until the commit, and drops stamps only once it is full.
+A push that finds the FIFO full waits for the next free entry, and stamps are dropped and counted while it waits,
+because they belong behind it. Up to 15 pushes can wait so.
 
 The throughput is one stamp per cycle on every anode at once, with no stall, for any ``FIFO_DEPTH`` from 16 to 64.
 

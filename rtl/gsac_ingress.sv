@@ -27,6 +27,7 @@ module gsac_ingress #(
   localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH + 1);
   localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(FIFO_DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0] STAMP_LIMIT = COUNT_WIDTH'(FIFO_DEPTH - 2);
+  localparam logic [COUNT_WIDTH-1:0] FULL = COUNT_WIDTH'(FIFO_DEPTH);
 
   // Register the pins
   logic        pin_valid;
@@ -57,15 +58,49 @@ module gsac_ingress #(
   end
 
   // Admit every push, stamps with room to spare
+  // A push that finds the FIFO full waits in a count and takes the next free entry. Stamps are refused
+  // meanwhile, because they belong behind that push.
   logic [COUNT_WIDTH-1:0] count;
+  logic [3:0]             waiting_pushes;
+  logic                   full;
+  logic                   push_waits;
+  logic                   push_write;
   logic                   room;
   logic                   accept;
   logic                   write;
 
+  assign full = count == FULL;
+  assign push_waits = waiting_pushes != 4'd0;
+  assign push_write = (pin_push | push_waits) & ~full;
   assign room = count <= STAMP_LIMIT;
-  assign accept = pin_valid & acq_enable & cal_valid & armed & room;
-  assign write = pin_push | accept;
+  assign accept = pin_valid & acq_enable & cal_valid & armed & room & ~push_waits;
+  assign write = push_write | accept;
   assign drop = pin_valid & ~accept;
+
+  // Count the pushes that wait for an entry
+  logic waiting_clk;
+  logic push_joins;
+  logic push_leaves;
+
+  assign push_joins = pin_push & (full | push_waits) & (waiting_pushes != 4'hF);
+  assign push_leaves = push_waits & ~full;
+
+  gsac_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (push_joins ^ push_leaves),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting_pushes <= '0;
+    end else if (push_joins) begin
+      waiting_pushes <= waiting_pushes + 4'd1;
+    end else begin
+      waiting_pushes <= waiting_pushes - 4'd1;
+    end
+  end
 
   // Store entries
   logic [POINTER_WIDTH-1:0] write_pointer;
@@ -90,7 +125,7 @@ module gsac_ingress #(
         entry_stamp[i] <= 1'b0;
         entry_time[i] <= '0;
       end else begin
-        entry_push[i] <= pin_push;
+        entry_push[i] <= push_write;
         entry_stamp[i] <= accept;
         entry_time[i] <= pin_time;
       end

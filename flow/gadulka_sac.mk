@@ -62,8 +62,8 @@ early-top: $(TOP)/synth/gadulka_sac.v
 	    --out build/signoff/gadulka_sac.early
 
 # TopMetal2 spacing of the grid, and its check on a layout that must fail
-check-tm2-top: $(TOP)/grid.def
-	python3 scripts/check_tm2_spacing.py $(TOP)/grid.def --lef build/kit/lef/sg13g2_tech.lef
+check-tm2-top: $(TOP)/final.def
+	python3 scripts/check_tm2_spacing.py $(TOP)/final.def --lef build/kit/lef/sg13g2_tech.lef
 
 test-check-tm2:
 	@echo "test-check-tm2: two wide TopMetal2 straps 3 um apart over 250 um must fail"

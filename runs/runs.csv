@@ -17,3 +17,4 @@ anode-09,final,1.230,0.000,-0.074,0,0,312331,15801
 anode-10,final,1.116,0.000,0.028,0,0,306416,15689
 top-07,final,0.927,0.000,0.087,0,0,355927,19182
 top-08,final,0.874,0.000,0.089,0,0,356856,19240
+anode-11,signoff,0.765,0.000,0.119,0,0,308141,15292

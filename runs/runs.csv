@@ -18,3 +18,4 @@ anode-10,final,1.116,0.000,0.028,0,0,306416,15689
 top-07,final,0.927,0.000,0.087,0,0,355927,19182
 top-08,final,0.874,0.000,0.089,0,0,356856,19240
 anode-11,signoff,0.765,0.000,0.119,0,0,308141,15292
+top-09,signoff,1.001,0.000,0.063,0,0,356599,19081

@@ -49,7 +49,9 @@ First review
        every partition hangs. A commit that comes before its marker leaves the FIFO is missed.
      - medium
      - The push is a flag on the FIFO entry. A stamp needs two free entries. Partitions count pushes and commits. The
-       top commits once per push, with a time-out that sets a status bit.
+       top commits once per push, with a time-out that sets a status bit. The testbench later showed that a second
+       push into a full FIFO still overwrote an entry, so a push that finds the FIFO full now waits for the next
+       free entry (run anode-11).
      - bench ``test=push_fifo``
    * - R6
      - ``rst_host_n`` alone during readout returns the read pointer to 0 while the write pointer stays at 550, so the

@@ -9,7 +9,7 @@ include tools/checks.mk
 include $(sort $(wildcard flow/*.mk))
 
 help:
-	@echo "kit, synth-anode, floorplan-anode, place-anode, ci-flow-anode, eqcheck-anode,"
+	@echo "kit, synth-anode, floorplan-anode, place-anode, ci-flow-anode, equivalence-anode,"
 	@echo "early-anode, check-floorplan-anode, report-anode, picture-anode, test-checks,"
 	@echo "cts-anode, route-anode, gds-anode, views-anode, signoff-anode, picture-routed-anode,"
 	@echo "synth-top, floorplan-top, place-top, timing-top, early-top, check-tm2-top, picture-top,"
@@ -59,7 +59,7 @@ signoff-sources-%:
 
 # Everything a landing must pass
 ci: kit test-model test-checks signoff-sources-gsac_anode signoff-sources-gadulka_sac \
-    ci-flow-anode eqcheck-anode early-anode check-floorplan-anode \
+    ci-flow-anode equivalence-anode early-anode check-floorplan-anode \
     check-scan-anode test-check-scan-anode check-xreset-top check-xreset-anode test-check-xreset \
     test-flat-timing test-measure early-top
 	@echo "ci: every step passed"

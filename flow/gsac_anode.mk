@@ -103,7 +103,7 @@ $(ANODE)/ci_checks.ok: $(ANODE_PLACED).odb flow/gsac_anode/ci_checks.tcl $(ANODE
 	touch $@
 
 # Equivalence of the placed netlist with the RTL
-eqcheck-anode: $(ANODE_PLACED).odb
+equivalence-anode: $(ANODE_PLACED).odb
 	$(EQUIVALENCE) --top gsac_anode --netlist $(ANODE_PLACED).v --stages $(ANODE)/synth/stages \
 	    --out $(ANODE)/equivalence --lib build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    --lib build/kit/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -131,7 +131,7 @@ picture-anode: doc/gsac_anode_placed.png
 doc/gsac_anode_placed.png: $(ANODE_PLACED).odb flow/picture.tcl
 	DEF=$(ANODE_PLACED).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/picture.tcl
 
-.PHONY: synth-anode floorplan-anode place-anode ci-flow-anode eqcheck-anode early-anode \
+.PHONY: synth-anode floorplan-anode place-anode ci-flow-anode equivalence-anode early-anode \
     check-floorplan-anode test-check-floorplan picture-anode
 
 test-ci-checks: $(ANODE_PLACED).odb

@@ -81,7 +81,7 @@ Checks
   macros are legal and fixed, placement is legal, and every supply pin is connected.
 * ``make check-floorplan-anode``: 52.00% at the first placement, macros R0, MX, R0, MX, no cell in a halo, every
   signal pin on the south edge of the east column, two chains of 1,034 flops ending on ``u_ingress`` registers.
-* ``make eqcheck-anode``: the placed netlist equals the RTL, with ``scan_en`` and ``test_mode`` held at 0. A first
+* ``make equivalence-anode``: the placed netlist equals the RTL, with ``scan_en`` and ``test_mode`` held at 0. A first
   job that paired registers one to one ended with no answer, because synthesis drops constant bits of the product
   registers. With registers free the proof took about 10 s.
 * ``make early-anode``: lock, constrained, exceptions and sdc pass in both modes (SIGNOFF PARTIAL).

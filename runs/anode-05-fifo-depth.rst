@@ -98,5 +98,5 @@ Checks
 ------
 
 ``make check-floorplan-anode`` and ``make ci-flow-anode`` pass (51.96%, macros R0, MX, R0, MX, two chains of 1,420
-flops ending on ``u_ingress`` entries, every supply pin connected). ``make eqcheck-anode`` proves the placed netlist
+flops ending on ``u_ingress`` entries, every supply pin connected). ``make equivalence-anode`` proves the placed netlist
 equal to the RTL with ``scan_en`` and ``test_mode`` held at 0.

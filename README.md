@@ -21,8 +21,8 @@ for a failing testbench run and names it.
 What the sign-off left out, as it reports: the kit's extra DRC rules and the density rules at the top
 (`decks.extra_rules = false`, allowed over 10,000 cells), and 140 compare points of the partition's RTL check that
 rest on 20,000 random cycles rather than proof. Two mutants at the top survive because they need millions of events
-(a 2^24 overflow and a counter's saturation), and five others survive because no input can expose them; each is
-explained in the testbench records.
+(a 2^24 overflow and a counter's saturation), and six others, three at each level, change no output that any input
+can reach; *Verification* gives the reason for each.
 
 ## Targets and results
 
@@ -79,6 +79,7 @@ are listed in the [tools page](tools/README.rst). OpenROAD draws the pictures an
 | [Design review](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
 | [Anode partition floorplan](doc/floorplan_anode.rst) | the partition's outline, derived from its first synthesis |
 | [Reference model](doc/reference_model.rst) | the bit-exact model and the generated scenarios |
+| [Verification](doc/verification.rst) | the testbench runs, coverage, mutants and what is not covered |
 | [Flat timing and level figures](doc/checks.rst) | the project's own timing and measurement checks |
 | [Runs](runs/) | the run table and a record of each run that decided something |
 

@@ -39,47 +39,47 @@ see until a SPEF is read back, so their clock-to-output arcs lacked the wires (`
      - 16.63 mW, 0.044%
    * - mutants caught, all and control
      - 26 of 30, 19 of 20
-     - 27 of 30, 19 of 20
+     - 27 of 30, 20 of 20
 
-The whole sign-off run (``signoff run signoff/gsac_anode.toml --record``) says SIGNOFF PASS with 29 checks passed.
-Its first run failed only ``record``, because the power and the count of excepted endpoints had moved with the RTL;
-the second run recorded them. The drop is judged with ideal supplies at the partition's TopMetal1 pins, which the top
+The whole sign-off run says SIGNOFF PASS with 30 checks passed. The first run on this layout failed only ``record``,
+because the power and the count of excepted endpoints had moved with the RTL; a run with ``--record`` wrote them,
+and the last run, after the testbench's final change, compares them and passes. The drop is judged with ideal supplies at the partition's TopMetal1 pins, which the top
 feeds, so the top's own drop adds to it.
 
-Sign-off report (``signoff run signoff/gsac_anode.toml``)::
+Sign-off report of the last whole run, after the testbench's final change (``signoff run signoff/gsac_anode.toml``)::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
-    PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 1 s
-    PASS  size         2 of 2 items passed, 3 s
-    PASS  structure    6 of 6 items passed, 9 s
-    PASS  antenna      1 of 1 items passed, 18 s
-    PASS  placement    3 of 3 items passed, 23 s
-    PASS  grid         7 of 7 items passed, 28 s
-    PASS  parasitics   3 of 3 items passed, 59 s
-    PASS  equiv        6 of 6 items passed, 60 s
-    PASS  corners      12 of 12 items passed, 62 s
-    PASS  electrical   19 of 19 items passed, 62 s
-    PASS  bench        15 of 15 items passed, 62 s
-    PASS  slack        39 of 39 items passed, 62 s
-    PASS  crossings    4 of 4 items passed, 63 s
-    PASS  macros       7 of 7 items passed, 65 s
-    PASS  coverage     3 of 3 items passed, 102 s
-    PASS  exceptions   3 of 3 items passed, 106 s
-    PASS  clocks       10 of 10 items passed, 106 s
-    PASS  constrained  19 of 19 items passed, 106 s
-    PASS  sdc          20 of 20 items passed, 106 s
-    PASS  routing      6 of 6 items passed, 152 s
-    PASS  power        3 of 3 items passed, 176 s
-    PASS  rtl          7 of 7 items passed, 199 s
-    PASS  lvs          10 of 10 items passed, 221 s
-    PASS  ir           2 of 2 items passed, 255 s
-    PASS  gatesim      24 of 24 items passed, 258 s
-    PASS  mutants      2 of 2 items passed, 352 s
-    PASS  drc          3 of 3 items passed, 387 s
+    PASS  size         2 of 2 items passed, 2 s
+    PASS  placement    3 of 3 items passed, 5 s
+    PASS  structure    6 of 6 items passed, 7 s
+    PASS  antenna      1 of 1 items passed, 14 s
+    PASS  grid         7 of 7 items passed, 19 s
+    PASS  crossings    4 of 4 items passed, 39 s
+    PASS  bench        15 of 15 items passed, 49 s
+    PASS  parasitics   3 of 3 items passed, 50 s
+    PASS  macros       7 of 7 items passed, 50 s
+    PASS  equiv        6 of 6 items passed, 50 s
+    PASS  corners      12 of 12 items passed, 50 s
+    PASS  electrical   19 of 19 items passed, 50 s
+    PASS  slack        39 of 39 items passed, 57 s
+    PASS  coverage     3 of 3 items passed, 82 s
+    PASS  constrained  19 of 19 items passed, 103 s
+    PASS  clocks       10 of 10 items passed, 103 s
+    PASS  exceptions   3 of 3 items passed, 103 s
+    PASS  sdc          20 of 20 items passed, 103 s
+    PASS  routing      6 of 6 items passed, 131 s
+    PASS  power        3 of 3 items passed, 150 s
+    PASS  lvs          10 of 10 items passed, 174 s
+    PASS  ir           2 of 2 items passed, 212 s
+    PASS  rtl          7 of 7 items passed, 213 s
+    PASS  gatesim      24 of 24 items passed, 228 s
+    PASS  mutants      2 of 2 items passed, 319 s
+    PASS  drc          3 of 3 items passed, 384 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        1 of 1 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF PASS gsac_anode: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gsac_anode: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -44,38 +44,38 @@ modes at both corners. Its worst setup path (+0.764 ns at the slow corner) is in
 ``u_convert.active_c`` to ``u_convert.ct_high``; the worst hold is +0.058 ns at the fast corner. The first flat run,
 on the views without wires, had read -2.22 ns of setup and -0.87 ns of hold across the partition boundary.
 
-Sign-off report (``signoff run signoff/gadulka_sac.toml``)::
+Sign-off report of the last whole run, after the testbench's final change (``signoff run signoff/gadulka_sac.toml``)::
 
-    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 2 s
-    PASS  design       14 of 14 items passed, 3 s
-    PASS  placement    3 of 3 items passed, 6 s
-    PASS  structure    7 of 7 items passed, 10 s
-    PASS  antenna      1 of 1 items passed, 36 s
-    PASS  grid         7 of 7 items passed, 37 s
-    PASS  crossings    6 of 6 items passed, 44 s
-    PASS  bench        17 of 17 items passed, 44 s
-    PASS  equiv        6 of 6 items passed, 50 s
-    PASS  macros       11 of 11 items passed, 63 s
-    PASS  parasitics   3 of 3 items passed, 67 s
-    PASS  electrical   19 of 19 items passed, 68 s
-    PASS  coverage     3 of 3 items passed, 68 s
-    PASS  slack        45 of 45 items passed, 68 s
-    PASS  corners      12 of 12 items passed, 76 s
-    PASS  rtl          6 of 6 items passed, 150 s
-    PASS  clocks       22 of 22 items passed, 152 s
-    PASS  constrained  19 of 19 items passed, 154 s
-    PASS  exceptions   3 of 3 items passed, 157 s
-    PASS  sdc          22 of 22 items passed, 158 s
-    PASS  routing      6 of 6 items passed, 206 s
-    PASS  power        5 of 5 items passed, 231 s
-    PASS  gatesim      24 of 24 items passed, 242 s
-    PASS  ir           2 of 2 items passed, 252 s
-    PASS  lvs          11 of 11 items passed, 277 s
-    PASS  drc          3 of 3 items passed, 324 s
-    PASS  mutants      2 of 2 items passed, 383 s
+    PASS  placement    3 of 3 items passed, 7 s
+    PASS  grid         7 of 7 items passed, 15 s
+    PASS  antenna      1 of 1 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 29 s
+    PASS  design       14 of 14 items passed, 40 s
+    PASS  bench        17 of 17 items passed, 40 s
+    PASS  crossings    6 of 6 items passed, 40 s
+    PASS  equiv        6 of 6 items passed, 52 s
+    PASS  macros       11 of 11 items passed, 64 s
+    PASS  parasitics   3 of 3 items passed, 70 s
+    PASS  electrical   19 of 19 items passed, 72 s
+    PASS  slack        45 of 45 items passed, 72 s
+    PASS  corners      12 of 12 items passed, 74 s
+    PASS  coverage     3 of 3 items passed, 116 s
+    PASS  rtl          6 of 6 items passed, 176 s
+    PASS  constrained  19 of 19 items passed, 176 s
+    PASS  clocks       22 of 22 items passed, 178 s
+    PASS  exceptions   3 of 3 items passed, 181 s
+    PASS  sdc          22 of 22 items passed, 184 s
+    PASS  routing      6 of 6 items passed, 235 s
+    PASS  power        5 of 5 items passed, 245 s
+    PASS  ir           2 of 2 items passed, 272 s
+    PASS  gatesim      24 of 24 items passed, 281 s
+    PASS  lvs          11 of 11 items passed, 351 s
+    PASS  drc          3 of 3 items passed, 367 s
+    PASS  mutants      2 of 2 items passed, 442 s
     PASS  levels       1 of 1 items passed, 0 s
     PASS  goals        3 of 3 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run

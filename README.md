@@ -11,7 +11,7 @@ levels: four hardened `gsac_anode` partitions and the `gadulka_sac` top, with 18
 
 ## Status
 
-Both levels are signed off: the installed sign-off command says SIGNOFF PASS for `gsac_anode` (29 checks) and for
+Both levels are signed off: the installed sign-off command says SIGNOFF PASS for `gsac_anode` (30 checks) and for
 `gadulka_sac` (31 checks, including `levels`, which requires the partition's own passing run on the same GDS and
 RTL), with nothing open in `signoff/pending`. The figures below come from those runs (partition run anode-11, top
 run top-09, both on commit 1487011 of the RTL and flow) and from the project's own checks on the same layouts. The

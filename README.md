@@ -56,7 +56,7 @@ check, the scan shift and four-state reset simulations, and the self-tests of th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks above, about 25 minutes on 8 threads |
+| `make ci` | the landing checks above, about 11 minutes on 8 threads on an idle machine |
 | `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, the project's own checks and the hand-off |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the kit script in `build/handoff/` |
 | `make help` | every stage target |

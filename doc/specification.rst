@@ -213,6 +213,11 @@ gave 11,815 cells a partition and the top's own logic synthesized to 14,354, abo
 legal depth and so the nearest to 73,000, the first placement gives 13,881 cells a partition and 15,272 at the top,
 about 70,800 in all (runs anode-05 and top-03).
 
+The outlines were frozen with the RTL and are targets of sign-off (``die_area_um2``). The partition's die must stay
+between 1,164,000 and 1,176,000 um\ :sup:`2`, the die that 52% starting utilization gives (1,053.12 x 1,111.32 um,
+1,170,363 um\ :sup:`2`). The top's die must not exceed 5,736,000 um\ :sup:`2` (2,157.1 x 2,646.0 um, 5,707,687
+um\ :sup:`2`), the four partitions, channels of at most 40 um and the spine with half a percent of room.
+
 Floorplan
 ---------
 

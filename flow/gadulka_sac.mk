@@ -149,6 +149,13 @@ signoff-top: $(TOP_FINAL).gds
 	signoff run signoff/gadulka_sac.toml -j $(THREADS) -D anode_views=$(ANODE_VIEWS) $(SIGNOFF_TOP_ARGS) \
 	    --out build/signoff/gadulka_sac
 
+# The kit's extra DRC rules and density rules on the final GDS, in a run of its own
+drc-extra-top: $(TOP_FINAL).gds
+	signoff run signoff/gadulka_sac_drc.toml -j $(THREADS) -D anode_views=$(ANODE_VIEWS) --only drc \
+	    --out build/signoff/gadulka_sac.drc_extra
+
+.PHONY: drc-extra-top
+
 # Picture of the routed top
 picture-routed-top: doc/gadulka_sac_routed.png
 

@@ -16,6 +16,19 @@ CELLS = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.ref/sg13
 CHATTER = re.compile(r"^(- |FIGURE |.*: warning: )")
 
 
+def read_config(path):
+    """The configuration with the files that it includes, their lists added up."""
+    config = tomllib.loads(Path(path).read_text())
+    included = config.pop("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for key, value in read_config(name).items():
+            if isinstance(value, list):
+                config[key] = config.get(key, []) + value
+            else:
+                config.setdefault(key, value)
+    return config
+
+
 def run_name(words):
     return ",".join(re.sub(r"(?<==).*/", "", word[1:]) for word in words) or "default"
 
@@ -47,7 +60,7 @@ def main():
 
     # Collect the sources: RTL, kit cells, macro models, bench
     design = json.loads(Path(options.design).read_text())
-    config = tomllib.loads(Path(options.config).read_text())
+    config = read_config(options.config)
     bench = design["bench"]
     models = [model for macro in config.get("macro", []) for model in macro.get("model", [])]
     sources = [*design["files"], str(CELLS / "sg13g2_udp.v"), str(CELLS / "sg13g2_stdcell.v"), *models, *bench["files"]]

@@ -131,13 +131,26 @@ test-check-gds-top: $(TOP_FINAL).odb
 TOP_VIEWS := $(TOP)/views
 views-top: $(TOP_VIEWS)/gadulka_sac.lef
 
-$(TOP)/views.inputs: $(TOP_FINAL).odb FORCE
+# The sign-off's extraction of the final layout at each corner, which the views read
+TOP_RC := $(TOP)/rc
+$(TOP)/rc.inputs: $(TOP_FINAL).odb FORCE
+	@python3 scripts/stage_inputs.py $@ $(TOP_FINAL).def signoff/gadulka_sac.toml signoff/gadulka_sac.base.toml \
+	    signoff/gadulka_sac.limits.toml $(ANODE_LEF)
+
+$(TOP_RC)/parasitics/slow_1p08V_125C.spef: $(TOP)/rc.inputs
+	signoff run signoff/gadulka_sac.toml -j $(THREADS) -D anode_views=$(ANODE_VIEWS) --only parasitics --out $(TOP_RC) \
+	    > $(TOP)/rc.log 2>&1 || { tail -5 $(TOP)/rc.log; exit 1; }
+	grep "^PASS  parasitics" $(TOP)/rc.log
+
+$(TOP)/views.inputs: $(TOP_FINAL).odb $(TOP_RC)/parasitics/slow_1p08V_125C.spef FORCE
 	@python3 scripts/stage_inputs.py $@ $(TOP_FINAL).odb $(TOP_LATE_FLOW) flow/gadulka_sac/views.tcl $(TOP_SDC) $(TOP_VIEWS_SDC) \
-	    $(ANODE_VIEWS)/gsac_anode_slow_1p08V_125C.lib $(ANODE_VIEWS)/gsac_anode_typ_1p20V_25C.lib $(ANODE_FAST_LIB)
+	    $(ANODE_VIEWS)/gsac_anode_slow_1p08V_125C.lib $(ANODE_VIEWS)/gsac_anode_typ_1p20V_25C.lib $(ANODE_FAST_LIB) \
+	    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(TOP_RC)/parasitics/$(corner).spef)
 
 $(TOP_VIEWS)/gadulka_sac.lef: $(TOP)/views.inputs
 	for corner in fast typical slow; do \
-	    CORNER=$$corner $(LAYOUT) -log $(TOP)/views.$$corner.log flow/gadulka_sac/views.tcl; done
+	    CORNER=$$corner VIEWS_PARASITICS=$(TOP_RC)/parasitics $(LAYOUT) -log $(TOP)/views.$$corner.log \
+	    flow/gadulka_sac/views.tcl; done
 
 .PHONY: views-top
 

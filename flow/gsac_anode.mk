@@ -61,13 +61,25 @@ $(ANODE)/final.gds: $(ANODE)/gds.inputs
 	grep "^stream:" $(ANODE)/gds.log
 	mv $(ANODE)/final.part.gds $@
 
+# The sign-off's extraction of the final layout at each corner, which the views read
+ANODE_RC := $(ANODE)/rc
+$(ANODE)/rc.inputs: $(ANODE)/final.odb FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def signoff/gsac_anode.toml signoff/gsac_anode.limits.toml
+
+$(ANODE_RC)/parasitics/slow_1p08V_125C.spef: $(ANODE)/rc.inputs
+	signoff run signoff/gsac_anode.toml -j $(THREADS) --only parasitics --out $(ANODE_RC) > $(ANODE)/rc.log 2>&1 || { \
+	    tail -5 $(ANODE)/rc.log; exit 1; }
+	grep "^PASS  parasitics" $(ANODE)/rc.log
+
 # Views, each corner in a session of its own
-$(ANODE)/views.inputs: $(ANODE)/final.odb FORCE
-	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.odb $(ANODE_FLOW) flow/gsac_anode/views.tcl $(ANODE_SDC)
+$(ANODE)/views.inputs: $(ANODE)/final.odb $(ANODE_RC)/parasitics/slow_1p08V_125C.spef FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.odb $(ANODE_FLOW) flow/gsac_anode/views.tcl $(ANODE_SDC) \
+	    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(ANODE_RC)/parasitics/$(corner).spef)
 
 $(ANODE)/views/gsac_anode.lef: $(ANODE)/views.inputs
 	for corner in fast typical slow; do \
-	    CORNER=$$corner $(LAYOUT) -log $(ANODE)/views.$$corner.log flow/gsac_anode/views.tcl; done
+	    CORNER=$$corner VIEWS_PARASITICS=$(ANODE_RC)/parasitics $(LAYOUT) -log $(ANODE)/views.$$corner.log \
+	    flow/gsac_anode/views.tcl; done
 
 # Whole sign-off, redone when the layout, the sign-off files or the design's sources change.
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.

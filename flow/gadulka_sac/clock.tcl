@@ -137,8 +137,9 @@ foreach entry $sram_clocks {
         $iterm connect $net
         estimate_parasitics -placement
         set at [lindex [clock_arrivals $sta_pin $clock slow] 0]
+        set slew [get_property $sta_pin slew_max]
         $iterm disconnect
-        if {$at eq "-"} continue
+        if {$at eq "-" || $slew > $sram_clock_max_slew} continue
         set score [expr {abs($at - $target) + $sram_clock_wire_penalty * $distance}]
         if {$best eq "" || $score < $best_score} {
             set best $net
@@ -146,6 +147,9 @@ foreach entry $sram_clocks {
             set best_offset [expr {abs($at - $target)}]
             set best_distance $distance
         }
+    }
+    if {$best eq ""} {
+        error "no net of $clock reaches [$macro getName]/$pin within [format %.2f $sram_clock_max_slew] ns of slew"
     }
     $iterm connect $best
     puts [format "== %s/%s on %s, %.1f um from its driver, %.3f ns off the registers' %.3f ns" \

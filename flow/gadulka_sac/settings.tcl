@@ -110,6 +110,9 @@ set sram_clock_reach 300.0
 set sram_clock_wire_delay 0.0005
 set sram_clock_wire_penalty 0.0001
 set sram_clock_trials 6
+# Slew at a stream macro's clock pin at the slow corner, as estimated after the tree. The pins' limit
+# is 0.6 ns, and a net estimated at 0.5 ns read 0.58 ns once routed.
+set sram_clock_max_slew 0.42
 
 # Timing repair after the tree, at the slow and fast corners. The SRAM inputs hold 0.85 to 1.03 ns
 # at the slow corner, so every path into them needs delay cells, and they keep 0.1 ns of hold margin

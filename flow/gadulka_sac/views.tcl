@@ -16,17 +16,13 @@ set ::clock_tree_built 1
 load_top_corners final [list $corner]
 set_propagated_clock [all_clocks]
 
-# Extract, and read the wires back. Timing sees the extraction only through a SPEF.
-extract_parasitics -ext_model_file $rcx_rules
-set spef $views/extracted.$corner.spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+# Read the sign-off extraction of this corner, which is scaled by corner, unlike the flow's own
+lassign [dict get $::corner_views $corner] cells
+read_spef $::env(VIEWS_PARASITICS)/$cells.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Write the timing model under another name first, so that a reader never sees half a file
-lassign [dict get $::corner_views $corner] cells
 set model $views/${design}_$cells.lib
 write_timing_model -library_name ${design}_$cells -cell_name $design $model.part
 file rename -force $model.part $model

@@ -12,17 +12,14 @@ set sdc $views_sdc
 set ::clock_tree_built 1
 load_stage final [list $corner]
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $rcx_rules
 
-# Read the extracted wires back, because timing sees them only through a SPEF
-set spef $views/${design}_$corner.spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+# Read the sign-off extraction of this corner. The flow's own extraction has no corner scaling and
+# gave clock-to-output arcs up to 0.2 ns faster at the slow corner than flat timing across both levels.
+lassign [dict get $::corner_views $corner] cells
+read_spef $::env(VIEWS_PARASITICS)/$cells.spef
 
 # Write the timing model, and the abstract once, from the slow session. Each file is written under
 # another name first, because the top's runs may read the views at any time.
-lassign [dict get $::corner_views $corner] cells
 set model $views/${design}_$cells.lib
 write_timing_model -library_name ${design}_$cells -cell_name $design $model.part
 file rename -force $model.part $model

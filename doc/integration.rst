@@ -5,6 +5,13 @@ This page is for the engineer who places Gadulka-SAC in the acquisition chip. It
 block is clocked, reset, powered and tested, and what you must provide around it. The ports and registers are
 specified in *Gadulka-SAC interface*, and the structure and floorplan in *Gadulka-SAC specification*.
 
+The tables under ``doc/generated`` are written from the final layouts and the sign-off runs of both levels by
+``make integration-figures ANODE_RUN=NAME TOP_RUN=NAME``, where each name is the run record of a passing sign-off
+run. The heading of each table names its runs, and the file names the commit. The target refuses to write anything if
+a sign-off run judged a layout, view or constraint file other than the one in the build, if a figure that it reads is
+missing, or if its own timing sessions disagree with sign-off on the mean clock arrival by more than 10 ps.
+``make test-integration-figures`` shows it refusing a report without a field and a report of another layout.
+
 Hand-off views
 --------------
 
@@ -47,10 +54,10 @@ The paths below are relative to ``build/handoff``. CORNER is ``slow_1p08V_125C``
      -
 
 The GDS and the netlist come from each level's routed layout. The netlist contains the fill cells. The LEF abstract
-obstructs every layer that its level uses over the whole block, and carries the supply pins (TopMetal1 straps for the partition,
-TopMetal2 straps for the top). Each Liberty model is written from the routed database with extracted wires, one
-corner to a session, under the functional clocks and the port budgets below. The inputs have no driving cell in the
-models, so your own drivers are added at chip level. The top's models hold ``test_mode`` low and keep the arcs of
+obstructs every layer that its level uses over the whole block, and carries the supply pins (TopMetal1 straps for the
+partition, TopMetal2 straps for the top). Each Liberty model is written from the routed database with extracted wires,
+one corner to a session, under the functional clocks and the port budgets below. The inputs have no driving cell in
+the models, so your own drivers are added at chip level. The top's models hold ``test_mode`` low and keep the arcs of
 ``scan_en``. Exceptions with ``-through`` or ``-to`` are not carried into a model, so a model can be slightly
 pessimistic.
 
@@ -58,9 +65,22 @@ The SPEF files come from the sign-off run of the level when that run extracted e
 is the case when its copy of the DEF is identical to the flow's. Otherwise the flow's own extraction is handed over
 under each corner's name. It has a single RC corner. The manifest's source column says which one you have.
 
-The SDC files source each other by paths from the hand-off folder, so read them with ``build/handoff`` as the working
-directory. They also source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which is not included. The
-manifest lists it with its SHA-256, and you must provide the same file.
+The hand-off carries stand-alone SDCs for each level and mode, described in their own section below.
+
+Layers over each level
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table follows from the final run.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The section follows from the final run.
+
+Partition timing model against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table follows from the final run.
 
 Memory release
 --------------
@@ -70,6 +90,27 @@ script installs the memory release into ``build/kit`` without the withdrawn RM_I
 every flow step reads the kit from there only. ``scripts/check_withdrawn.py`` fails on any netlist that names the
 withdrawn macro, and the flows run it on every netlist they write. Run the set-up script in your own build too, so
 that nothing at chip level can instantiate the withdrawn shape.
+
+Kit set-up in a chip build
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The script takes the SRAM release from ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram`` and the standard cells from the
+OpenROAD flow's platform copy in ``$FLOW_HOME/platforms/ihp-sg13g2``, so that your chip reads the same cell views as
+the block was signed off with. Set both variables to your installation and give the script a folder of your build:
+
+.. code-block:: sh
+
+   PDK_ROOT=PDK FLOW_HOME=FLOW python3 kit/install_kit.py --out CHIP_BUILD/kit
+
+It installs into ``CHIP_BUILD/kit.new`` first and swaps the folder in only when every check passes, so a failed run
+leaves the previous kit in place. It exits with an error if a source file is missing, if any installed file still
+names the withdrawn macro, or if a view of RM_IHPSG13_2P_512x32_c2_bm_bist is missing. The kit holds ``lef``,
+``lib``, ``gds``, ``verilog`` and ``cdl`` folders and a ``manifest.tsv`` with each file's SHA-256 and source. The last
+line of a good run is ``kit: no file names RM_IHPSG13_2P_1024x32_c2_bm_bist``.
+
+Point your chip's cell, memory and timing views at that folder only. The SRAM has no ``m40C`` view, so the fast
+corner pairs the cells' ``fast_1p32V_m40C`` Liberty with the SRAM's ``fast_1p32V_m55C`` Liberty, as the block's own
+sign-off did. Run ``scripts/check_withdrawn.py`` on every chip netlist that contains the block.
 
 Clocks
 ------
@@ -85,14 +126,83 @@ Clocks
      - 1/32 of the front end's sample clock, entering on the west edge
    * - ``clk_axi``
      - 17.39 ns
-     - ``clk_core`` divided by two, rising edges aligned with every other ``clk_core`` edge, entering on the east edge.
-       The block times paths between the two as one ``clk_core`` period, so the chip's divider and its clock routing
-       must keep the two edges aligned within the 260 ps setup uncertainty.
+     - ``clk_core`` divided by two, rising edges aligned with every other ``clk_core`` edge, entering on the east
+       edge. The alignment you must keep at the ports is given under *clk_axi phase and skew*.
    * - ``clk_host``
      - 10 ns
      - the host link's clock, asynchronous to both
 
-Every clock must run while its reset is low, because the core and AXI resets assert on clock edges.
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The block has its own clock trees, so each clock port is a sink with a fixed insertion delay at each corner. Build your
+tree to the ports with that delay as the sinks' own latency (a pin insertion delay or float pin on each port), so that
+your registers that face the block's ports are balanced against the block's port registers. The port budgets count
+from the mean arrival at those registers, which is the mean in the table for the top's own registers.
+
+The table gives the rising arrival at every sink from the edge at the port, with the sign-off's extracted parasitics of
+each corner and without the on-chip variation derate (the midpoint of the early and late arrivals). Each partition
+has its own tree behind its ``clk_core`` pin. The top's tree reaches those pins early and is balanced against the
+partitions' insertion delay, so the row *partition registers* is the arrival at the partition's pin plus the spread of
+the partition's own tree at the same corner. The last column is the mean register arrival that the sign-off run
+reports, as a check on the session.
+
+.. include:: generated/clock_insertion.rst
+
+The tree is the same in scan shift, and only the period changes.
+
+clk_axi phase and skew
+~~~~~~~~~~~~~~~~~~~~~~
+
+The block times every path between ``clk_core`` and ``clk_axi`` as one ``clk_core`` period, with both ports taken as
+rising together on every other ``clk_core`` edge, and with the setup and hold uncertainty of 0.26 ns and 0.05 ns
+already applied. Any offset between the two edges at the ports therefore comes out of the slack of these paths. A
+``clk_axi`` edge that lags takes hold margin from paths into the AXI domain and setup margin from paths out of it, and
+one that leads does the reverse. The table gives the worst slack each way at each corner and the offset that it
+leaves.
+
+.. include:: generated/clock_phase.rst
+
+Your divider and its clock routing must bring each ``clk_axi`` rising edge to the block's port no earlier than the
+*may lead by* figure of the row *all three* before the matching ``clk_core`` edge, and no later than the *may lag by*
+figure after it, with your own skew, jitter and on-chip variation included, at every corner. The divider must never
+drop or add an edge of ``clk_axi``, since the block has no synchronizer between the two domains.
+
+``clk_host`` is asynchronous to both and needs no phase relation.
+
+Resets
+------
+
+Every reset is active low and asynchronous at its port. Each clock must run while its reset is low, because the core
+and AXI resets assert on clock edges, and each reset must stay low for at least four cycles of its own clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - At the nominal period
+     - Asserts
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+     - 34.78 ns
+     - on a ``clk_core`` edge, through a two-stage synchronizer
+   * - ``rst_axi_n``
+     - 4 ``clk_axi`` cycles
+     - 69.56 ns
+     - on a ``clk_axi`` edge, through a two-stage synchronizer
+   * - ``rst_host_n``
+     - 4 ``clk_host`` cycles
+     - 40 ns
+     - at once
+
+Each reset is released through a two-stage synchronizer, so you can release it at any time relative to its clock.
+The core domain takes its first time stamps and pushes on the fourth ``clk_core`` edge after ``rst_core_n`` rises.
+*Gadulka-SAC interface*, section *Clocks and resets*, gives what each reset clears and leaves. The testbench's
+``min_resets`` run applies every reset at its minimum length, alone and together.
+
+In ``test_mode`` the synchronizers pass each reset port straight through, so hold all three resets high while the
+chains shift.
 
 Port timing
 -----------
@@ -122,6 +232,10 @@ The budgets are the specification's, counted from the mean clock arrival at the 
      - ``clk_host``
      - 4.0 ns
      - 4.0 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - the chain's clock, ``clk_core`` for the controls
+     - 2.0 ns
+     - 2.0 ns
 
 Each port is driven by an sg13g2_buf_2 and loaded with 20 fF in the block's analysis. The reset ports are
 asynchronous inputs.
@@ -129,45 +243,88 @@ asynchronous inputs.
 Inside the die, the partition's ports face the top's landing and control registers. The partition keeps 3.235 ns of
 each cycle at its pins and the top 5.2 ns, so that the two fit one cycle across the spine.
 
+Pins by edge
+~~~~~~~~~~~~
+
+The table gives each level's signal pins by the die edge they lie on, from the final DEF. The span runs over the
+pins' centres along the edge, in um from the die's lower left corner. Ports are listed in their order along the edge,
+north to south on the west and east edges and west to east on the others. The supply pins are straps across the
+whole die.
+
+.. include:: generated/pins.rst
+
 Power
 -----
 
 The partitions build their grid on Metal5 and TopMetal1, with their supply pins on TopMetal1. The top adds TopMetal2
-straps across the die, which are the block's supply pins. Feed VDD and VSS onto these straps. The static drop is
-held to 1.5% in each level, 3% in all.
+straps across the die, which are the block's supply pins. Feed VDD and VSS onto both ends of every strap, at the
+west and east die edges, as the top's sign-off did. The static drop is held to 1.5% in each level, 3% in all.
+
+.. include:: generated/power.rst
+
+Each figure was made as follows:
+
+* *Sign-off total* is the sign-off's power check: the workload testbench run on the final netlist at the signed-off
+  periods, with that level's extracted parasitics. It is reported for one mode and corner, in the row that holds it.
+  The top counts each partition with its own run's figure.
+* The functional rows come from a session of the router for each level and corner, on the final database with the
+  sign-off's parasitics and Liberty of that corner. Every pin takes the activity that the sign-off's workload run
+  wrote for it, so only the corner changes from one row to the next.
+* The shift rows are an estimate, because no run simulates scan shift for power. The session holds the shift mode's
+  constraints, with every clock at 25 MHz, and sets every flip-flop output and scan input to switch on half of the
+  shift edges, as random fill does. Functional inputs, ``scan_en``, ``test_mode`` and the resets are static, and the
+  analysis propagates the activity through the logic and into the SRAMs. Capture cycles are not estimated.
+* The top's rows add four times the partition's row of the same mode and corner to the top's own cells, as sign-off
+  does.
+
+Glitches are counted in no row. The next table compares the session with the sign-off by group, at the sign-off's
+mode and corner:
+
+.. include:: generated/power_signoff.rst
+
+The two differ in the flip-flops. The sign-off's timer counts about twice the clock-pin energy that the kit's Liberty
+tables give for each of them, and for a flip-flop whose data stays constant a hand calculation from the tables agrees
+with the session. At the top, the macro group holds the four partitions, so it carries their difference too. Budget
+your supply from the session's rows, and take the highest of them for the peak. The sign-off totals stay an upper
+bound at their corner.
 
 Test
 ----
 
 Hold ``test_mode`` and ``scan_en`` low in functional use. In scan shift, hold ``test_mode`` high, drive ``scan_en``
-high and run every clock at 25 MHz. There are 12 chains, each within one clock domain, so no chain needs a lock-up
-latch.
+high and run every clock at 25 MHz. Each chain lies within one clock domain, so no chain needs a lock-up latch. The
+table is traced from the final netlists with ``test_mode`` and ``scan_en`` held high, and its last column names the
+partition chains that the top's chains 0 to 7 pass through.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Chains
-     - Domain
-     - Registers
-   * - 0 to 7 (anode N: 2N, 2N + 1)
-     - ``clk_core``
-     - the partitions' flops
-   * - 8, 9
-     - ``clk_core``
-     - the top's core-domain flops
-   * - 10
-     - ``clk_axi``
-     - the AXI-domain flops
-   * - 11
-     - ``clk_host``
-     - the stream's host-side flops
+.. include:: generated/scan_chains.rst
 
 Every register group with an enable is clocked through an sg13g2_slgcp_1 clock gate, whose test enable is
-``scan_en``. In ``test_mode`` every reset synchronizer passes its reset port through, so the resets must be held
-inactive while the chains shift.
+``scan_en``. Hold the resets high while the chains shift, as *Resets* explains. ``make check-scan-top`` shifts a
+pattern through all twelve chains of the top's netlist at scan stitching.
 
 After power-up
 --------------
 
 The SRAMs hold no defined value after power-up. Write ``COMMAND.CLEAR``, load and apply a coefficient set, then set
 ``CTRL.ACQ_EN``. Acquisition starts at the first push after the set has been committed.
+
+Open items
+----------
+
+This list is to be checked against the release run.
+
+* The top's sign-off ran without the kit's extra DRC rules and density rules (``decks.extra_rules = false``, which
+  the sign-off allows over 10,000 cells).
+* 140 compare points of the partition's RTL check rest on 20,000 random cycles, not on proof.
+* Two mutants at the top survive because they need millions of events (a 2\ :sup:`24` overflow and a counter's
+  saturation). Six others, three at each level, change no output that any input can reach. *Verification* gives the
+  reason for each.
+* The lock tracker's overflow and the counters' saturation are not reached in simulation.
+* The top's RTL assertions can fire before the first reset from some random starts of the RTL simulation. Gate
+  simulation, whose netlists hold no assertions, passes from every start.
+* Power in scan shift is a vectorless estimate, and capture cycles are not estimated.
+* The sign-off's power figures count the flip-flops' clock-pin energy about twice, as shown under *Power*.
+* The insertion delay of the partitions' registers seen from the top's ``clk_core`` port is the sum of the two
+  levels' sessions, not a flat timing of both.
+* The scan shift simulation runs on the netlists at scan stitching. The final netlists' chains are traced, not
+  simulated.

@@ -4,6 +4,7 @@
 import argparse
 import filecmp
 import hashlib
+import json
 import re
 import shutil
 import subprocess
@@ -22,23 +23,11 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def sourced_files(sdc, seen):
-    """The SDC and every file that it sources, depth first, each once"""
-    if sdc in seen:
-        return
-    seen.append(sdc)
-    if not sdc.is_file():
-        return
-    for match in re.finditer(r"^\s*source\s+(\S+)", sdc.read_text(), re.M):
-        sourced_files(Path(match.group(1)), seen)
-
-
 class Handoff:
     def __init__(self, out):
         self.out = out
         self.rows = []
         self.problems = []
-        self.external = []
 
     def take(self, source, target, level, kind, corner="-", origin=None, newer_than=None):
         if not source.is_file():
@@ -62,10 +51,17 @@ class Handoff:
                       newer_than=final)
         self.take(layout / "final.v", f"{level}/{level}.v", level, "netlist", newer_than=final)
 
-        # Take the sign-off's parasitics only if it extracted this very layout, which its copy of the DEF shows
+        # Take the sign-off's parasitics only if it extracted this very layout. Its report's digest of the DEF shows
+        # that, and so does a copy of the DEF identical to the flow's. The top's export rewrites the DEF in another
+        # order, so only the digest shows it there.
         signoff_def = signoff / "layout" / "final.def"
         layout_def = layout / "final.def"
-        current = signoff_def.is_file() and layout_def.is_file() and filecmp.cmp(signoff_def, layout_def, shallow=False)
+        try:
+            judged = json.loads((signoff / "report.json").read_text()).get("inputs", {}).get(str(layout_def))
+        except (OSError, ValueError):
+            judged = None
+        current = layout_def.is_file() and (judged == sha256(layout_def) or signoff_def.is_file()
+                                            and filecmp.cmp(signoff_def, layout_def, shallow=False))
         if current and all((signoff / "parasitics" / f"{corner}.spef").is_file() for corner in CORNERS):
             print(f"handoff: {level}: parasitics from the sign-off run {signoff}")
             for corner in CORNERS:
@@ -80,26 +76,46 @@ class Handoff:
                 self.take(source, f"{level}/{level}_{corner}.spef", level, "SPEF", corner,
                           origin=f"flow extraction, one RC corner for all, {source}", newer_than=final)
 
-    def take_constraints(self, level, folder):
+    def take_constraints(self, level, layout, constraints, standalone):
+        """Each mode's stand-alone SDC, which must source nothing and be resolved on this layout"""
+        layout_def = layout / "final.def"
+        digest = sha256(layout_def) if layout_def.is_file() else None
         for mode in MODES:
-            files = []
-            sourced_files(folder / f"{mode}.sdc", files)
-            for number, sdc in enumerate(files):
-                if sdc.is_absolute():
-                    if sdc not in self.external:
-                        self.external.append(sdc)
-                    continue
-                target = str(sdc)
-                if any(row[0] == target for row in self.rows):
-                    continue
-                self.take(sdc, target, level, f"SDC {mode}" if number == 0 else "SDC, sourced")
+            source = standalone / level / f"{level}_{mode}.sdc"
+            if not source.is_file():
+                self.problems.append(f"{level} SDC {mode} missing: no {source}, which make handoff-sdc writes")
+                continue
+            text = source.read_text()
+            sourced = re.search(r"^\s*(source|read_sdc|include)\s.*", text, re.M)
+            if sourced:
+                self.problems.append(f"{level} SDC {mode} not stand-alone: {source} runs '{sourced.group(0)}'")
+                continue
+            resolved = re.search(r"^# Layout: (\S+) \(sha256 ([0-9a-f]+)\)", text, re.M)
+            if not resolved or digest is None or not digest.startswith(resolved.group(2)):
+                on = f"a layout of sha256 {resolved.group(2)}" if resolved else "no layout that it names"
+                have = f"sha256 {digest[:12]}" if digest else "no such file"
+                self.problems.append(f"{level} SDC {mode} stale: {source} is resolved on {on}, and {layout_def} "
+                                     f"has {have}")
+                continue
+
+            # Every constraint file of the mode must be the level's own and older than the stand-alone file
+            named = [Path(name) for name in re.findall(r"^#   (\S+\.sdc)$", text, re.M)]
+            if not named:
+                self.problems.append(f"{level} SDC {mode}: {source} names no constraint files")
+                continue
+            for sdc in named:
+                if sdc.parent != constraints:
+                    self.problems.append(f"{level} SDC {mode}: {source} is made from {sdc}, outside {constraints}")
+                elif not sdc.is_file() or sdc.stat().st_mtime > source.stat().st_mtime:
+                    self.problems.append(f"{level} SDC {mode} stale: {sdc} is missing or newer than {source}")
+            if any(problem.startswith(f"{level} SDC {mode}") for problem in self.problems):
+                continue
+            self.take(source, f"{level}/{level}_{mode}.sdc", level, f"SDC {mode}",
+                      origin=f"stand-alone, resolved on {resolved.group(1)}, {source}")
 
     def write_manifest(self):
         lines = ["file\tlevel\tkind\tcorner\tsource\tsha256"]
         lines += ["\t".join(row) for row in self.rows]
-        for path in self.external:
-            state = f"not included, {sha256(path)}" if path.is_file() else "not included, absent here"
-            lines.append(f"{path}\tboth\tSDC procedures of the sign-off tool\t-\t{path}\t{state}")
         (self.out / "manifest.tsv").write_text("\n".join(lines) + "\n")
 
 
@@ -109,6 +125,8 @@ def main():
     parser.add_argument("--level", nargs=5, action="append", required=True,
                         metavar=("NAME", "LAYOUT", "VIEWS", "SIGNOFF", "CONSTRAINTS"))
     parser.add_argument("--kit", type=Path, required=True)
+    parser.add_argument("--standalone-sdc", type=Path, required=True, metavar="FOLDER",
+                        help="the stand-alone SDCs, FOLDER/LEVEL/LEVEL_MODE.sdc")
     args = parser.parse_args()
 
     # Assemble beside the old hand-off and replace it only when complete
@@ -119,7 +137,7 @@ def main():
 
     for name, layout, views, signoff, constraints in args.level:
         handoff.take_level(name, Path(layout), Path(views), Path(signoff))
-        handoff.take_constraints(name, Path(constraints))
+        handoff.take_constraints(name, Path(layout), Path(constraints), args.standalone_sdc)
     handoff.take(args.kit, f"kit/{args.kit.name}", "both", "kit set-up")
 
     if handoff.problems:
@@ -140,8 +158,6 @@ def main():
     handoff.write_manifest()
     shutil.rmtree(args.out, ignore_errors=True)
     partial.rename(args.out)
-    for path in handoff.external:
-        print(f"handoff: note, the SDCs source {path}, which is not included")
     print(f"handoff: {len(handoff.rows)} files in {args.out}, listed in {args.out / 'manifest.tsv'}")
 
 

@@ -14,7 +14,9 @@ help:
 	@echo "cts-anode, route-anode, gds-anode, views-anode, signoff-anode, picture-routed-anode,"
 	@echo "synth-top, floorplan-top, place-top, timing-top, early-top, check-tm2-top, picture-top,"
 	@echo "flat-timing, measure-anode, measure-top, check-scan-anode, check-scan-top, check-xreset-top, ci,"
-	@echo "views-top, check-withdrawn-netlists, handoff, test-handoff, own-checks, signoff"
+	@echo "views-top, check-withdrawn-netlists, handoff, test-handoff, own-checks, signoff,"
+	@echo "drc-extra-top, model-compare, test-model-compare, handoff-sdc, check-handoff-sdc, test-check-handoff-sdc,"
+	@echo "integration-figures (ANODE_RUN=... TOP_RUN=...), test-integration-figures"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -101,7 +103,8 @@ test-handoff:
 
 # Own checks of both levels after sign-off, in order, up to the first failure
 OWN_CHECKS := check-scan-anode check-scan-top check-xreset-top check-xreset-anode flat-timing measure-anode \
-    measure-top check-tm2-top check-withdrawn-netlists handoff
+    measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare check-handoff-sdc \
+    test-check-handoff-sdc test-integration-figures handoff
 
 own-checks:
 	@for check in $(OWN_CHECKS); do \
@@ -112,9 +115,9 @@ own-checks:
 	@echo "own-checks: every check passed"
 
 # Both levels from a clean checkout: the kit, each level to GDS and views, the partition first, then
-# sign-off of each level and the own checks. Each step runs in a make of its own, because the top's
+# sign-off of each level, the top's extra DRC rules and the own checks. Each step runs in a make of its own, because the top's
 # synthesis takes the partition's timing view only if it exists when the makefile is read.
-SIGNOFF_STEPS := kit gds-anode views-anode gds-top views-top signoff-anode signoff-top own-checks
+SIGNOFF_STEPS := kit gds-anode views-anode gds-top views-top signoff-anode signoff-top drc-extra-top own-checks
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \

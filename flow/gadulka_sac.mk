@@ -147,10 +147,21 @@ $(TOP)/views.inputs: $(TOP_FINAL).odb $(TOP_RC)/parasitics/slow_1p08V_125C.spef 
 	    $(ANODE_VIEWS)/gsac_anode_slow_1p08V_125C.lib $(ANODE_VIEWS)/gsac_anode_typ_1p20V_25C.lib $(ANODE_FAST_LIB) \
 	    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(TOP_RC)/parasitics/$(corner).spef)
 
-$(TOP_VIEWS)/gadulka_sac.lef: $(TOP)/views.inputs
+$(TOP)/views.bloated.lef: $(TOP)/views.inputs
 	for corner in fast typical slow; do \
 	    CORNER=$$corner VIEWS_PARASITICS=$(TOP_RC)/parasitics $(LAYOUT) -log $(TOP)/views.$$corner.log \
 	    flow/gadulka_sac/views.tcl; done
+
+# Abstract: the layout's own, with its obstructions cut back to the pins against the merged GDS, and
+# checked before it replaces the last one
+$(TOP)/abstract.inputs: $(TOP)/views.bloated.lef $(TOP_FINAL).gds FORCE
+	@python3 scripts/stage_inputs.py $@ $(TOP)/views.bloated.lef $(TOP_FINAL).gds $(ABSTRACT_INPUTS)
+
+$(TOP_VIEWS)/gadulka_sac.lef: $(TOP)/abstract.inputs
+	$(ABSTRACT) write $(ABSTRACT_LAYERS) --lef $(TOP)/views.bloated.lef --gds $(TOP_FINAL).gds --out $(TOP)/views.abstract.lef
+	$(ABSTRACT) check $(ABSTRACT_LAYERS) --lef $(TOP)/views.abstract.lef --gds $(TOP_FINAL).gds
+	cp $(TOP)/views.abstract.lef $@.part
+	mv $@.part $@
 
 .PHONY: views-top
 

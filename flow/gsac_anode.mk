@@ -76,10 +76,21 @@ $(ANODE)/views.inputs: $(ANODE)/final.odb $(ANODE_RC)/parasitics/slow_1p08V_125C
 	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.odb $(ANODE_FLOW) flow/gsac_anode/views.tcl $(ANODE_SDC) \
 	    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(ANODE_RC)/parasitics/$(corner).spef)
 
-$(ANODE)/views/gsac_anode.lef: $(ANODE)/views.inputs
+$(ANODE)/views.bloated.lef: $(ANODE)/views.inputs
 	for corner in fast typical slow; do \
 	    CORNER=$$corner VIEWS_PARASITICS=$(ANODE_RC)/parasitics $(LAYOUT) -log $(ANODE)/views.$$corner.log \
 	    flow/gsac_anode/views.tcl; done
+
+# Abstract: the layout's own, with its obstructions cut back to the pins against the GDS, and checked
+# before it replaces the last one
+$(ANODE)/abstract.inputs: $(ANODE)/views.bloated.lef $(ANODE)/final.gds FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/views.bloated.lef $(ANODE)/final.gds $(ABSTRACT_INPUTS)
+
+$(ANODE)/views/gsac_anode.lef: $(ANODE)/abstract.inputs
+	$(ABSTRACT) write $(ABSTRACT_LAYERS) --lef $(ANODE)/views.bloated.lef --gds $(ANODE)/final.gds --out $(ANODE)/views.abstract.lef
+	$(ABSTRACT) check $(ABSTRACT_LAYERS) --lef $(ANODE)/views.abstract.lef --gds $(ANODE)/final.gds
+	cp $(ANODE)/views.abstract.lef $@.part
+	mv $@.part $@
 
 # Whole sign-off, redone when the layout, the sign-off files or the design's sources change.
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.

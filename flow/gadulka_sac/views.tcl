@@ -28,10 +28,10 @@ write_timing_model -library_name ${design}_$cells -cell_name $design $model.part
 file rename -force $model.part $model
 puts "== $model written"
 
-# Write the abstract once, from the slow session. Its VDD and VSS pins are the TopMetal2 straps,
-# which the grid made the block's supply pins.
+# Write the abstract once, from the slow session, outside the views. Its VDD and VSS pins are the
+# TopMetal2 straps, which the grid made the block's supply pins. Its obstructions cover every layer in
+# use over the whole outline, pins too, and are cut back against the GDS after this step.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.part.lef
-    file rename -force $views/$design.part.lef $views/$design.lef
-    puts "== $views/$design.lef written"
+    write_abstract_lef -bloat_occupied_layers $build/views.bloated.lef
+    puts "== $build/views.bloated.lef written"
 }

@@ -18,14 +18,15 @@ set_propagated_clock [all_clocks]
 lassign [dict get $::corner_views $corner] cells
 read_spef $::env(VIEWS_PARASITICS)/$cells.spef
 
-# Write the timing model, and the abstract once, from the slow session. Each file is written under
-# another name first, because the top's runs may read the views at any time.
+# Write the timing model under another name first, because the top's runs may read the views at any time
 set model $views/${design}_$cells.lib
 write_timing_model -library_name ${design}_$cells -cell_name $design $model.part
 file rename -force $model.part $model
 puts "== $model written"
+
+# Write the abstract once, from the slow session, outside the views. Its obstructions cover every
+# layer in use over the whole outline, pins too, and are cut back against the GDS after this step.
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.part.lef
-    file rename -force $views/$design.part.lef $views/$design.lef
-    puts "== $views/$design.lef written"
+    write_abstract_lef -bloat_occupied_layers $build/views.bloated.lef
+    puts "== $build/views.bloated.lef written"
 }

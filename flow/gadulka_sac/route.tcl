@@ -99,6 +99,20 @@ detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer Metal1 -to
 
 # Repair on the extracted routes
 run_hook routed
+
+# Repair the antennas that detailed routing left. Its own repair is skipped while a route does not
+# close, and at a few partition pins the wire's last jog lands beside the pin, against the abstract's
+# obstruction there.
+for {set round 1} {[check_antennas] > 0} {incr round} {
+    if {$round > $antenna_rounds} {
+        error "antenna violations are left after $antenna_rounds rounds of repair"
+    }
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    global_connect
+    detailed_placement
+    check_placement
+    detailed_route -output_drc $build/route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+}
 detailed_route -check_only -output_drc $build/route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
 check_antennas -report_file $build/route.antenna.rpt
 

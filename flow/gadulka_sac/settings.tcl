@@ -121,6 +121,10 @@ set sram_clock_max_slew 0.42
 # slack to give.
 set repair_corners {slow fast}
 set setup_margin 0.1
+# Slew margin of the repair on extracted wires, in percent. The sign-off's extraction at the slow corner
+# carries about 12% more capacitance than the flow's, and a scan net that the repairs left read 2.66 ns
+# there against its 2.51 ns limit.
+set slew_margin 15
 set hold_margin 0.03
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
@@ -129,6 +133,7 @@ set sram_hold_margin 0.1
 set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.3 Metal5 0.3}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
+set antenna_rounds 3
 set route_hold_margin 0.03
 set route_setup_limit -0.1
 

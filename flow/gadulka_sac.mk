@@ -178,7 +178,12 @@ drc-extra-top: $(TOP_FINAL).gds
 	signoff run signoff/gadulka_sac_drc.toml -j $(THREADS) -D anode_views=$(ANODE_VIEWS) --only drc \
 	    --out build/signoff/gadulka_sac.drc_extra
 
-.PHONY: drc-extra-top
+# The same with the kit's density rules, which fail without fill
+drc-density-top: $(TOP_FINAL).gds
+	signoff run signoff/gadulka_sac_density.toml -j $(THREADS) -D anode_views=$(ANODE_VIEWS) --only drc \
+	    --out build/signoff/gadulka_sac.density
+
+.PHONY: drc-extra-top drc-density-top
 
 # Picture of the routed top
 picture-routed-top: doc/gadulka_sac_routed.png

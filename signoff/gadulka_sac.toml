@@ -1,8 +1,8 @@
 include = ["signoff/gadulka_sac.limits.toml", "signoff/gadulka_sac.base.toml"]
 name = "gadulka_sac"
 
-# The die is over 5 mm2 and the decks run in tiles. The extra rules would add over an hour, and a
-# release of over 10,000 cells leaves them out too.
+# The extra rules run on the same GDS in a run of their own (signoff/gadulka_sac_drc.toml, make
+# drc-extra-top), which make signoff starts after this one. They add about ten minutes on four threads,
+# and a release of over 10,000 cells leaves them out.
 [decks]
 extra_rules = false
-

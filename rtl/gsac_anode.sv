@@ -95,6 +95,7 @@ module gsac_anode #(
   logic        fifo_stamp;
   logic        fifo_push;
   logic [21:0] fifo_time;
+  logic        commit_due;
   logic        drop;
   logic        ingress_busy;
 
@@ -113,6 +114,7 @@ module gsac_anode #(
     .out_stamp  (fifo_stamp),
     .out_push   (fifo_push),
     .out_time   (fifo_time),
+    .commit_due (commit_due),
     .drop       (drop),
     .busy       (ingress_busy)
   );
@@ -131,6 +133,7 @@ module gsac_anode #(
     .load_a     (coef_a_q),
     .load_b     (coef_b_q),
     .load_c     (coef_c_q),
+    .commit_due (commit_due),
     .in_stamp   (fifo_stamp),
     .in_push    (fifo_push),
     .in_time    (fifo_time),
@@ -191,6 +194,7 @@ module gsac_anode #(
   logic        even_rd_valid;
   logic [31:0] even_rd_data;
   logic        even_busy;
+  logic        odd_rd_valid;
   logic [31:0] odd_rd_data;
   logic        odd_busy;
 
@@ -207,8 +211,6 @@ module gsac_anode #(
     .busy      (even_busy)
   );
 
-  // Both banks return a read in the same cycle, so the even bank's valid serves both
-  /* verilator lint_off PINCONNECTEMPTY */
   gsac_bank u_bank_odd (
     .clk       (clk_core),
     .rst_n     (rst_n),
@@ -217,11 +219,10 @@ module gsac_anode #(
     .op_word   (odd_op_word),
     .op_weight (odd_weight),
     .op_clear  (rd_valid_q),
-    .rd_valid  (),
+    .rd_valid  (odd_rd_valid),
     .rd_data   (odd_rd_data),
     .busy      (odd_busy)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Register the outputs
   logic busy;
@@ -253,5 +254,12 @@ module gsac_anode #(
       event_pulse <= split_event_pulse;
     end
   end
+
+  // Check that events and read-and-clear never meet
+  events_clear_apart: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1) rd_valid_q |-> !even_valid && !odd_valid);
+
+  // Check that both banks return a read together
+  banks_read_together: assert property (@(posedge clk_core) disable iff (rst_n !== 1'b1)
+    even_rd_valid || odd_rd_valid |-> even_rd_valid && odd_rd_valid);
 
 endmodule

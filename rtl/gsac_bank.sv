@@ -2,7 +2,10 @@
 
 module gsac_bank (
   input  logic        clk,
+  // The assertions take the reset as their disable condition.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        scan_en,
   input  logic        op_valid,
   input  logic [9:0]  op_word,
@@ -276,5 +279,17 @@ module gsac_bank (
       rd_data <= count;
     end
   end
+
+  // Check the forward select
+  forward_select_onehot: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    b2_valid |-> $onehot({select_latest, select_earlier, select_macro})
+  );
+
+  // Check the same-edge collision
+  read_write_collision_forwarded: assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1)
+    (b2_valid && select_macro != 2'b00) |-> !$past(b0_valid && b3_valid && b0_word == b3_word, 2)
+  );
 
 endmodule

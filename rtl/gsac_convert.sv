@@ -9,6 +9,7 @@ module gsac_convert (
   input  logic signed [31:0] load_a,
   input  logic signed [31:0] load_b,
   input  logic signed [31:0] load_c,
+  input  logic               commit_due,
 
   input  logic               in_stamp,
   input  logic               in_push,
@@ -149,5 +150,12 @@ module gsac_convert (
   assign out_mass = 24'(mass);
 
   assign busy = ct_stamp | slope_stamp | pt_stamp | out_stamp;
+
+  // Check that a new set never meets a stamp between its uses of C and A
+  // The top commits after the push has left the split, so the stamps ahead of it are past
+  // the last use of A and those behind it wait in the FIFO.
+  new_set_between_stamps: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    load && (load_a != active_a || load_b != active_b || load_c != active_c)
+    |-> commit_due && !in_stamp && !ct_stamp && !slope_stamp);
 
 endmodule

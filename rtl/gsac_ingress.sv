@@ -19,6 +19,7 @@ module gsac_ingress #(
   output logic        out_push,
   output logic [21:0] out_time,
 
+  output logic        commit_due,
   output logic        drop,
   output logic        busy
 );
@@ -137,7 +138,6 @@ module gsac_ingress #(
   logic [7:0] push_count;
   logic [7:0] commit_count;
   logic [7:0] commit_lag;
-  logic       commit_due;
   logic       head_push;
   logic       head_stamp;
   logic       read;

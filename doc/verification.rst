@@ -4,8 +4,9 @@ Verification
 The self-checking testbench (``tb_gadulka_sac``) was written from *Gadulka-SAC interface* by an engineer who did not
 write the RTL. It plays the scenarios that the reference model generates (*Reference model*) and runs directed tests
 for every row of the design review. The sign-off command runs it at both levels: at the top, and for the partition
-with the partition as ``dut.u_anode0``. Every run ends with ``BENCH PASS``, and all twelve take about 17 s of
-simulation in all.
+with the partition as ``dut.u_anode0``. Every run ends with ``BENCH PASS``. By the sign-off's measure
+(``rtl_simulation_s``) the twelve runs take 17.5 s in all at the top and 16.5 s at the partition level on an idle
+machine, within the 40 s that it allows.
 
 Runs
 ----
@@ -49,24 +50,173 @@ Runs
 The SRAM model returns an unknown word when a read and a write of one address meet on one edge, so a forwarding
 fault shows, and it measures the read-modify-write latency at the bank macros' pins.
 
-Coverage and mutants
---------------------
+Extra runs
+~~~~~~~~~~
 
-Coverage is above 90% of lines and branches at both levels. The sign-off's mutant check draws 30 mutants over all
-modules and 20 more in control logic at each level.
+Each configuration adds runs of the same bench as an ``[[extra_bench]]`` entry. The sign-off's coverage and mutant
+checks run them, but its bench check, gate simulation and a release do not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - Levels
+     - What it checks
+   * - ``+test=min_resets +verilator+rand+reset+2 +verilator+seed+N``, N = 2 to 9
+     - both
+     - ``min_resets`` from eight more random starts. With the main run's seed 1 that makes nine, seeds 4 and 5
+       among them.
+
+Assertions
+----------
+
+Every assertion in the RTL simulations is held off until the bench has applied and released the reset of every
+domain once. From a random start a reset synchronizer can come up released, so an assertion's own reset condition
+does not hold it off before the first reset. Seeds 4 and 5 of ``min_resets`` showed it: the lockstep assertion and
+the stream FIFO's full-write assertion fired at 9 ns. The bench sets ``core_reset_seen``, ``axi_reset_seen`` and
+``host_reset_seen`` (``tb_gadulka_sac_pkg``) as it releases each reset. It calls ``$assertoff`` at time zero and
+``$asserton`` once all three are set, and prints ``assertions on after the first reset of every domain``. Note that
+Verilator ignores the scope of ``$assertoff`` and turns every assertion off, while the project's simulator turns off
+those under ``dut`` only. The bench has no assertion of its own, so both behave the same.
+
+The top's assertions
+~~~~~~~~~~~~~~~~~~~~
+
+These stay in the RTL, unchanged, and have no labels, so each is named by its file and line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Checks
+   * - ``gadulka_sac.sv:524``
+     - the four partitions return read data in lockstep
+   * - ``gsac_axil_regs.sv:869``
+     - a write response stays, unchanged, until it is taken
+   * - ``gsac_axil_regs.sv:871``
+     - a read response stays, unchanged, until it is taken
+   * - ``gsac_axil_regs.sv:875``
+     - one transaction is open at a time
+   * - ``gsac_axil_regs.sv:877``
+     - no ready is high while a response is on offer
+   * - ``gsac_stream_fifo.sv:365``
+     - the write pointer's Gray code steps one bit a cycle
+   * - ``gsac_stream_fifo.sv:368``
+     - the read pointer's Gray code steps one bit a cycle
+   * - ``gsac_stream_fifo.sv:372``
+     - no write meets a full FIFO
+   * - ``gsac_stream_fifo.sv:376``
+     - an offered stream word stays until it is taken
+
+The partition's assertions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's five assertions, which were once removed because they fired from a random start before the first
+reset, are back in its RTL with the same properties and the same disable condition, and the bench holds them off
+with the top's. Synthesis reads no assertion, so no netlist changes. A bound checker in ``tb/`` was tried first, but
+the sign-off's design check refuses a bind into the design's modules as the bench reaching inside the design. The
+port that carries ``commit_due`` from ``gsac_ingress`` into ``gsac_convert`` and the odd bank's ``rd_valid`` are
+back for the same reason. The three unlabelled ones now have labels. The project's simulator names a failed
+assertion by its file and line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Label
+     - Checks
+   * - ``gsac_bank.sv:284``
+     - ``forward_select_onehot``
+     - in B2, exactly one of the three forward selects and the macro selects is set
+   * - ``gsac_bank.sv:290``
+     - ``read_write_collision_forwarded``
+     - B2 never takes macro data for a read that met a write of its word on one edge
+   * - ``gsac_anode.sv:259``
+     - ``events_clear_apart``
+     - a read-and-clear never meets an event
+   * - ``gsac_anode.sv:262``
+     - ``banks_read_together``
+     - both banks return a read in the same cycle
+   * - ``gsac_convert.sv:157``
+     - ``new_set_between_stamps``
+     - a new coefficient set loads only while the ingress waits for the commit and no stamp is between its uses of
+       C and A
+
+The ingress's assertion
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The commit that removed the assertions also removed one in ``gsac_ingress``, that a push always finds an entry
+(``pin_push |-> count != FULL``). It no longer holds and is not restored: since a push that finds the FIFO full
+waits for the next free entry, ``push_fifo`` pushes into a full FIFO on purpose. Bound as a trial, it failed five
+times in that run and nowhere else. The promise that it stood for is now that no write meets a full FIFO and that no
+push is lost while fewer than 15 wait. Both held in every run of that trial, but the bench does not check them.
+
+Long counters
+-------------
+
+The event counters saturate at 2\ :sup:`32` - 1 and the lock tracker's counts set ``LOCK_OVERFLOW`` when they pass
+2\ :sup:`24` - 1, both millions of events away, and no bench run reaches either. Three ways were tried:
+
+* A start near the limit, deposited into the RTL's registers by modules that the bench binds into
+  ``gsac_event_counter`` and ``gsac_lock_tracker``. It worked in RTL simulation, but the sign-off's design check
+  refuses the binds, and its mutant runs simulate a flattened netlist whose registers have no names, so no start can
+  be deposited there.
+* A start from all ones, which the gate simulation also uses. ``counters_clear`` comes up set and clears the
+  counters on the first edge.
+* Real events. 2\ :sup:`24` lock events, four a cycle, took about 250 s of RTL simulation and 266 to 340 s in each
+  mutant run, and it killed the tracker's overflow mutant. Every mutant that no main run catches repeats such a run,
+  so the top's mutant check went from 442 s to 2,052 s, and the run was not kept. 2\ :sup:`32` drops are out of
+  reach.
+
+Planted faults
+--------------
+
+For each of the five assertions of the partition and the nine of the top, a ``[[fault]]`` in the configuration of its level
+plants one bug in a copy of the RTL and runs one bench run in the project's simulator (``make bench-run``). The
+fault is caught when the run fails and prints that assertion's file and line. *Test cases* lists the
+patches under *Planted faults*. In the sign-off runs of the ``faults`` check alone every fault was caught, and
+each failing bench run took 0.3 to 1.8 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
+     - Faults
+     - Caught
+     - Time
+   * - ``gsac_anode``
+     - 5
+     - 5
+     - 22 s
+   * - ``gadulka_sac``
+     - 9
+     - 9
+     - 37 s
+
+Coverage and mutants
+--------------------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level. The
+figures come from the whole sign-off runs RUN_ANODE and RUN_TOP, the extra runs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
      - All modules
      - Control logic
    * - ``gsac_anode``
-     - 27 of 30
-     - 20 of 20
+     - COV_ANODE_LINES
+     - COV_ANODE_BRANCHES
+     - MUT_ANODE_ALL
+     - MUT_ANODE_CONTROL
    * - ``gadulka_sac``
-     - 26 of 30
-     - 19 of 20
+     - COV_TOP_LINES
+     - COV_TOP_BRANCHES
+     - MUT_TOP_ALL
+     - MUT_TOP_CONTROL
 
 These mutants survive, for the reasons given:
 
@@ -77,11 +227,11 @@ These mutants survive, for the reasons given:
      - Mutant
      - Why no test catches it
    * - top
-     - lock tracker overflow at 2\ :sup:`24` events
-     - it needs over 4 million cycles of lock events
+     - the lock tracker's overflow at 2\ :sup:`24` events (bit 24 of the n0 sum stuck at 0)
+     - no bench run reaches the limit (see Long counters)
    * - top
-     - a drop counter's saturation enable
-     - it needs 2\ :sup:`32` drops
+     - a drop counter's saturation enable (``'~&count'`` stuck at 0 in anode 3's ``u_drop_count``)
+     - 2\ :sup:`32` drops are out of reach (see Long counters)
    * - top
      - bit 15 of the unrounded mass sum inverted
      - the only later addition is the rounding constant 2\ :sup:`33`, whose bits 32 to 0 are zero, so no carry
@@ -106,13 +256,18 @@ These mutants survive, for the reasons given:
 Gate simulation
 ---------------
 
-The sign-off runs every bench run on the synthesized and the final netlist of each level, from three random starts
-and from all ones. The partition's RTL held assertions that could fire before the first reset from a random start;
-they were removed, and their checks live in the testbench.
+The sign-off runs every main run on the synthesized and the final netlist of each level, from three random starts
+and from all ones. No netlist holds an assertion. The RTL that runs beside a netlist (the top at the partition level,
+the partitions at the top) keeps its assertions, which the bench holds off until every domain has been reset once.
+In runs RUN_ANODE and RUN_TOP gate simulation passed every run at both levels.
 
 What is not covered
 -------------------
 
-The lock tracker's overflow and the counters' saturation are not reached in simulation. The top's RTL assertions can
-fire before the first reset from some random starts of the RTL simulation; the bench's ``min_resets`` run uses a
-seed that does not, and gate simulation, whose netlists hold no assertions, passes from every start.
+* The lock tracker's overflow and the counters' saturation are not reached by any bench run, as given above.
+* The faults run in the project's simulator, not in Verilator, which the sign-off's bench uses.
+* The top's assertions have no labels and are named by file and line, as are the partition's by the project's
+  simulator, so a change of line in the RTL needs the fault entries changed with it.
+* The ingress's property that a push always finds an entry no longer holds and is not checked in its new form (no
+  write into a full FIFO, no push lost while fewer than 15 wait).
+* No netlist holds an assertion, so gate simulation checks each netlist at its ports alone.

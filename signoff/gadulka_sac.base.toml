@@ -175,3 +175,86 @@ scheme = "other"
 from = ["rst_core_n", "rst_axi_n", "rst_host_n"]
 modes = ["shift"]
 reason = "in test mode each reset synchronizer passes its raw reset straight to its domain, and the reset is held inactive while the chains shift"
+
+# min_resets from eight more random starts, seeds 2 to 9. The main run takes seed 1.
+[[extra_bench]]
+top = "tb_gadulka_sac"
+files = [
+    "tb/tb_gadulka_sac_pkg.sv",
+    "tb/tb_gadulka_sac_if.sv",
+    "tb/tb_frontend_pkg.sv",
+    "tb/tb_axil_master_pkg.sv",
+    "tb/tb_environment_pkg.sv",
+    "tb/tb_scenario_player_pkg.sv",
+    "tb/tb_directed_tests_pkg.sv",
+    "tb/tb_clocks.sv",
+    "tb/tb_axis_sink.sv",
+    "tb/tb_watchdog.sv",
+    "tb/tb_gadulka_sac.sv",
+]
+plusargs = [
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+2",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+3",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+4",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+5",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+6",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+7",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+8",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+9",
+]
+
+# Planted bugs, each of which one of the RTL's assertions must report. They have no labels, so each is
+# named by its file and line.
+[[fault]]
+name = "anode3_reads_even"
+patch = "tests/cases/faults/anode3_reads_even.patch"
+command = "make bench-run BENCH_RUN=hazards"
+says = "gadulka_sac.sv:524"
+
+[[fault]]
+name = "axil_bvalid_dropped"
+patch = "tests/cases/faults/axil_bvalid_dropped.patch"
+command = "make bench-run BENCH_RUN=stream_random"
+says = "gsac_axil_regs.sv:869"
+
+[[fault]]
+name = "axil_rvalid_dropped"
+patch = "tests/cases/faults/axil_rvalid_dropped.patch"
+command = "make bench-run BENCH_RUN=stream_random"
+says = "gsac_axil_regs.sv:871"
+
+[[fault]]
+name = "axil_read_during_write"
+patch = "tests/cases/faults/axil_read_during_write.patch"
+command = "make bench-run BENCH_RUN=axi_map"
+says = "gsac_axil_regs.sv:875"
+
+[[fault]]
+name = "axil_ready_with_response"
+patch = "tests/cases/faults/axil_ready_with_response.patch"
+command = "make bench-run BENCH_RUN=axi_map"
+says = "gsac_axil_regs.sv:877"
+
+[[fault]]
+name = "stream_write_binary"
+patch = "tests/cases/faults/stream_write_binary.patch"
+command = "make bench-run BENCH_RUN=hazards"
+says = "gsac_stream_fifo.sv:365"
+
+[[fault]]
+name = "stream_read_binary"
+patch = "tests/cases/faults/stream_read_binary.patch"
+command = "make bench-run BENCH_RUN=hazards"
+says = "gsac_stream_fifo.sv:368"
+
+[[fault]]
+name = "readout_ignores_flight"
+patch = "tests/cases/faults/readout_ignores_flight.patch"
+command = "make bench-run BENCH_RUN=stream_stall"
+says = "gsac_stream_fifo.sv:372"
+
+[[fault]]
+name = "stream_tvalid_dropped"
+patch = "tests/cases/faults/stream_tvalid_dropped.patch"
+command = "make bench-run BENCH_RUN=stream_stall"
+says = "gsac_stream_fifo.sv:376"

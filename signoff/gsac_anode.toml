@@ -47,3 +47,74 @@ scheme = "other"
 from = ["rst_core_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizer passes rst_core_n straight to every flop, which is held inactive while the chains shift"
+
+# min_resets from eight more random starts, seeds 2 to 9. The main run takes seed 1.
+[[extra_bench]]
+top = "tb_gadulka_sac"
+files = [
+    "rtl/gsac_sync.sv",
+    "rtl/gsac_byte_register.sv",
+    "rtl/gsac_event_counter.sv",
+    "rtl/gsac_multiplier.sv",
+    "rtl/gsac_divider.sv",
+    "rtl/gsac_sqrt.sv",
+    "rtl/gsac_landing.sv",
+    "rtl/gsac_lock_tracker.sv",
+    "rtl/gsac_lock_update.sv",
+    "rtl/gsac_readout.sv",
+    "rtl/gsac_stream_fifo.sv",
+    "rtl/gsac_axil_regs.sv",
+    "rtl/gadulka_sac.sv",
+    "tb/tb_gadulka_sac_pkg.sv",
+    "tb/tb_gadulka_sac_if.sv",
+    "tb/tb_frontend_pkg.sv",
+    "tb/tb_axil_master_pkg.sv",
+    "tb/tb_environment_pkg.sv",
+    "tb/tb_scenario_player_pkg.sv",
+    "tb/tb_directed_tests_pkg.sv",
+    "tb/tb_clocks.sv",
+    "tb/tb_axis_sink.sv",
+    "tb/tb_watchdog.sv",
+    "tb/tb_gadulka_sac.sv",
+]
+plusargs = [
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+2",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+3",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+4",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+5",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+6",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+7",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+8",
+    "+test=min_resets +verilator+rand+reset+2 +verilator+seed+9",
+]
+
+# Planted bugs, each of which one of the restored assertions must report, named by its file and line
+[[fault]]
+name = "bank_select_twice"
+patch = "tests/cases/faults/bank_select_twice.patch"
+command = "make bench-run BENCH_LEVEL=gsac_anode BENCH_RUN=hazards"
+says = "gsac_bank.sv:284"
+
+[[fault]]
+name = "bank_collision_unforwarded"
+patch = "tests/cases/faults/bank_collision_unforwarded.patch"
+command = "make bench-run BENCH_LEVEL=gsac_anode BENCH_RUN=hazards"
+says = "gsac_bank.sv:290"
+
+[[fault]]
+name = "readout_before_idle"
+patch = "tests/cases/faults/readout_before_idle.patch"
+command = "make bench-run BENCH_LEVEL=gsac_anode BENCH_RUN=push_fifo"
+says = "gsac_anode.sv:259"
+
+[[fault]]
+name = "odd_bank_half_clear"
+patch = "tests/cases/faults/odd_bank_half_clear.patch"
+command = "make bench-run BENCH_LEVEL=gsac_anode BENCH_RUN=hazards"
+says = "gsac_anode.sv:262"
+
+[[fault]]
+name = "commit_never_due"
+patch = "tests/cases/faults/commit_never_due.patch"
+command = "make bench-run BENCH_LEVEL=gsac_anode BENCH_RUN=hazards"
+says = "gsac_convert.sv:157"

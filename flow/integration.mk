@@ -58,3 +58,17 @@ test-integration-figures:
 	@echo "test-integration-figures: pass"
 
 .PHONY: integration-figures test-integration-figures
+
+# Excerpts of the model comparison and the hand-off SDC check for the integration notes, from the
+# reports of the last runs: make integration-excerpts ANODE_RUN=anode-12 TOP_RUN=top-10
+integration-excerpts:
+	@test -n "$(ANODE_RUN)" -a -n "$(TOP_RUN)" || { \
+	    echo "integration-excerpts: FAIL, give ANODE_RUN and TOP_RUN, the run record names of the sign-off runs"; exit 1; }
+	python3 scripts/doc_excerpt.py build/checks/model_compare/model_compare.rst $(INTEGRATION_TABLES)/model_compare.rst \
+	    --first Verdict --stop "Hold at slow_1p08V_125C" \
+	    --note "make model-compare on the sign-off runs $(ANODE_RUN) and $(TOP_RUN), commit $$(git rev-parse --short HEAD)."
+	python3 scripts/doc_excerpt.py build/handoff_sdc/comparison.rst $(INTEGRATION_TABLES)/handoff_sdc.rst \
+	    --first "Hand-off constraints in a clean session" --body \
+	    --note "make check-handoff-sdc on the sign-off runs $(ANODE_RUN) and $(TOP_RUN), commit $$(git rev-parse --short HEAD)."
+
+.PHONY: integration-excerpts

@@ -46,41 +46,93 @@ The paths below are relative to ``build/handoff``. CORNER is ``slow_1p08V_125C``
    * - SPEF
      - ``gsac_anode/gsac_anode_CORNER.spef``
      - ``gadulka_sac/gadulka_sac_CORNER.spef``
-   * - SDC
-     - ``constraints/gsac_anode/func.sdc`` and ``shift.sdc``, with the files they source
-     - ``constraints/gadulka_sac/func.sdc`` and ``shift.sdc``, with the files they source
+   * - SDC, one a mode
+     - ``gsac_anode/gsac_anode_func.sdc``, ``gsac_anode/gsac_anode_shift.sdc``
+     - ``gadulka_sac/gadulka_sac_func.sdc``, ``gadulka_sac/gadulka_sac_shift.sdc``
    * - kit set-up script
      - ``kit/install_kit.py``, for both levels
      -
 
-The GDS and the netlist come from each level's routed layout. The netlist contains the fill cells. The LEF abstract
-obstructs every layer that its level uses over the whole block, and carries the supply pins (TopMetal1 straps for the
-partition, TopMetal2 straps for the top). Each Liberty model is written from the routed database with extracted wires,
-one corner to a session, under the functional clocks and the port budgets below. The inputs have no driving cell in
-the models, so your own drivers are added at chip level. The top's models hold ``test_mode`` low and keep the arcs of
-``scan_en``. Exceptions with ``-through`` or ``-to`` are not carried into a model, so a model can be slightly
-pessimistic.
-
-The SPEF files come from the sign-off run of the level when that run extracted exactly the layout handed over, which
-is the case when its copy of the DEF is identical to the flow's. Otherwise the flow's own extraction is handed over
-under each corner's name. It has a single RC corner. The manifest's source column says which one you have.
-
-The hand-off carries stand-alone SDCs for each level and mode, described in their own section below.
+The GDS and the netlist come from each level's routed layout. The netlist contains the fill cells. Each Liberty
+model is written from the routed database with the sign-off's extraction of its corner, one corner to a session,
+under the functional clocks and the port budgets below. The inputs have no driving cell in the models, so your own
+drivers are added at chip level. The top's models hold ``test_mode`` low and keep the arcs of ``scan_en``. Exceptions
+with ``-through`` or ``-to`` are not carried into a model, so a model can be slightly pessimistic. The SPEF files are
+the sign-off run's extraction of the layout handed over, at each corner. The manifest's source column says so, and
+the hand-off falls back to the flow's own single-corner extraction, under the same names, only when the sign-off run
+judged another layout.
 
 Layers over each level
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The table follows from the final run.
+Each LEF abstract obstructs every layer that its level uses over the whole outline, less the pin shapes of that
+layer, and leaves a layer with no shape of the level free. ``scripts/abstract_lef.py`` cuts the layout tool's
+abstract back in this way and checks the result against the level's GDS: no drawn shape uncovered, no pin under an
+obstruction, no obstruction on an empty layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Over a ``gsac_anode`` partition
+     - Over the ``gadulka_sac`` top
+   * - Metal1, Metal5, Via1 to Via4, TopVia1
+     - closed
+     - closed
+   * - Metal2, Metal4
+     - closed, but for the signal pins (0.2 x 0.72 um) on the south edge
+     - closed, but for the test pins on Metal2 on the south edge
+   * - Metal3
+     - closed
+     - closed, but for the signal pins on the west and east edges
+   * - TopMetal1
+     - closed, but for the VDD and VSS stripes (5 um, full height)
+     - closed
+   * - TopVia2, TopMetal2
+     - free
+     - closed, but for the VDD and VSS straps (12 um, full width)
+
+Reach a signal pin on its own layer from outside its edge. Inside the top, the partitions' stripes are joined from
+TopMetal2 by TopVia2, and the top routes signals on Metal1 to Metal5 only. Over the top, a chip may route nothing:
+SG13G2 has no layer above TopMetal2, so the straps are reached on TopMetal2 at the west and east edges, where VDD
+lies at y = 78.84 + 90k um and VSS at y = 33.84 + 90k um (k = 0 to 28).
+
+The router reports a few Metal4 spacing markers at partition pins in the top's detailed route, where a wire's last
+jog lands beside the pin against the obstruction around it. The partitions have no metal there, and the kit's DRC
+of the merged GDS, extra rules included, finds nothing.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The section follows from the final run.
+Each hand-off SDC stands alone: it sources nothing, and holds the clocks, uncertainty, derates, driving cells,
+loads, case analysis and exceptions of its level and mode, each with its comment. The port budgets count from the
+mean clock arrival at the level's registers on the final layout, as the specification defines them, and the file
+gives that arrival as a ``-reference_pin``, the register clock pin nearest the mean at all corners together.
+``make handoff-sdc`` writes them from the project's constraints on the sign-off's database, and its header names the
+constraint files and the layout they were resolved on. ``make check-handoff-sdc`` reads each in a clean OpenSTA
+session with the handed-over netlist, SPEF and Liberty only, and compares every worst slack with the sign-off's. The
+sign-off picks the reference pin at each corner alone, so the clean session can differ by a few ps where the clock's
+registers spread most (``clk_host``).
+
+.. include:: generated/handoff_sdc.rst
 
 Partition timing model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table follows from the final run.
+``make model-compare`` times the top once with the partition's Liberty model and once flat, with every partition as
+its routed netlist and SPEF, and compares the worst slack through each boundary pin of the four instances. A positive
+difference means that the model is optimistic there. The ports are grouped as stamps in (``ts_*``), calibration in
+(``cal_valid``, ``coef_*``, ``coef_commit``, ``lock_lo``, ``lock_hi``), control in (``acq_enable``, ``rd_valid``,
+``rd_word``), lock events out (``lock_*``), read data out (``rdata_*``), status out and the test ports. The test
+ports' budgets move between the sessions, since flat timing also counts the partitions' registers in the mean clock
+arrival, so their figures say less than the others.
+
+.. include:: generated/model_compare.rst
+
+The top's own models leave out the paths inside the top (only a minimum period per clock), the shift mode, the
+phase relation between ``clk_core`` and ``clk_axi``, removal at the reset ports (cut in the views' constraints),
+power, noise and ``max_fanout``. ``test_mode``, ``s_axil_awaddr[1:0]``, ``s_axil_araddr[1:0]`` and the constant
+response bits have no arc.
 
 Memory release
 --------------
@@ -282,11 +334,12 @@ mode and corner:
 
 .. include:: generated/power_signoff.rst
 
-The two differ in the flip-flops. The sign-off's timer counts about twice the clock-pin energy that the kit's Liberty
-tables give for each of them, and for a flip-flop whose data stays constant a hand calculation from the tables agrees
-with the session. At the top, the macro group holds the four partitions, so it carries their difference too. Budget
-your supply from the session's rows, and take the highest of them for the peak. The sign-off totals stay an upper
-bound at their corner.
+The two differ in the flip-flops' internal power. OpenROAD, which the sign-off runs, gives about twice the clock-pin
+power per flip-flop that the router's session gives from the same Liberty tables (4.93 against 2.44 uW for a
+flip-flop whose data stays constant at 115 MHz). The kit's tables give about 0.021 pJ a cycle for such a flip-flop,
+which is the session's figure, but the difference was not traced further. At the top, the macro group holds the four
+partitions, so it carries their difference too. Take the sign-off totals as the upper bound at their corner, and
+scale the session's rows by the same ratio for the other corners and modes.
 
 Test
 ----
@@ -311,20 +364,16 @@ The SRAMs hold no defined value after power-up. Write ``COMMAND.CLEAR``, load an
 Open items
 ----------
 
-This list is to be checked against the release run.
-
-* The top's sign-off ran without the kit's extra DRC rules and density rules (``decks.extra_rules = false``, which
-  the sign-off allows over 10,000 cells).
+* The kit's density rules fail at the top, because neither level carries metal or Activ fill, which is left to the
+  chip's finishing step (*Runs*, top-09 extra DRC). Extract the chip's parasitics again after fill.
 * 140 compare points of the partition's RTL check rest on 20,000 random cycles, not on proof.
-* Two mutants at the top survive because they need millions of events (a 2\ :sup:`24` overflow and a counter's
-  saturation). Six others, three at each level, change no output that any input can reach. *Verification* gives the
-  reason for each.
-* The lock tracker's overflow and the counters' saturation are not reached in simulation.
-* The top's RTL assertions can fire before the first reset from some random starts of the RTL simulation. Gate
-  simulation, whose netlists hold no assertions, passes from every start.
-* Power in scan shift is a vectorless estimate, and capture cycles are not estimated.
-* The sign-off's power figures count the flip-flops' clock-pin energy about twice, as shown under *Power*.
+* The lock tracker's overflow and the counters' saturation are reached by no bench run, so two mutants at the top
+  survive. Six others change no output that any input can reach. *Verification* gives the reason for each.
+* Power in scan shift is a vectorless estimate, and capture cycles are not estimated. The router's session and the
+  sign-off disagree on the flip-flops' clock-pin power by about a factor of two, as given under *Power*.
 * The insertion delay of the partitions' registers seen from the top's ``clk_core`` port is the sum of the two
   levels' sessions, not a flat timing of both.
 * The scan shift simulation runs on the netlists at scan stitching. The final netlists' chains are traced, not
   simulated.
+* The router ends the top's detailed route with a few Metal4 spacing markers against the partition abstract's
+  obstruction beside a pin. The merged GDS passes the kit's DRC there.

@@ -174,30 +174,14 @@ Planted faults
 For each of the five assertions of the partition and the nine of the top, a ``[[fault]]`` in the configuration of its level
 plants one bug in a copy of the RTL and runs one bench run in the project's simulator (``make bench-run``). The
 fault is caught when the run fails and prints that assertion's file and line. *Test cases* lists the
-patches under *Planted faults*. In the sign-off runs of the ``faults`` check alone every fault was caught, and
-each failing bench run took 0.3 to 1.8 s.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Faults
-     - Caught
-     - Time
-   * - ``gsac_anode``
-     - 5
-     - 5
-     - 22 s
-   * - ``gadulka_sac``
-     - 9
-     - 9
-     - 37 s
+patches under *Planted faults*. In the whole sign-off runs anode-12 and top-10 every fault was caught: 5 of 5 at
+the partition and 9 of 9 at the top.
 
 Coverage and mutants
 --------------------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level. The
-figures come from the whole sign-off runs RUN_ANODE and RUN_TOP, the extra runs included.
+figures come from the whole sign-off runs anode-12 and top-10, the extra runs included.
 
 .. list-table::
    :header-rows: 1
@@ -208,15 +192,15 @@ figures come from the whole sign-off runs RUN_ANODE and RUN_TOP, the extra runs 
      - All modules
      - Control logic
    * - ``gsac_anode``
-     - COV_ANODE_LINES
-     - COV_ANODE_BRANCHES
-     - MUT_ANODE_ALL
-     - MUT_ANODE_CONTROL
+     - 99.3% (299 of 301)
+     - 98.8% (79 of 80)
+     - 27 of 30
+     - 20 of 20
    * - ``gadulka_sac``
-     - COV_TOP_LINES
-     - COV_TOP_BRANCHES
-     - MUT_TOP_ALL
-     - MUT_TOP_CONTROL
+     - 99.4% (1,035 of 1,041)
+     - 98.9% (358 of 362)
+     - 26 of 30
+     - 19 of 20
 
 These mutants survive, for the reasons given:
 
@@ -259,7 +243,7 @@ Gate simulation
 The sign-off runs every main run on the synthesized and the final netlist of each level, from three random starts
 and from all ones. No netlist holds an assertion. The RTL that runs beside a netlist (the top at the partition level,
 the partitions at the top) keeps its assertions, which the bench holds off until every domain has been reset once.
-In runs RUN_ANODE and RUN_TOP gate simulation passed every run at both levels.
+In runs anode-12 and top-10 gate simulation passed every run at both levels.
 
 What is not covered
 -------------------

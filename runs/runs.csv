@@ -19,3 +19,5 @@ top-07,final,0.927,0.000,0.087,0,0,355927,19182
 top-08,final,0.874,0.000,0.089,0,0,356856,19240
 anode-11,signoff,0.765,0.000,0.119,0,0,308141,15292
 top-09,signoff,1.001,0.000,0.063,0,0,356599,19081
+anode-12,signoff,0.765,0.000,0.119,0,0,308141,15292
+top-10,signoff,0.360,0.000,0.084,0,0,356697,19215

@@ -3,19 +3,19 @@ gadulka_sac,bench_events_per_cycle,4
 gadulka_sac,bench_lock_update_cycles,141
 gadulka_sac,bench_rmw_latency_cycles,4
 gadulka_sac,bench_stream_words_per_host_cycle,1
-gadulka_sac,cell_area_um2,356599
+gadulka_sac,cell_area_um2,356697
 gadulka_sac,core_area_um2,807771
 gadulka_sac,die_area_um2,5.70774e+06
 gadulka_sac,excepted_endpoints,6450
 gadulka_sac,exceptions,18
-gadulka_sac,hold_slack_ns,0.06308
+gadulka_sac,hold_slack_ns,0.084316
 gadulka_sac,max_delays_ns,38.0425
 gadulka_sac,period_ns,8.695
-gadulka_sac,power_mw,75.2654
-gadulka_sac,setup_slack_ns,1.00059
-gadulka_sac,synth_cells,12864
+gadulka_sac,power_mw,74.6228
+gadulka_sac,setup_slack_ns,0.360211
+gadulka_sac,synth_cells,12837
 gadulka_sac,timed_endpoints,20821
-gadulka_sac,wire_length_um,1.88527e+06
+gadulka_sac,wire_length_um,1.89672e+06
 gsac_anode,bench_events_per_cycle,4
 gsac_anode,bench_lock_update_cycles,141
 gsac_anode,bench_rmw_latency_cycles,4

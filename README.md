@@ -11,40 +11,51 @@ levels: four hardened `gsac_anode` partitions and the `gadulka_sac` top, with 18
 
 ## Status
 
-Both levels are signed off: the installed sign-off command says SIGNOFF PASS for `gsac_anode` (30 checks) and for
-`gadulka_sac` (31 checks, including `levels`, which requires the partition's own passing run on the same GDS and
-RTL), with nothing open in `signoff/pending`. The figures below come from those runs (partition run anode-11, top
-run top-09, both on commit 1487011 of the RTL and flow) and from the project's own checks on the same layouts. The
-RTL is frozen at commit 40a822b; the one change since, which holds a push that finds the input FIFO full, was made
-for a failing testbench run and names it.
+Release 1.0. Both levels are signed off by one clean `make signoff` run from a fresh clone with an empty build folder,
+eight threads, on commit COMMIT_CLEAN (run record [clean-01](runs/clean-01-make-signoff.rst); partition run anode-12,
+top run top-10). The installed sign-off command says SIGNOFF PASS for `gsac_anode` (29 checks) and for `gadulka_sac`
+(30 checks, `levels` among them), with the outline goals in and nothing open in `signoff/pending`. The kit's extra
+DRC rules pass on the final top GDS in a run of their own, and every own check passes. The release run
+([release-1.0](runs/release-1.0.rst)) repeats `make signoff` from a fresh clone of commit COMMIT_RELEASE and adds
+`signoff run --release` at both levels. The figures below come from these runs. The RTL is frozen; since the freeze
+only assertions came back into the partition's RTL, and its netlist is unchanged.
 
-What the sign-off left out, as it reports: the kit's extra DRC rules and the density rules at the top
-(`decks.extra_rules = false`, allowed over 10,000 cells), and 140 compare points of the partition's RTL check that
-rest on 20,000 random cycles rather than proof. Two mutants at the top survive because they need millions of events
-(a 2^24 overflow and a counter's saturation), and six others, three at each level, change no output that any input
-can reach; *Verification* gives the reason for each.
+What is open, as the runs report it:
+
+- The kit's density rules fail at the top, because neither level carries metal or Activ fill; fill is left to the
+  chip ([top-09 extra DRC](runs/top-09-extra-drc.rst)).
+- Two mutants at the top survive: the lock tracker's 2^24 overflow and a drop counter's saturation, which no bench
+  run reaches in the sign-off's mutant runs. Three ways were tried; [Verification](doc/verification.rst) gives them,
+  and the reasons of the six survivors that change no reachable output.
+- 140 compare points of the partition's RTL check rest on 20,000 random cycles rather than proof.
+- The router ends the top's detailed route with a few Metal4 spacing markers at partition pins, against the cut-back
+  abstract's obstruction beside the pin. The merged GDS passes the kit's DRC, extra rules included.
+- The power figures of the router's sessions and of the sign-off differ by about a factor of two in the flip-flops'
+  clock pins ([Integration notes](doc/integration.rst)).
 
 ## Targets and results
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | 8.695 ns | setup slack +0.765 ns (partition), +1.001 ns (top), +0.764 ns flat across both | anode-11, top-09, `make flat-timing` |
-| Hold at fast, 0.05 ns uncertainty | no violation | +0.119 ns (partition), +0.063 ns (top), +0.058 ns flat | same |
-| AXI4-Lite clock, host clock | 17.39 ns, 10 ns | met in the top's slack at every corner | top-09 |
-| Scan shift mode, every clock | 25 MHz | setup +1.98 ns (partition), +6.73 ns (top); every chain shifts exactly | anode-11, top-09, `make check-scan-top` |
-| Port budgets | time stamps 5.65 ns, push 4.3 ns, AXI4-Lite 7.8 ns, host stream 4.0 ns | held by the SDC and met | top-09 `sdc`, `slack` |
-| Size | about 73,000 placed cells, 18 SRAM macros | 70,796 at the first placement (4 x 13,881 + 15,272), 80,249 after the trees and repair (4 x 15,292 + 19,081); 16 + 2 macros of 512 x 32 | anode-05, top-03, anode-11, top-09 |
+| Core clock at slow, 1.08 V, 125 C, 5% OCV, 0.26 ns setup uncertainty | 8.695 ns | setup slack +0.765 ns (partition), +0.360 ns (top), +0.465 ns flat across both | anode-12, top-10, `make flat-timing` |
+| Hold at fast, 0.05 ns uncertainty | no violation | +0.119 ns (partition), +0.084 ns (top), +0.084 ns flat | same |
+| AXI4-Lite clock, host clock | 17.39 ns, 10 ns | met in the top's slack at every corner | top-10 |
+| Scan shift mode, every clock | 25 MHz | setup +1.98 ns (partition), +7.17 ns (top); every chain shifts exactly | anode-12, top-10, `make check-scan-top` |
+| Port budgets | time stamps 5.65 ns, push 4.3 ns, AXI4-Lite 7.8 ns, host stream 4.0 ns | held by the SDC and met | top-10 `sdc`, `slack` |
+| Size | about 73,000 placed cells, 18 SRAM macros | 70,796 at the first placement (4 x 13,881 + 15,272), 80,383 after the trees and repair (4 x 15,292 + 19,215); 16 + 2 macros of 512 x 32 | anode-05, top-03, anode-12, top-10 |
 | Withdrawn 1,024 x 32 macro | in no netlist | none in 26 netlists of both levels | `make check-withdrawn-netlists` |
-| Outline | rectangle, aspect at most 1.5:1 | 2,157.1 x 2,646.0 um, 1.23:1 | top-09 |
-| Partition starting utilization | 52% | 51.99% (1,053.1 x 1,111.3 um) | anode-11, `make measure-anode` |
+| Partition outline (goal) | 1,164,000 to 1,176,000 um2 | 1,053.12 x 1,111.32 um, 1,170,353 um2 | anode-12 |
+| Top outline (goal) | at most 5,736,000 um2, aspect at most 1.5:1 | 2,157.1 x 2,646.0 um, 5,707,740 um2, 1.23:1 | top-10 |
+| Partition starting utilization | 52% | 52.12% at the first placement | anode-12, `make measure-anode` |
 | Channel between partitions | at most 40 um | 30.7 um | top-03 |
-| Static IR drop per rail | 1.5% in each level | 0.044% (partition), 0.062% (top, fed at the stated TopMetal2 points) | anode-11, top-09 |
-| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | kept on all 116 wide lines | `make check-tm2-top` |
+| Static IR drop per rail | 1.5% in each level | 0.044% (partition), 0.064% (top, fed at the stated TopMetal2 points) | anode-12, top-10 |
+| TopMetal2 spacing (TM2.bR) | 5 um beside lines over 5 um wide | kept | `make check-tm2-top` |
 | Throughput | 4 events a cycle (460 million a second) | 4.0 | bench `test=workload` |
 | Read-modify-write latency | at most 4 cycles, back-to-back hits at full rate | 4 | bench, at the SRAM model's pins |
 | Lock update, push to commit | within 256 cycles | 141 | bench `test=workload` |
 | Host stream | full rate | 1,024 words in 1,023 `clk_host` cycles | bench |
-| DRC and LVS | clean, no waiver | clean at both levels | anode-11, top-09 |
+| DRC and LVS | clean, no waiver | clean at both levels; the top's extra rules clean in 547 s | anode-12, top-10, `make drc-extra-top` |
+| Hand-off SDCs | each stands alone | every worst slack within 10 ps of sign-off in a clean OpenSTA session | `make check-handoff-sdc` |
 
 ## Using the repository
 
@@ -56,9 +67,9 @@ check, the scan shift and four-state reset simulations, and the self-tests of th
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks above, about 11 minutes on 8 threads on an idle machine |
-| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, the project's own checks and the hand-off |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels and the kit script in `build/handoff/` |
+| `make ci` | the landing checks above, about 18 minutes on 4 threads beside a layout run |
+| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, the top's extra DRC rules, the project's own checks and the hand-off, about an hour on 8 threads |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels and the kit script in `build/handoff/`, with its manifest |
 | `make help` | every stage target |
 
 `build/` is best made a link to a folder with room (`ln -s /var/cache/gadulka/build build`). Each layout stage saves
@@ -79,7 +90,8 @@ are listed in the [tools page](tools/README.rst). OpenROAD draws the pictures an
 | [Design review](doc/design_review.rst) | faults found in the plan, their fixes and the runs that cover them |
 | [Anode partition floorplan](doc/floorplan_anode.rst) | the partition's outline, derived from its first synthesis |
 | [Reference model](doc/reference_model.rst) | the bit-exact model and the generated scenarios |
-| [Verification](doc/verification.rst) | the testbench runs, coverage, mutants and what is not covered |
+| [Verification](doc/verification.rst) | the testbench runs, assertions, planted faults, coverage, mutants and what is not covered |
+| [Release notes](doc/release_notes.rst) | release 1.0: the hand-off, the verdicts and the listed misses |
 | [Flat timing and level figures](doc/checks.rst) | the project's own timing and measurement checks |
 | [Runs](runs/) | the run table and a record of each run that decided something |
 

@@ -12,12 +12,12 @@ levels: four hardened `gsac_anode` partitions and the `gadulka_sac` top, with 18
 ## Status
 
 Release 1.0. Both levels are signed off by one clean `make signoff` run from a fresh clone with an empty build folder,
-eight threads, on commit COMMIT_CLEAN (run record [clean-01](runs/clean-01-make-signoff.rst); partition run anode-12,
+eight threads, on commit 41595a3 (run record [clean-01](runs/clean-01-make-signoff.rst); partition run anode-12,
 top run top-10). The installed sign-off command says SIGNOFF PASS for `gsac_anode` (29 checks) and for `gadulka_sac`
 (30 checks, `levels` among them), with the outline goals in and nothing open in `signoff/pending`. The kit's extra
-DRC rules pass on the final top GDS in a run of their own, and every own check passes. The release run
-([release-1.0](runs/release-1.0.rst)) repeats `make signoff` from a fresh clone of commit COMMIT_RELEASE and adds
-`signoff run --release` at both levels. The figures below come from these runs. The RTL is frozen; since the freeze
+DRC rules pass on the final top GDS in a run of their own, and every own check passes. The release run repeats
+`make signoff` from a fresh clone of the release commit and adds `signoff run --release` at both levels. The figures
+below come from these runs. The RTL is frozen; since the freeze
 only assertions came back into the partition's RTL, and its netlist is unchanged.
 
 What is open, as the runs report it:

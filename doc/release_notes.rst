@@ -6,8 +6,8 @@ Release 1.0
 
 Gadulka-SAC 1.0 is the four-anode spectrum accumulator closed on IHP SG13G2 at 115 MHz in two levels, four hardened
 ``gsac_anode`` partitions and the ``gadulka_sac`` top, with 18 SRAM macros of 512 x 32. The figures below come from
-the release run (*Runs*, release-1.0), a ``make signoff`` from a fresh clone of the release commit with eight
-threads, followed by ``signoff run signoff/NAME.toml --release`` at both levels.
+the release run (*Runs*, release-1.0), a ``make signoff`` from a fresh clone of the release commit 5574fc6 with
+eight threads, followed by ``signoff run signoff/NAME.toml --release`` at both levels.
 
 Hand-off
 ~~~~~~~~
@@ -50,16 +50,16 @@ Verdicts
      - ``gsac_anode``
      - ``gadulka_sac``
    * - whole sign-off
-     - PASS_ANODE
-     - PASS_TOP
+     - SIGNOFF PASS, 30 checks (anode-13)
+     - SIGNOFF PASS, 31 checks (top-11)
    * - ``--release``
-     - RELEASE_ANODE
-     - RELEASE_TOP
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
    * - the top's extra DRC rules
      -
-     - DRC_EXTRA
+     - pass, no marker
    * - own checks
-     - OWN_CHECKS
+     - every check passed, both levels
      -
 
 Listed misses

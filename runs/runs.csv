@@ -21,3 +21,5 @@ anode-11,signoff,0.765,0.000,0.119,0,0,308141,15292
 top-09,signoff,1.001,0.000,0.063,0,0,356599,19081
 anode-12,signoff,0.765,0.000,0.119,0,0,308141,15292
 top-10,signoff,0.360,0.000,0.084,0,0,356697,19215
+anode-13,signoff,0.765,0.000,0.119,0,0,308141,15292
+top-11,signoff,0.360,0.000,0.084,0,0,356697,19215

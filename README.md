@@ -15,10 +15,13 @@ Release 1.0. Both levels are signed off by one clean `make signoff` run from a f
 eight threads, on commit 41595a3 (run record [clean-01](runs/clean-01-make-signoff.rst); partition run anode-12,
 top run top-10). The installed sign-off command says SIGNOFF PASS for `gsac_anode` (29 checks) and for `gadulka_sac`
 (30 checks, `levels` among them), with the outline goals in and nothing open in `signoff/pending`. The kit's extra
-DRC rules pass on the final top GDS in a run of their own, and every own check passes. The release run repeats
-`make signoff` from a fresh clone of the release commit and adds `signoff run --release` at both levels. The figures
-below come from these runs. The RTL is frozen; since the freeze
-only assertions came back into the partition's RTL, and its netlist is unchanged.
+DRC rules pass on the final top GDS in a run of their own, and every own check passes. The release run
+([release-1.0](runs/release-1.0.rst)) repeated `make signoff` from a fresh clone of the release commit 5574fc6
+(runs anode-13 and top-11, 30 and 31 checks with `record`) and then `signoff run --release`, which says SIGNOFF PASS
+at both levels. Its layouts and figures equal those of clean-01, so the figures below, which name anode-12 and
+top-10, are the release's. [Release notes](doc/release_notes.rst) list the hand-off and the misses. The RTL is frozen at commit 40a822b. Since then a push that finds the partition's input
+FIFO full waits for an entry (for a failing testbench run), and the partition's assertions came back, which leaves
+its netlist unchanged.
 
 What is open, as the runs report it:
 
@@ -26,7 +29,8 @@ What is open, as the runs report it:
   chip ([top-09 extra DRC](runs/top-09-extra-drc.rst)).
 - Two mutants at the top survive: the lock tracker's 2^24 overflow and a drop counter's saturation, which no bench
   run reaches in the sign-off's mutant runs. Three ways were tried; [Verification](doc/verification.rst) gives them,
-  and the reasons of the six survivors that change no reachable output.
+  and the reasons of the six survivors that change no reachable output. The mutant check still meets its bars (26 of
+  30 at the top, 26 needed), so `signoff/pending` holds no row for it.
 - 140 compare points of the partition's RTL check rest on 20,000 random cycles rather than proof.
 - The router ends the top's detailed route with a few Metal4 spacing markers at partition pins, against the cut-back
   abstract's obstruction beside the pin. The merged GDS passes the kit's DRC, extra rules included.
@@ -60,15 +64,15 @@ What is open, as the runs report it:
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls after installing what it uses. It runs the reference model's
-tests, the project's checks of its own scripts on bad inputs, the sign-off command's source checks (lock, design,
-bench, mutants, coverage) at both levels, the partition's flow through global placement with its constraint, macro
+tests, the project's checks of its own scripts on bad inputs (the abstract check among them, on a small block), the
+sign-off command's source checks (lock, design, bench, mutants, coverage) at both levels, the partition's flow through global placement with its constraint, macro
 and supply checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan and scan
 check, the scan shift and four-state reset simulations, and the self-tests of the flat-timing and measurement scripts.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks above, about 18 minutes on 4 threads beside a layout run |
-| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, the top's extra DRC rules, the project's own checks and the hand-off, about an hour on 8 threads |
+| `make ci` | the landing checks above, about 14 minutes through `.ci/run` on 8 threads in a fresh clone, beside a layout run |
+| `make signoff` | both levels from a clean checkout to GDS and views, the sign-off command on each, the top's extra DRC rules, the project's own checks and the hand-off, 45 minutes on 8 threads |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels and the kit script in `build/handoff/`, with its manifest |
 | `make help` | every stage target |
 
@@ -77,7 +81,9 @@ its database and redoes only when the content of an input changes.
 
 The project needs the installed sign-off command `signoff`, which judges both levels; its configuration is in
 `signoff/`, with the locked targets of the specification in `signoff/*.limits.toml` and the open items in
-`signoff/pending`. The synthesis, layout, simulation and equivalence tools, their versions and which one runs each step
+`signoff/pending`, which is empty. The top's configuration is `signoff/gadulka_sac.toml`, which shares
+`signoff/gadulka_sac.base.toml` with the extra DRC rules' run (`signoff/gadulka_sac_drc.toml`) and the density run
+(`signoff/gadulka_sac_density.toml`, which fails without fill). The synthesis, layout, simulation and equivalence tools, their versions and which one runs each step
 are listed in the [tools page](tools/README.rst). OpenROAD draws the pictures and KLayout merges the GDS.
 
 ## Documents

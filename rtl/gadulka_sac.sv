@@ -76,19 +76,24 @@ module gadulka_sac (
   );
 
   // Land the time stamps
+  logic [3:0]       anode_disable;
+  logic [3:0]       applied_disable;
   logic [3:0]       landed_valid;
   logic [3:0][21:0] landed_time;
   logic             landed_push;
 
   gsac_landing u_landing (
-    .clk          (clk_core),
-    .rst_n        (core_reset_n),
-    .ts_valid     ({ts3_valid, ts2_valid, ts1_valid, ts0_valid}),
-    .ts_time      ({ts3_time, ts2_time, ts1_time, ts0_time}),
-    .push         (push),
-    .landed_valid (landed_valid),
-    .landed_time  (landed_time),
-    .landed_push  (landed_push)
+    .clk             (clk_core),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .anode_disable   (anode_disable),
+    .ts_valid        ({ts3_valid, ts2_valid, ts1_valid, ts0_valid}),
+    .ts_time         ({ts3_time, ts2_time, ts1_time, ts0_time}),
+    .push            (push),
+    .landed_valid    (landed_valid),
+    .landed_time     (landed_time),
+    .landed_push     (landed_push),
+    .applied_disable (applied_disable)
   );
 
   // AXI4-Lite registers
@@ -169,6 +174,7 @@ module gadulka_sac (
     .s_axil_rready         (s_axil_rready),
     .acq_enable            (acq_enable),
     .lock_enable           (lock_enable),
+    .anode_disable         (anode_disable),
     .pending_a             (pending_a),
     .pending_b             (pending_b),
     .pending_c             (pending_c),
@@ -481,6 +487,7 @@ module gadulka_sac (
     .start_readout         (start_readout),
     .start_clear           (start_clear),
     .all_idle              (all_idle),
+    .applied_disable       (applied_disable),
     .readout_busy          (readout_busy),
     .clear_busy            (clear_busy),
     .command_ignored_pulse (command_ignored_pulse),

@@ -35,6 +35,7 @@ module gsac_axil_regs (
 
   output logic        acq_enable,
   output logic        lock_enable,
+  output logic [3:0]  anode_disable,
   output logic [31:0] pending_a,
   output logic [31:0] pending_b,
   output logic [31:0] pending_c,
@@ -273,22 +274,24 @@ module gsac_axil_regs (
   assign read_execute = (state == READ_EXECUTE);
 
   // Control register
-  logic [1:0] control;
+  logic [7:0] control;
 
   gsac_byte_register #(
-    .WIDTH (2)
+    .WIDTH    (8),
+    .RESERVED (8'b0000_1100)
   ) u_control (
     .clk     (clk_axi),
     .rst_n   (rst_axi_n),
     .scan_en (scan_en),
     .write   (write_execute & (offset == OFFSET_CTRL)),
     .strobe  (write_strobe[0]),
-    .data    (write_data[1:0]),
+    .data    (write_data[7:0]),
     .value   (control)
   );
 
   assign acq_enable = control[0];
   assign lock_enable = control[1];
+  assign anode_disable = control[7:4];
 
   // Staging coefficients
   logic [31:0] stage_a;
@@ -716,7 +719,7 @@ module gsac_axil_regs (
         core_side = 1'b0;
       end
       OFFSET_CTRL: begin
-        read_value = {30'd0, control};
+        read_value = {24'd0, control};
         writable = 1'b1;
         core_side = 1'b0;
       end

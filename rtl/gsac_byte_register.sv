@@ -2,7 +2,8 @@
 
 module gsac_byte_register #(
   parameter int               WIDTH       = 32,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0,
+  parameter logic [WIDTH-1:0] RESERVED    = '0
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -29,11 +30,19 @@ module gsac_byte_register #(
       .gated_clk   (lane_clk)
     );
 
-    always_ff @(posedge lane_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        lane_value <= RESET_VALUE[HIGH:LOW];
-      end else begin
-        lane_value <= data[HIGH:LOW];
+    // Store each bit that is not reserved
+    // Reserved bits read as 0 and take no flip-flop.
+    for (genvar position = LOW; position <= HIGH; position++) begin : g_bit
+      if (RESERVED[position]) begin : g_reserved
+        assign lane_value[position] = 1'b0;
+      end else begin : g_stored
+        always_ff @(posedge lane_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            lane_value[position] <= RESET_VALUE[position];
+          end else begin
+            lane_value[position] <= data[position];
+          end
+        end
       end
     end
 

@@ -8,6 +8,7 @@ module gsac_readout (
   input  logic        start_readout,
   input  logic        start_clear,
   input  logic        all_idle,
+  input  logic [3:0]  applied_disable,
   output logic        readout_busy,
   output logic        clear_busy,
   output logic        command_ignored_pulse,
@@ -54,6 +55,9 @@ module gsac_readout (
   logic        word_clock;
   logic [9:0]  in_flight;
   logic        in_flight_clock;
+
+  logic [3:0]  readout_disable;
+  logic        readout_mask_clock;
 
   logic        s0_valid;
   logic        s0_clock;
@@ -191,8 +195,25 @@ module gsac_readout (
     end
   end
 
+  // Take the disable mask at the start of a readout
+  gsac_clock_gate u_readout_mask_gate (
+    .clk         (clk),
+    .enable      (accept_readout),
+    .test_enable (scan_en),
+    .gated_clk   (readout_mask_clock)
+  );
+
+  always_ff @(posedge readout_mask_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_disable <= '0;
+    end else begin
+      readout_disable <= applied_disable;
+    end
+  end
+
   // Capture the partitions' words
   // The four partitions sit up to about a millimetre away, so their words get a cycle of wire before the adders.
+  // A disabled anode's words are zeroed here, while its bins are still cleared.
   gsac_clock_gate u_s0_gate (
     .clk         (clk),
     .enable      (rdata_valid),
@@ -207,14 +228,14 @@ module gsac_readout (
         s0_odd[anode] <= '0;
       end
     end else begin
-      s0_even[0] <= rdata_even0;
-      s0_even[1] <= rdata_even1;
-      s0_even[2] <= rdata_even2;
-      s0_even[3] <= rdata_even3;
-      s0_odd[0] <= rdata_odd0;
-      s0_odd[1] <= rdata_odd1;
-      s0_odd[2] <= rdata_odd2;
-      s0_odd[3] <= rdata_odd3;
+      s0_even[0] <= rdata_even0 & ~{32{readout_disable[0]}};
+      s0_even[1] <= rdata_even1 & ~{32{readout_disable[1]}};
+      s0_even[2] <= rdata_even2 & ~{32{readout_disable[2]}};
+      s0_even[3] <= rdata_even3 & ~{32{readout_disable[3]}};
+      s0_odd[0] <= rdata_odd0 & ~{32{readout_disable[0]}};
+      s0_odd[1] <= rdata_odd1 & ~{32{readout_disable[1]}};
+      s0_odd[2] <= rdata_odd2 & ~{32{readout_disable[2]}};
+      s0_odd[3] <= rdata_odd3 & ~{32{readout_disable[3]}};
     end
   end
 

@@ -82,11 +82,11 @@
       "+case=tests/cases/lock_drift.scn",
       "+case=tests/cases/lock_reject.scn",
       "+case=tests/cases/axi_map.scn",
-      "+test=readout_traffic,stream_stall,stream_random",
-      "+test=prepush_drops,push_fifo,lock_ratio",
-      "+test=pointer_resets",
-      "+test=domain_resets",
-      "+test=min_resets +verilator+rand+reset+2"
+      "+test=readout_traffic,stream_stall,stream_random,prepush_drops,push_fifo,lock_ratio",
+      "+test=pointer_resets,domain_resets",
+      "+test=min_resets +verilator+rand+reset+2",
+      "+test=anode_dis_legacy,anode_dis_writes,anode_dis_push,anode_dis_readout,anode_dis_all",
+      "+test=anode_dis_lock,anode_dis_core_reset,anode_dis_resets,anode_dis_changes"
     ]
   },
   "spec": "doc/specification.rst",

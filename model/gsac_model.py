@@ -19,6 +19,8 @@ SLVERR = 2
 # CTRL bits
 ACQ_EN = 1 << 0
 LOCK_EN = 1 << 1
+ANODE_DIS_SHIFT = 4
+ANODE_DIS = 0xF << ANODE_DIS_SHIFT
 
 # COMMAND bits
 READOUT = 1 << 0
@@ -61,7 +63,7 @@ class Register:
 def _register_table():
     table = [
         Register("ID", 0x000, "RO", "axi", 0x4753_4143),
-        Register("CTRL", 0x004, "RW", "axi", 0, 0x3),
+        Register("CTRL", 0x004, "RW", "axi", 0, ANODE_DIS | LOCK_EN | ACQ_EN),
         Register("COMMAND", 0x008, "WO", "axi", 0, 0xF),
         Register("STATUS", 0x00C, "STATUS", "core", 0, 0x1FFF, STATUS_STEADY),
         Register("STAGE_A", 0x010, "RW", "axi"),
@@ -109,6 +111,11 @@ BY_OFFSET = {register.offset: register for register in REGISTER_LIST}
 COUNTERS = [
     "PUSH_COUNT", "COMMIT_COUNT", "UPDATE_COUNT", "REJECT_COUNT", "TIMEOUT_COUNT",
 ] + [f"{kind}_{anode}" for anode in range(ANODES) for kind in ("EVENTS", "DROPS", "RANGE")]
+
+
+def disable_bits(*anodes):
+    """CTRL.ANODE_DIS field with the given anodes left out."""
+    return sum(1 << (ANODE_DIS_SHIFT + anode) for anode in anodes)
 
 
 def signed32(value):
@@ -324,7 +331,8 @@ class GadulkaSac:
 
     Every call is one event in order: a stamp, a push (with the commit that
     follows it), a register access, or a whole readout or clear. Stamps given
-    before push() in one cycle belong to the period that the push ends.
+    before push() in one cycle belong to the period that the push ends, and
+    they see the disable mask of that period.
     """
 
     def __init__(self):
@@ -358,6 +366,8 @@ class GadulkaSac:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.window = LockWindow()
         self.armed = [False] * ANODES
+        self.applied_mask = 0
+        self.mask_follows = True
 
     def reset(self):
         """All three domains, as after power-up. Bin counts are kept."""
@@ -385,6 +395,16 @@ class GadulkaSac:
     @property
     def lock_enabled(self):
         return bool(self.axi["CTRL"] & LOCK_EN)
+
+    @property
+    def anode_disable(self):
+        """CTRL.ANODE_DIS as written."""
+        return (self.axi["CTRL"] & ANODE_DIS) >> ANODE_DIS_SHIFT
+
+    @property
+    def disabled(self):
+        """Mask that gates the stamps now. It follows CTRL from a core reset until the first push."""
+        return self.anode_disable if self.mask_follows else self.applied_mask
 
     def _settle(self):
         if not self.acquisition_active:
@@ -416,11 +436,13 @@ class GadulkaSac:
     # acquisition
 
     def stamp(self, anode, time):
-        """One stamp at the pins. Returns accumulated, dropped, range or ignored."""
+        """One stamp at the pins. Returns accumulated, dropped, range, disabled or ignored."""
         if not 0 <= time <= TIME_MAX:
             raise ValueError(f"time {time} is not a 22-bit stamp")
         if self.core_in_reset:
             return "ignored"
+        if self.disabled >> anode & 1:
+            return "disabled"
 
         if not (self.acquisition_active and self.armed[anode]):
             self._count(f"DROPS_{anode}")
@@ -460,6 +482,8 @@ class GadulkaSac:
         """A push strobe and its commit. timeout=True stands for a commit forced by COMMIT_TIMEOUT."""
         if self.core_in_reset:
             return None
+        self.applied_mask = self.anode_disable
+        self.mask_follows = False
         if self.acquisition_active:
             self.armed = [True] * ANODES
         self._count("PUSH_COUNT")
@@ -531,13 +555,15 @@ class GadulkaSac:
     # readout and clear
 
     def readout(self):
-        """Read and clear every bin. Returns 1,024 (even, odd) pairs of summed counts."""
+        """Read and clear every bin. Returns 1,024 (even, odd) pairs, summed over the anodes enabled at the start."""
         if self.core_in_reset:
             return None
+        mask = self.disabled
+        spectra = [spectrum for anode, spectrum in enumerate(self.bins) if not mask >> anode & 1]
         words = []
         for word in range(WORDS):
-            even = saturate(sum(spectrum[2 * word] for spectrum in self.bins))
-            odd = saturate(sum(spectrum[2 * word + 1] for spectrum in self.bins))
+            even = saturate(sum(spectrum[2 * word] for spectrum in spectra))
+            odd = saturate(sum(spectrum[2 * word + 1] for spectrum in spectra))
             words.append((even, odd))
         self._clear_bins()
         self.stream.extend(words)

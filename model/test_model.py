@@ -16,7 +16,7 @@ sys.path.insert(0, str(HERE))
 import gsac_model as gsac  # noqa: E402
 from gsac_model import (  # noqa: E402
     ACQ_EN, APPLY, COUNT_MAX, LOCK_EN, MASS_LIMIT, ONE, OKAY, REGISTERS, SLVERR, GadulkaSac, LockSettings,
-    convert, encode_coefficients, lock_update, split, time_for_mass,
+    convert, disable_bits, encode_coefficients, lock_update, split, time_for_mass,
 )
 from gsac_scenario import ScenarioError, replay  # noqa: E402
 
@@ -236,6 +236,150 @@ def test_register_map():
     assert model.register("MONO_LO") == 0xFFFF
     assert model.write_register(0x00C, 0xFFFF_FFFF) == OKAY
     assert model.register("COMMAND") == 0
+    assert model.register("CTRL") == 0
+    assert model.write_register(0x004, 0xFFFF_FFFF) == OKAY
+    assert model.register("CTRL") == 0xF3
+    assert model.write_register(0x004, 0xFFFF_FF00, 0xE) == OKAY
+    assert model.register("CTRL") == 0xF3
+
+
+# per-anode disable
+
+def anode_counts(model, anode):
+    return tuple(model.register(f"{kind}_{anode}") for kind in ("EVENTS", "DROPS", "RANGE"))
+
+
+class LateMask(GadulkaSac):
+    """Loads the disable mask one cycle after the push lands."""
+
+    loaded = None
+
+    def cycle(self, times, push=False):
+        loaded = self.loaded
+        before = (self.applied_mask, self.mask_follows)
+        outcomes = super().cycle(times, push)
+        after = (self.applied_mask, self.mask_follows)
+        self.applied_mask, self.mask_follows = loaded or before
+        self.loaded = after if push else None
+        return outcomes
+
+
+def push_edge_errors(model):
+    """Disable anode 1 within a push, with stamps in the push cycle and the cycle after."""
+    for name, value in zip(("STAGE_A", "STAGE_B", "STAGE_C"), (0, 1 << 30, 0)):
+        model.set_register(name, value)
+    model.set_register("COMMAND", APPLY)
+    model.set_register("CTRL", ACQ_EN)
+    model.cycle([None] * 4, push=True)
+    model.cycle([None] * 4, push=True)
+    time = time_for_mass(model.active, 4000)
+    errors = []
+    model.cycle([time] * 4)
+    model.set_register("CTRL", ACQ_EN | disable_bits(1))
+    model.cycle([time] * 4)
+    if model.register("EVENTS_1") != 2:
+        errors.append("the mask changed before the push")
+    model.cycle([time] * 4, push=True)
+    model.cycle([time] * 4)
+    expected = [4, 3, 4, 4]
+    actual = [model.register(f"EVENTS_{anode}") for anode in range(4)]
+    if actual != expected:
+        errors.append(f"EVENTS {actual}, expected {expected}")
+    return errors
+
+
+def test_mask_loads_on_the_push_edge():
+    assert push_edge_errors(GadulkaSac()) == []
+
+
+def test_mask_check_fails_on_a_late_mask():
+    errors = push_edge_errors(LateMask())
+    print(errors)
+    assert errors
+
+
+def test_disabled_anode_counts_nothing():
+    model = armed_model((-(1 << 20), 0x7FF0_0000, 1 << 22))
+    model.set_register("MONO_LO", 0)
+    model.set_register("MONO_HI", 0x7FFFF)
+    model.set_register("M1_LO", 0)
+    model.set_register("M1_HI", 0x7FFFF)
+    model.set_register("CTRL", ACQ_EN | LOCK_EN | disable_bits(2))
+    model.push()
+    inside = time_for_mass(model.active, 5000)
+    outside = time_for_mass(model.active, MASS_LIMIT + 10)
+    assert model.cycle([inside, inside, inside, outside]) == ["accumulated", "accumulated", "disabled", "range"]
+    assert model.stamp(2, outside) == "disabled"
+    assert model.window.n0 == 2
+    assert anode_counts(model, 2) == (0, 0, 0)
+    model.readout()
+    assert model.stamp(2, inside) == "disabled"
+    assert model.stamp(1, inside) == "dropped"
+    assert anode_counts(model, 2) == (0, 0, 0)
+    assert model.register("PUSH_COUNT") == model.register("COMMIT_COUNT") == 3
+
+
+def test_readout_sums_enabled_anodes_and_clears_all():
+    model = armed_model()
+    for anode in range(4):
+        model.bins[anode][6] = 100 << anode
+        model.bins[anode][9] = 1 + anode
+    model.set_register("CTRL", ACQ_EN | disable_bits(0, 3))
+    assert model.readout()[3] == (1500, 0)
+    model.push()
+    assert model.readout()[3:5] == [(0, 0), (0, 0)]
+    model.bins[3][6] = 7
+    model.bins[1][6] = 5
+    assert model.readout()[3] == (5, 0)
+    model.set_register("CTRL", ACQ_EN)
+    model.push()
+    assert model.readout()[3] == (0, 0)
+
+
+def test_clear_clears_disabled_anodes():
+    model = armed_model()
+    model.bins[1][40] = 5
+    model.set_register("CTRL", ACQ_EN | disable_bits(1))
+    model.push()
+    model.clear()
+    model.set_register("CTRL", ACQ_EN)
+    model.push()
+    assert model.readout()[20] == (0, 0)
+
+
+def test_core_reset_mask_follows_ctrl_until_first_push():
+    model = armed_model()
+    model.set_register("CTRL", ACQ_EN | disable_bits(1))
+    model.push()
+    model.set_core_reset(True)
+    model.set_core_reset(False)
+    assert model.cycle([1000] * 4) == ["dropped", "disabled", "dropped", "dropped"]
+    model.set_register("CTRL", ACQ_EN | disable_bits(3))
+    assert model.cycle([1000] * 4) == ["dropped", "dropped", "dropped", "disabled"]
+    model.push()
+    model.set_register("CTRL", ACQ_EN | disable_bits(0))
+    assert model.cycle([1000] * 4) == ["dropped", "dropped", "dropped", "disabled"]
+    assert [model.register(f"DROPS_{anode}") for anode in range(4)] == [3, 2, 3, 1]
+
+
+def test_axi_reset_mask_follows_at_next_push():
+    model = armed_model()
+    model.set_register("CTRL", ACQ_EN | disable_bits(2))
+    model.push()
+    model.reset_axi()
+    assert model.register("CTRL") == 0
+    assert model.cycle([1000] * 4) == ["dropped", "dropped", "disabled", "dropped"]
+    model.push()
+    assert model.cycle([1000] * 4) == ["dropped"] * 4
+
+
+def test_whole_word_writes_leave_every_anode_enabled():
+    model = armed_model()
+    model.set_register("CTRL", ACQ_EN | LOCK_EN)
+    model.set_register("CTRL", ACQ_EN)
+    model.push()
+    time = time_for_mass(model.active, 4000)
+    assert model.cycle([time] * 4) == ["accumulated"] * 4
 
 
 # lock update

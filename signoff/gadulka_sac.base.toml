@@ -209,31 +209,31 @@ plusargs = [
 name = "anode3_reads_even"
 patch = "tests/cases/faults/anode3_reads_even.patch"
 command = "make bench-run BENCH_RUN=hazards"
-says = "gadulka_sac.sv:524"
+says = "gadulka_sac.sv:531"
 
 [[fault]]
 name = "axil_bvalid_dropped"
 patch = "tests/cases/faults/axil_bvalid_dropped.patch"
 command = "make bench-run BENCH_RUN=stream_random"
-says = "gsac_axil_regs.sv:869"
+says = "gsac_axil_regs.sv:872"
 
 [[fault]]
 name = "axil_rvalid_dropped"
 patch = "tests/cases/faults/axil_rvalid_dropped.patch"
 command = "make bench-run BENCH_RUN=stream_random"
-says = "gsac_axil_regs.sv:871"
+says = "gsac_axil_regs.sv:874"
 
 [[fault]]
 name = "axil_read_during_write"
 patch = "tests/cases/faults/axil_read_during_write.patch"
 command = "make bench-run BENCH_RUN=axi_map"
-says = "gsac_axil_regs.sv:875"
+says = "gsac_axil_regs.sv:878"
 
 [[fault]]
 name = "axil_ready_with_response"
 patch = "tests/cases/faults/axil_ready_with_response.patch"
 command = "make bench-run BENCH_RUN=axi_map"
-says = "gsac_axil_regs.sv:877"
+says = "gsac_axil_regs.sv:880"
 
 [[fault]]
 name = "stream_write_binary"

@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from gsac_model import (  # noqa: E402
     ACQ_EN, APPLY, CLEAR_COUNTERS, LOCK_EN, LOCK_REJECT, MASK32, REGISTER_LIST,
-    TIME_MAX, centroid_code, encode_coefficients, flight_law, isqrt_ratio, mass_code,
+    TIME_MAX, centroid_code, disable_bits, encode_coefficients, flight_law, isqrt_ratio, mass_code,
     ratio_code, time_for_mass,
 )
 from gsac_scenario import ScenarioWriter  # noqa: E402
@@ -620,7 +620,292 @@ def case_axi_map():
     return writer
 
 
+# per-anode disable
+
+ALL_ANODES = (0, 1, 2, 3)
+OUT_OF_RANGE = (524_100, -200, 524_032, -1)
+
+
+def anode_cycle(writer, masses, push=False):
+    """One cycle with a stamp at an exact mass code (or none) on each anode, under the active set."""
+    times = [None if mass is None else time_for_mass(writer.model.active, mass) for mass in masses]
+    return writer.cycle(times, push)
+
+
+def mark(period, anode, slot):
+    """A mass code of its own for each period, anode and slot, so that the readout shows which stamps counted."""
+    return bin_mass(60 + 110 * period + 26 * anode + 5 * slot, (40 + 53 * anode + 17 * slot) & 0xFF)
+
+
+def marks(period, slot):
+    return [mark(period, anode, slot) for anode in ALL_ANODES]
+
+
+def write_disable(writer, anodes, control=ACQ_EN):
+    writer.write("CTRL", control | disable_bits(*anodes))
+
+
+def push_disable(writer, anodes, control=ACQ_EN, reads=()):
+    """Write CTRL.ANODE_DIS and apply it with a push that carries no stamp."""
+    write_disable(writer, anodes, control)
+    writer.idle(2)
+    writer.push()
+    settle(writer, reads)
+
+
+def check_update(writer, accepted):
+    update = writer.model.updates[-1]
+    if update.accepted != accepted:
+        raise RuntimeError(f"{writer.name}: update {update.accepted} at step {update.step}, expected {accepted}")
+    verdict = "accepted" if update.accepted else f"rejected at step {update.step} ({update.reason})"
+    writer.comment(f"update {verdict}")
+
+
+def lock_window(writer, per_anode):
+    """Stamps of a lock window, given as a list of mass codes for each anode, and the push that closes it."""
+    depth = max(len(masses) for masses in per_anode)
+    for index in range(depth):
+        masses = [masses[index] if index < len(masses) else None for masses in per_anode]
+        anode_cycle(writer, masses, push=index == depth - 1)
+
+
+DISABLE_LOCK = (300.0, 4.0, (0.125, 0.5))
+
+
+def disable_lock_settings(writer, min_count):
+    mono, spacing, ratio_range = DISABLE_LOCK
+    lock_settings(writer, mono, spacing, ratio_range, min_count, mono)
+
+
+def lock_masses(offsets, isotopes=0):
+    mono, spacing, _ = DISABLE_LOCK
+    return [mass_code(mono + offset) for offset in offsets] + [mass_code(mono + spacing)] * isotopes
+
+
+def case_anode_dis_legacy():
+    writer = begin(
+        "anode_dis_legacy",
+        "release 1.0 register sequence with CTRL written as whole words, every anode counting",
+    )
+    writer.comment("CTRL and ID as release 1.0 reads them after reset")
+    writer.read("ID")
+    writer.read("CTRL")
+    disable_lock_settings(writer, 8)
+    start(writer, HAZARD_SET, lock=True)
+    writer.read("CTRL")
+
+    writer.comment("two lock windows that pass MIN_COUNT only with all four anodes")
+    for window in range(2):
+        lock_window(writer, [lock_masses((-0.3, 0.2), isotopes=1 - anode % 2) for anode in ALL_ANODES])
+        check_update(writer, True)
+        settle(writer, LOCK_READS + COUNTER_READS + ["STATUS"])
+
+    writer.comment("full-rate burst, then the readout of all four anodes")
+    writer.burst(200, 7, 0, TIME_MAX)
+    writer.push()
+    settle(writer, COUNTER_READS)
+    writer.readout()
+    writer.write("CTRL", 0)
+    writer.read("CTRL")
+    return writer
+
+
+def case_anode_dis_push():
+    writer = begin(
+        "anode_dis_push",
+        "CTRL.ANODE_DIS changed within pushes, with stamps in each push cycle and in the cycle after it",
+    )
+    start(writer, HAZARD_SET)
+    schedule = [
+        ("anodes 0 and 2 disabled", [(0, 2)]),
+        ("anodes 1 and 3 disabled instead", [(1, 3)]),
+        ("every anode disabled", [ALL_ANODES]),
+        ("every anode enabled", [()]),
+        ("two writes in one period, the later one counts", [(0, 3), (1, 2)]),
+        ("every anode enabled", [()]),
+    ]
+    for period, (label, writes) in enumerate(schedule):
+        writer.comment(f"period {period + 1}: {label} at the push")
+        anode_cycle(writer, marks(period, 0))
+        anode_cycle(writer, OUT_OF_RANGE)
+        for index, anodes in enumerate(writes):
+            write_disable(writer, anodes)
+            anode_cycle(writer, marks(period, 1 + index))
+        writer.idle(2)
+        writer.comment("stamps in the push cycle see the old mask, the cycle after sees the new one")
+        anode_cycle(writer, marks(period, 3), push=True)
+        anode_cycle(writer, marks(period, 4))
+        settle(writer, ["CTRL"] + COUNTER_READS)
+    writer.readout()
+    return writer
+
+
+def other_writes(writer, nibble):
+    """Write every writable register but CTRL with bits 7 to 4 at the given value."""
+    for register in REGISTER_LIST:
+        if register.name in ("CTRL", "COMMIT_TIMEOUT"):
+            continue
+        if register.access == "RW":
+            writer.write(register.name, 0x0000_0A05 | nibble)
+        elif register.access == "RO":
+            writer.write(register.name, nibble)
+    writer.write("COMMAND", CLEAR_COUNTERS | nibble)
+    writer.write("STATUS", nibble)
+    writer.write("COMMIT_TIMEOUT", nibble | 0x5)
+    writer.read_all(["CTRL", "MONO_LO", "LOCK_PUSHES", "COMMIT_TIMEOUT"])
+
+
+def case_anode_dis_writes():
+    writer = begin(
+        "anode_dis_writes",
+        "every other register written with bits 7 to 4 at 1 and at 0, CTRL.ANODE_DIS and the applied mask unchanged",
+    )
+    start(writer, HAZARD_SET)
+
+    writer.comment("every anode enabled, other registers written with bits 7 to 4 set")
+    other_writes(writer, 0xF0)
+    writer.write("COMMIT_TIMEOUT", 0xFF)
+    anode_cycle(writer, marks(0, 0))
+    anode_cycle(writer, marks(0, 1), push=True)
+    settle(writer, ["CTRL"] + COUNTER_READS)
+    anode_cycle(writer, marks(0, 2))
+
+    writer.comment("anodes 1 and 3 disabled, other registers written with bits 7 to 4 clear")
+    push_disable(writer, (1, 3))
+    other_writes(writer, 0x00)
+    writer.comment("COMMIT_TIMEOUT goes back above the commit latency, so no commit times out")
+    writer.write("COMMIT_TIMEOUT", 0x40)
+    anode_cycle(writer, marks(1, 0))
+    anode_cycle(writer, marks(1, 1), push=True)
+    settle(writer, ["CTRL"] + COUNTER_READS)
+    anode_cycle(writer, marks(1, 2))
+    writer.idle(32)
+    writer.read_all(COUNTER_READS)
+    writer.readout()
+    return writer
+
+
+def case_anode_dis_readout():
+    writer = begin(
+        "anode_dis_readout",
+        "an anode disabled in mid-acquisition, readouts of the enabled anodes, and the disabled anode's bins cleared",
+    )
+    start(writer, HAZARD_SET)
+
+    writer.comment("period 1: every anode enabled")
+    writer.burst(150, 1, 0, TIME_MAX)
+    writer.push()
+    writer.wait_commit()
+
+    writer.comment("period 2: anode 2 disabled in mid-period, so the whole period still counts")
+    writer.burst(80, 2, 0, TIME_MAX)
+    write_disable(writer, (2,))
+    writer.burst(80, 3, 0, TIME_MAX)
+    writer.push()
+    writer.wait_commit()
+
+    writer.comment("period 3: anode 2 left out")
+    writer.burst(150, 4, 0, TIME_MAX)
+    writer.push()
+    settle(writer, COUNTER_READS)
+
+    writer.comment("readout of anodes 0, 1 and 3, which clears anode 2 too")
+    writer.readout()
+    writer.comment("stamps before the next push are dropped and counted on the enabled anodes alone")
+    writer.burst(40, 5, 0, TIME_MAX)
+    writer.idle(32)
+    writer.read_all(COUNTER_READS)
+
+    writer.comment("anode 2 enabled again: the second readout shows that its bins were cleared")
+    push_disable(writer, ())
+    writer.readout()
+
+    writer.comment("every anode counts a period, then anodes 0, 1 and 3 are disabled before the readout")
+    writer.push()
+    writer.wait_commit()
+    writer.burst(150, 6, 0, TIME_MAX)
+    push_disable(writer, (0, 1, 3), reads=COUNTER_READS)
+    writer.readout()
+    return writer
+
+
+def case_anode_dis_all():
+    writer = begin(
+        "anode_dis_all",
+        "all four anodes disabled: nothing counted, every push committed, nothing for lock tracking",
+    )
+    disable_lock_settings(writer, 2)
+    start(writer, HAZARD_SET, lock=True)
+    window = [lock_masses((-0.3, 0.2), isotopes=1) for anode in ALL_ANODES]
+
+    writer.comment("one window with every anode enabled")
+    lock_window(writer, window)
+    check_update(writer, True)
+    settle(writer, LOCK_READS + COUNTER_READS)
+
+    writer.comment("every anode disabled from the next push")
+    push_disable(writer, ALL_ANODES, ACQ_EN | LOCK_EN)
+    check_update(writer, False)
+    for period in range(3):
+        writer.comment(f"disabled period {period + 1}: lock window stamps, masses out of range and a burst")
+        anode_cycle(writer, OUT_OF_RANGE)
+        writer.burst(60, period + 1, 0, TIME_MAX)
+        lock_window(writer, window)
+        check_update(writer, False)
+        settle(writer, LOCK_READS + COUNTER_READS + ["STATUS"])
+
+    writer.comment("enabled again: the readout holds the first window alone")
+    push_disable(writer, (), ACQ_EN | LOCK_EN)
+    writer.readout()
+    writer.read_all(COUNTER_READS + ["STATUS"])
+    return writer
+
+
+def case_anode_dis_lock():
+    writer = begin(
+        "anode_dis_lock",
+        "lock tracking over the enabled anodes, and CTRL.ANODE_DIS written while a lock update runs",
+    )
+    disable_lock_settings(writer, 6)
+    start(writer, HAZARD_SET, lock=True)
+    push_disable(writer, (1,), ACQ_EN | LOCK_EN)
+
+    writer.comment("window 1: anode 1 is disabled, and its stamps would shift both centroids and the ratio")
+    window = [
+        lock_masses((-0.25, 0.2)),
+        lock_masses((0.6, 0.7, 0.8), isotopes=3),
+        lock_masses((-0.1, 0.1), isotopes=1),
+        lock_masses((0.05, 0.15), isotopes=1),
+    ]
+    lock_window(writer, window)
+    check_update(writer, True)
+
+    writer.comment("anode 3 disabled while the update runs; stamps that wait for its commit still see the old mask")
+    write_disable(writer, (3,), ACQ_EN | LOCK_EN)
+    anode_cycle(writer, marks(0, 0))
+    anode_cycle(writer, lock_masses((0.3, 0.3, -0.2, 0.0)))
+    settle(writer, ["CTRL"] + LOCK_READS + COUNTER_READS)
+
+    writer.comment("window 2 closes under the mask of window 1, and its push applies the new one")
+    lock_window(writer, window)
+    check_update(writer, True)
+    settle(writer, LOCK_READS + COUNTER_READS)
+
+    writer.comment("window 3: anode 3 left out, anode 1 back")
+    lock_window(writer, [lock_masses((-0.2, 0.2), isotopes=1)] * 4)
+    check_update(writer, True)
+    settle(writer, LOCK_READS + COUNTER_READS)
+    writer.readout()
+    return writer
+
+
 CASES = {
+    "anode_dis_all": case_anode_dis_all,
+    "anode_dis_legacy": case_anode_dis_legacy,
+    "anode_dis_lock": case_anode_dis_lock,
+    "anode_dis_push": case_anode_dis_push,
+    "anode_dis_readout": case_anode_dis_readout,
+    "anode_dis_writes": case_anode_dis_writes,
     "axi_map": case_axi_map,
     "coef_sets": case_coef_sets,
     "hazards": case_hazards,

@@ -6,7 +6,8 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/checks.mk
-include $(sort $(wildcard flow/*.mk))
+include flow/release.mk
+include $(sort $(filter-out flow/release.mk,$(wildcard flow/*.mk)))
 
 help:
 	@echo "kit, synth-anode, floorplan-anode, place-anode, ci-flow-anode, equivalence-anode,"
@@ -68,10 +69,12 @@ ci: kit test-model test-checks signoff-sources-gsac_anode signoff-sources-gadulk
 
 .PHONY: test-model ci
 
-# Withdrawn macro in every netlist of both levels: synthesis, each layout stage and the sign-off export
+# Withdrawn macro in every netlist of both levels: release 1.0's synthesis and layout stages, the new
+# synthesis, the ECO's final netlist and the sign-off export
 LAYOUT_STAGES := setup floorplan scan_swap grid place scan_stitch clock repair route final
-LEVEL_NETLISTS = $(foreach level,gsac_anode gadulka_sac,build/$(level)/synth/$(level).v \
-    $(foreach stage,$(LAYOUT_STAGES),build/$(level)/$(stage).v) \
+LEVEL_NETLISTS = $(foreach level,gsac_anode gadulka_sac,$(RELEASE_BUILD)/$(level)/synth/$(level).v \
+    $(foreach stage,$(LAYOUT_STAGES),$(RELEASE_BUILD)/$(level)/$(stage).v) \
+    build/$(level)/synth/$(level).v build/$(level)/final.v \
     build/signoff/$(level)/layout/final.v build/signoff/$(level)/layout/final.pg.v)
 
 check-withdrawn-netlists:
@@ -117,7 +120,7 @@ own-checks:
 # Both levels from a clean checkout: the kit, each level to GDS and views, the partition first, then
 # sign-off of each level, the top's extra DRC rules and the own checks. Each step runs in a make of its own, because the top's
 # synthesis takes the partition's timing view only if it exists when the makefile is read.
-SIGNOFF_STEPS := kit gds-anode views-anode gds-top views-top signoff-anode signoff-top drc-extra-top own-checks
+SIGNOFF_STEPS := kit release-1.0 gds-anode views-anode gds-top views-top signoff-anode signoff-top drc-extra-top own-checks
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \

@@ -14,8 +14,10 @@ export ANODE_VIEWS
 ANODE_LEF ?= $(ANODE_VIEWS)/gsac_anode.lef
 ANODE_LIB ?= $(ANODE_VIEWS)/gsac_anode_slow_1p08V_125C.lib
 
-# Synthesis takes the partition as a black box with its RTL ports until its timing view exists
-TOP_BLOCKS = gsac_anode $(if $(wildcard $(ANODE_LIB)),$(ANODE_LIB),-)
+# Synthesis takes the released partition's timing view, so that the new netlist differs from release 1.0's
+# only where the RTL does, and the partition as a black box with its RTL ports where that view is missing
+RELEASE_ANODE_LIB := $(RELEASE_BUILD)/gsac_anode/views/gsac_anode_slow_1p08V_125C.lib
+TOP_BLOCKS = gsac_anode $(if $(wildcard $(RELEASE_ANODE_LIB)),$(RELEASE_ANODE_LIB),-)
 
 synth-top: $(TOP)/synth/gadulka_sac.v
 floorplan-top: $(TOP)/floorplan.odb
@@ -24,7 +26,7 @@ place-top: $(TOP_PLACED).odb
 # Synthesis
 $(TOP)/synth.inputs: build/kit/manifest.tsv FORCE
 	python3 scripts/stage_inputs.py $@ designs/gadulka_sac.json $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl \
-	    build/kit/manifest.tsv $(wildcard $(ANODE_LIB))
+	    build/kit/manifest.tsv $(wildcard $(RELEASE_ANODE_LIB))
 
 $(TOP)/synth/gadulka_sac.v: $(TOP)/synth.inputs
 	mkdir -p $(TOP)/synth
@@ -101,7 +103,24 @@ endef
 $(eval $(call top_late_stage,clock,$(TOP_PLACED).odb))
 $(eval $(call top_late_stage,repair,$(TOP)/clock.odb))
 $(eval $(call top_late_stage,route,$(TOP)/repair.odb))
-$(eval $(call top_late_stage,final,$(TOP)/route.odb))
+
+# Final layout: release 1.0's routed top with the new RTL's changes, spare cells and decap, by a
+# scripted ECO. The patch holds the new netlist's logic that release 1.0's netlist lacks.
+TOP_START := $(RELEASE_BUILD)/gadulka_sac/final
+TOP_PATCH := $(TOP)/eco.patch.tcl
+
+$(TOP_PATCH): $(TOP)/synth/gadulka_sac.v $(RELEASE_BUILD)/gadulka_sac/synth/gadulka_sac.v scripts/eco_diff.py
+	python3 scripts/eco_diff.py --old $(RELEASE_BUILD)/gadulka_sac/synth/gadulka_sac.v --new $(TOP)/synth/gadulka_sac.v \
+	    --top gadulka_sac --liberty build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib --liberty $(RELEASE_ANODE_LIB) \
+	    --out $@.part | tee $(TOP)/eco.patch.log
+	mv $@.part $@
+
+$(TOP)/final.inputs: $(TOP_PATCH) release-1.0 FORCE
+	python3 scripts/stage_inputs.py $@ $(TOP_START).def $(TOP_PATCH) $(TOP_LATE_FLOW) flow/eco_lib.tcl \
+	    flow/gadulka_sac/eco.tcl $(TOP_SDC) $(ANODE_LEF) $(ANODE_LIB) $(ANODE_FAST_LIB)
+
+$(TOP)/final.odb: $(TOP)/final.inputs
+	ECO_START=$(TOP_START).odb ECO_PATCH=$(TOP_PATCH) $(LAYOUT) -log $(TOP)/eco.log flow/gadulka_sac/eco.tcl
 
 # GDS: the routed DEF with the kit's cells, the stream macros and the four partitions
 TOP_GDS_CELLS = build/kit/gds/sg13g2_stdcell.gds build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds

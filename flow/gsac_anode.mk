@@ -37,7 +37,15 @@ $(eval $(call anode_stage,scan_stitch,$(ANODE)/place.odb))
 $(eval $(call anode_stage,clock,$(ANODE)/scan_stitch.odb))
 $(eval $(call anode_stage,repair,$(ANODE)/clock.odb))
 $(eval $(call anode_stage,route,$(ANODE)/repair.odb))
-$(eval $(call anode_stage,final,$(ANODE)/route.odb))
+
+# Final layout: release 1.0's routed partition with spare cells and decap, by a scripted ECO
+ANODE_START := $(RELEASE_BUILD)/gsac_anode/final
+
+$(ANODE)/final.inputs: release-1.0 FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE_START).def $(ANODE_FLOW) flow/eco_lib.tcl flow/gsac_anode/eco.tcl $(ANODE_SDC)
+
+$(ANODE)/final.odb: $(ANODE)/final.inputs
+	ECO_START=$(ANODE_START).odb $(LAYOUT) -log $(ANODE)/eco.log flow/gsac_anode/eco.tcl
 
 # Clock tree and timing repair, routing with fill, GDS, views for the top
 cts-anode: $(ANODE)/repair.odb

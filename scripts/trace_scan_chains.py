@@ -749,6 +749,8 @@ def main():
                         help="pattern of a synchronizer's first-stage flop, on which no chain may end")
     parser.add_argument("--table", help="chain table for the shift testbench")
     parser.add_argument("--report", help="chains as JSON")
+    parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
+                        help="instances that are spare cells: on no chain, and their outputs must drive nothing")
     args = parser.parse_args()
 
     failures = []
@@ -793,6 +795,28 @@ def main():
     flops = [index for index, (_name, cell, _pins) in enumerate(design.instances) if cells[cell].is_flop]
     scan_flops = [index for index in flops if cells[design.instances[index][1]].scan_in]
     gates = [index for index, (_name, cell, _pins) in enumerate(design.instances) if cells[cell].is_clock_gate]
+    # Set spare flops and clock gates aside, once their outputs are seen to drive nothing
+    if args.spare:
+        loaded = set(net for name, net in design.ports.items() if design.port_direction[name] != "input")
+        for _name, cell, pins in design.instances:
+            for pin, net in pins.items():
+                if cells[cell].directions.get(pin.split("[")[0]) == "input":
+                    loaded.add(design.find(net))
+        spares = set()
+        for index in set(flops) | set(gates):
+            name, cell, pins = design.instances[index]
+            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare):
+                continue
+            driving = [pin for pin, net in pins.items()
+                       if cells[cell].directions.get(pin.split("[")[0]) == "output" and design.find(net) in loaded]
+            if driving:
+                fail(f"{name} is a spare cell but its {', '.join(driving)} drives logic")
+            else:
+                spares.add(index)
+        flops = [index for index in flops if index not in spares]
+        scan_flops = [index for index in scan_flops if index not in spares]
+        gates = [index for index in gates if index not in spares]
+        print(f"trace: {len(spares)} spare flops and clock gates set aside, their outputs open", flush=True)
     print(f"trace: {len(flops)} flops, {len(scan_flops)} of them scan flops, {len(gates)} clock gates", flush=True)
     for index in sorted(set(flops) - set(scan_flops)):
         fail(f"{design.instances[index][0]} ({design.instances[index][1]}) is a flop without scan")

@@ -15,6 +15,15 @@ synth = "build/gadulka_sac/synth/gadulka_sac.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The final layout is an ECO of release 1.0's routed top, which make rebuilds from the release commit's
+# sources. It adds the changed logic, delay cells, spare cells and decap in free sites, and reroutes the
+# nets it touches. The check does not compare fill, so the fill taken out under new cells needs no
+# exception.
+[frozen]
+start = "build/release-1.0/build/gadulka_sac/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 is an ECO of release 1.0's routed top: new cells go into free sites and no start cell moves"
+
 # Feed points of the rails. The chip's supply ring runs round the block and meets both ends of every
 # TopMetal2 strap at the west and east die edges. The straps run the full width of the die, VDD at
 # y = 78.84 + 90k um and VSS at y = 33.84 + 90k um (k = 0 to 28). Each point lies 6 um inside the

@@ -6,6 +6,14 @@ synth = "build/gsac_anode/synth/gsac_anode.v"
 def = "build/gsac_anode/final.def"
 gds = "build/gsac_anode/final.gds"
 
+# The final layout is an ECO of release 1.0's routed partition, which make rebuilds from the release
+# commit's sources. It adds spare cells and decap and keeps everything else of the start. The check does
+# not compare fill, so the fill taken out under new cells needs no exception.
+[frozen]
+start = "build/release-1.0/build/gsac_anode/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds spare cells and decap to release 1.0's routed partition, in free sites only"
+
 # The memory release as the kit set-up installs it, without the withdrawn shape
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -10,9 +10,9 @@ CELL_MODELS := $(CHECKS)/cells/sg13g2_stdcell.v tests/scan/clock_gate_cell.v
 SRAM_MODELS := build/kit/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
     build/kit/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-# Netlists under check, as both flows write them at scan stitching
-ANODE_SCAN_NETLIST ?= build/gsac_anode/scan_stitch.v
-TOP_SCAN_NETLIST ?= build/gadulka_sac/scan_stitch.v
+# Netlists under check: the final layouts', with the ECO's registers in the chains and its spare cells
+ANODE_SCAN_NETLIST ?= build/gsac_anode/final.v
+TOP_SCAN_NETLIST ?= build/gadulka_sac/final.v
 XRESET_TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gadulka_sac.json"))["files"]))')
 
 # Four-state simulation: $(SIMULATE) --top TB FILES... +PLUSARGS
@@ -20,7 +20,7 @@ SIMULATE = timeout $(CHECK_TIMEOUT) $(POPPY) sim --threads $(CHECK_THREADS) --bu
     --timescale 1ns/1ps +define+FUNCTIONAL
 
 TRACE_CHAINS = python3 scripts/trace_scan_chains.py --lib $(CELL_LIB) --lib $(SRAM_LIB) \
-    --hold test_mode=1 --hold scan_en=1
+    --hold test_mode=1 --hold scan_en=1 --spare '*spare_*'
 SCAN_SIMULATE = $(SIMULATE) $(CELL_MODELS) $(SRAM_MODELS) tests/scan/scan_shift_bench.sv
 FAULTY_COPY = python3 scripts/make_faulty_copy.py
 

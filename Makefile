@@ -60,7 +60,10 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 signoff-sources-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out build/signoff/$*.sources
 
-# Everything a landing must pass
+# Everything a landing must pass. It builds the partition up to scan stitching from the sources, so its scan
+# and measurement checks take that stage in place of the final layout, which make signoff builds.
+ci: ANODE_SCAN_NETLIST = build/gsac_anode/scan_stitch.v
+ci: MEASURE_ANODE_PLACED = build/gsac_anode/place.odb
 ci: kit test-model test-checks signoff-sources-gsac_anode signoff-sources-gadulka_sac \
     ci-flow-anode equivalence-anode early-anode check-floorplan-anode \
     check-scan-anode test-check-scan-anode check-xreset-top check-xreset-anode test-check-xreset \
@@ -105,7 +108,8 @@ test-handoff:
 .PHONY: check-withdrawn-netlists handoff test-handoff
 
 # Own checks of both levels after sign-off, in order, up to the first failure
-OWN_CHECKS := check-scan-anode check-scan-top check-xreset-top check-xreset-anode flat-timing measure-anode \
+OWN_CHECKS := check-scan-anode check-scan-top test-eco-faults decap-capacitance test-decap-capacitance \
+    test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
     measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures handoff
 

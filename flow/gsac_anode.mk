@@ -185,3 +185,23 @@ report-anode: $(ANODE_PLACED).odb
 	    MODE=$$mode $(LAYOUT) -log $(ANODE)/timing_$$mode.log flow/gsac_anode/timing.tcl; done
 
 .PHONY: report-anode
+
+# The ECO's report must refuse a new cell over a start Metal1 wire and a moved start cell, and the DEF
+# comparison the moved cell
+ECO_FAULTS := build/checks/eco_faults
+
+test-eco-faults: $(ANODE)/final.odb
+	@echo "test-eco-faults: a cell over a Metal1 wire and a moved start cell must fail the ECO report and the DEF comparison"
+	@mkdir -p $(ECO_FAULTS)
+	@if ECO_START=$(ANODE_START).odb ECO_BUILD=$(ECO_FAULTS) $(LAYOUT) -log $(ECO_FAULTS)/eco_faults.log \
+	    tests/cases/eco_faults.tcl > $(ECO_FAULTS)/eco_faults.out 2>&1; then \
+	    echo "test-eco-faults: FAIL, the faults passed the report"; exit 1; fi
+	@for fault in "1 new cells overlap start Metal1" "1 start cells moved or removed"; do \
+	    if ! grep -q "ECO FAIL:.*$$fault" $(ECO_FAULTS)/eco_faults.log; then \
+	        echo "test-eco-faults: FAIL, no report of '$$fault'"; exit 1; fi; \
+	    echo "test-eco-faults: '$$fault' reported"; done
+	@if python3 tests/cases/eco_compare_def.py $(ANODE_START).def $(ECO_FAULTS)/eco_faults.def; then \
+	    echo "test-eco-faults: FAIL, the moved cell passed the DEF comparison"; exit 1; fi
+	@echo "test-eco-faults: pass"
+
+.PHONY: test-eco-faults

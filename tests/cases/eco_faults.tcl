@@ -7,7 +7,7 @@ set start build/release-1.0/build/gsac_anode/final.odb
 if {[info exists ::env(ECO_START)]} {
     set start $::env(ECO_START)
 }
-set build build/eco_anode_dev
+set build build/checks/eco_faults
 if {[info exists ::env(ECO_BUILD)]} {
     set build $::env(ECO_BUILD)
 }

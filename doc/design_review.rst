@@ -138,3 +138,73 @@ Second review
      - The host side holds the offered word until it is taken, then closes an open packet with a zero word and
        ``m_axis_tlast``. A packet whose length is not 1,024 words is an aborted spectrum.
      - bench ``test=domain_resets``, ``test=pointer_resets``
+
+Release 1.1 review
+------------------
+
+These rows concern the per-anode disable of release 1.1 and its ECO of the released layouts. The plan carries each
+fix, and the release notes give the results of the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.0 software writes ``CTRL`` as a whole word with bits 7 to 4 at 0 (0x00000001 to set ``ACQ_EN``).
+       With an enable field that reset to 0xF, that write masks every anode at the next push, and the bins, the
+       counters and lock tracking stop with no error.
+     - high
+     - The field is a disable, ``ANODE_DIS[3:0]``, reset 0, and the applied mask resets to 0.
+     - bench ``test=anode_dis_legacy``
+   * - E2
+     - The mask loaded on the cycle after the landed push, one cycle late for a gate at the landing register's D
+       input. The first stamp of the next push then saw the old mask, so a push was not taken whole or not at all.
+     - medium
+     - The mask loads on the edge that lands the push, with the push pin as its enable (4.14 ns budget).
+     - bench ``test=anode_dis_push``
+   * - E3
+     - New flops hung on the nearest ungated clock leaf load on every edge, because their copied D cones hold no
+       enable. A coefficient write then clears ``ANODE_DIS``, and the applied mask loads every cycle.
+     - medium
+     - Each new flop is clocked as in the new netlist, ``CTRL``'s new bits behind ``CTRL``'s gate and each new group
+       behind a new ``gsac_clock_gate``. Equivalence proves clock gates as enables.
+     - bench ``test=anode_dis_writes``; sign-off ``equiv`` of the ECO netlist
+   * - E4
+     - The readout reads, clears and sums all four partitions, so a spectrum read after an anode was disabled still
+       held its counts up to that push.
+     - medium
+     - The readout samples the applied mask when it is accepted and zeroes each disabled anode's read data before the
+       sum, while it still clears that anode's bins.
+     - bench ``test=anode_dis_readout``
+   * - E5
+     - Sites that hold only fill may lie under existing Metal1 routes. Decap, spares or new cells placed there short
+       to or crowd those wires, and the partition's ECO reroutes no signal net, so DRC and LVS fail.
+     - medium
+     - A site is free only where no existing Metal1 or Via1 shape overlaps it, unless the router reroutes every net in
+       conflict and the ECO records those nets.
+     - sign-off ``drc`` and ``lvs`` in the ECO's whole run; the ECO report's count of new cells over pre-existing
+       Metal1 (none expected)
+   * - E6
+     - Spares at 1% give about 150 cells a partition, 7 or 8 within 100 um, against a change of a few tens of gates,
+       and no clock gate among them, so this release's own change could not be made in metal alone.
+     - low
+     - Spares are sized from the need, with scan flip-flops and clock gates in every cluster. A grid at 4% of each
+       level's cells comes first, and clusters are added wherever a placed cell finds fewer than 30 spares within
+       100 um, which takes the spares to about 10% of each level's cells.
+     - the ECO report's count of spare cells by type within 100 um of every placed cell
+   * - E7
+     - After ``rst_core_n`` alone the applied mask was 0 until the first push, so a disabled anode's stamps dropped
+       before that push counted in its ``DROPS_N``.
+     - low
+     - The applied mask loads from ``CTRL`` in every cycle from the end of a core reset until the first push lands.
+     - bench ``test=anode_dis_core_reset``
+
+Four more bench tests cover the other disable rows of *Gadulka-SAC interface*, Requests that meet:
+``test=anode_dis_all`` with all four anodes disabled, ``test=anode_dis_lock`` with a lock update,
+``test=anode_dis_resets`` with each reset alone and an access in the first cycle after it, and
+``test=anode_dis_changes`` with changes during a readout, a clear and a push.

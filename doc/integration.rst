@@ -341,6 +341,22 @@ which is the session's figure, but the difference was not traced further. At the
 partitions, so it carries their difference too. Take the sign-off totals as the upper bound at their corner, and
 scale the session's rows by the same ratio for the other corners and modes.
 
+Spare cells and decap
+---------------------
+
+Release 1.1 is an ECO of release 1.0's routed layouts, and both levels now carry spare cells and decap for later
+metal-only changes. Each spare cluster holds a scan flip-flop, a clock gate, a NAND2, a NOR2, an AND2, an OR2, an
+XOR2, an inverter, a MUX2 and a buffer, with a tie-high and three tie-low cells. Their inputs are tied, their
+outputs are open, and they are on no scan chain. Every placed cell finds at least 30 spares within 100 um. The top
+also keeps, as spares, the released cells that the change left without a load, with their inputs tied low. The
+decap fills the free sites that are left.
+
+.. include:: generated/spares.rst
+
+A metal-only change can use any of these cells. Connect a spare flip-flop's ``RESET_B`` to its register group's
+reset and its scan pins into the chain of its clock, and give a spare clock gate ``scan_en`` on ``SCE``, as every
+gate in the block has.
+
 Test
 ----
 
@@ -353,13 +369,19 @@ partition chains that the top's chains 0 to 7 pass through.
 
 Every register group with an enable is clocked through an sg13g2_slgcp_1 clock gate, whose test enable is
 ``scan_en``. Hold the resets high while the chains shift, as *Resets* explains. ``make check-scan-top`` shifts a
-pattern through all twelve chains of the top's netlist at scan stitching.
+pattern through all twelve chains of the top's final netlist, with the ECO's registers in the chains of their
+clocks (four on chain 10 and nine on chains 8 and 9). The spare flip-flops are on no chain.
 
 After power-up
 --------------
 
 The SRAMs hold no defined value after power-up. Write ``COMMAND.CLEAR``, load and apply a coefficient set, then set
 ``CTRL.ACQ_EN``. Acquisition starts at the first push after the set has been committed.
+
+From release 1.1, ``CTRL`` bits 7 to 4 are ``ANODE_DIS[3:0]``. Write them as 0 to acquire on all four anodes, as
+release 1.0 software does, and set a bit to leave out an anode whose TDC channel fails or turns noisy. The change
+takes effect at the next push, and a readout sums the anodes that were enabled when it started (*Gadulka-SAC
+interface*, Per-anode disable).
 
 Open items
 ----------
@@ -373,7 +395,5 @@ Open items
   sign-off disagree on the flip-flops' clock-pin power by about a factor of two, as given under *Power*.
 * The insertion delay of the partitions' registers seen from the top's ``clk_core`` port is the sum of the two
   levels' sessions, not a flat timing of both.
-* The scan shift simulation runs on the netlists at scan stitching. The final netlists' chains are traced, not
-  simulated.
 * The router ends the top's detailed route with a few Metal4 spacing markers against the partition abstract's
   obstruction beside a pin. The merged GDS passes the kit's DRC there.

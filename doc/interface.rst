@@ -37,13 +37,14 @@ Every reset is active low. Each clock must run while its reset is low.
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
      - the four partitions (FIFOs, pipelines, banks' pipelines, push and commit counts), the working and active
-       coefficients, the lock ratio and accumulators, the calibration-valid flag, the readout, the stream FIFO's
-       pointers on both sides, every core-side status bit and counter
+       coefficients, the lock ratio and accumulators, the calibration-valid flag, the applied anode mask, the readout,
+       the stream FIFO's pointers on both sides, every core-side status bit and counter
      - the bin counts in SRAM, the AXI-domain registers (``CTRL``, staging and pending sets, windows, lock settings),
        a word that the host side is offering and has not yet handed over
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles
-     - the AXI4-Lite slave and every AXI-domain register, so ``CTRL.ACQ_EN`` falls and acquisition stops
+     - the AXI4-Lite slave and every AXI-domain register, so ``CTRL.ACQ_EN`` falls and acquisition stops, and
+       ``CTRL.ANODE_DIS`` returns to 0
      - everything on ``clk_core`` and ``clk_host``
    * - ``rst_host_n``
      - 4 ``clk_host`` cycles
@@ -191,7 +192,8 @@ Acquisition
 -----------
 
 Acquisition runs while ``CTRL.ACQ_EN`` is set, the calibration is valid and no readout or clear is busy
-(``STATUS.ACQ_ACTIVE``). A stamp is accumulated when all of these hold:
+(``STATUS.ACQ_ACTIVE``). The stamps of an anode that is disabled (Per-anode disable, below) are ignored before any
+of the tests that follow. A stamp is accumulated when all of these hold:
 
 * acquisition is active and the core domain is out of reset;
 * the anode has seen a push since acquisition became active (before that, stamps are dropped, because they would be
@@ -210,6 +212,36 @@ A push that finds the FIFO full waits for the next free entry, and stamps are dr
 because they belong behind it. Up to 15 pushes can wait so.
 
 The throughput is one stamp per cycle on every anode at once, with no stall, for any ``FIFO_DEPTH`` from 16 to 64.
+
+Per-anode disable
+~~~~~~~~~~~~~~~~~
+
+Set bit N of ``CTRL.ANODE_DIS`` to leave anode N out, for example when its TDC channel fails or turns noisy. A
+disabled anode's stamps are ignored at the top. They are accumulated in no bin, count in none of ``EVENTS_N``,
+``DROPS_N`` and ``RANGE_N``, and send no lock event, so lock tracking uses the enabled anodes alone. Its partition
+still receives and echoes every push, so commits do not change. The bits reset to 0, which enables every anode.
+
+The bits take effect at push boundaries. A push edge is the ``clk_core`` edge that samples ``push`` high at its pin.
+The top keeps an applied mask, which loads ``CTRL.ANODE_DIS`` on every push edge and holds it until the next one. The
+stamps sampled on a push edge belong to the push that ends and use the old mask, and the stamps from the next edge on
+use the new one. Each anode therefore takes every push whole or not at all. ``CTRL`` takes a write on the
+``clk_axi`` edge on which ``s_axil_bvalid`` rises, and the mask loads ``CTRL`` as it stood before the push edge. A
+write whose ``s_axil_bvalid`` rises on the push edge itself waits for the following push edge. The applied mask
+cannot be read, and ``CTRL`` reads back the value last written.
+
+From the end of a core reset until the first push edge that the top takes, the mask loads ``CTRL.ANODE_DIS`` on
+every ``clk_core`` edge. A stamp is then gated by ``CTRL.ANODE_DIS`` as it stood before the previous ``clk_core``
+edge, so a write applies to the stamps sampled from the second ``clk_core`` edge after the one on which
+``s_axil_bvalid`` rises.
+
+A readout samples the applied mask when ``COMMAND.READOUT`` is accepted. Its spectrum holds exactly the anodes that
+were enabled then. A disabled anode's bins are read and cleared with the others and add zero to every word, so the
+counts that it gathered before it was disabled are discarded. An anode that is enabled again before the next readout
+keeps the counts of every push for which it was enabled.
+
+``ANODE_DIS`` shares byte 0 of ``CTRL`` with ``ACQ_EN`` and ``LOCK_EN``, so a write that changes one of them writes
+all three. Write the whole byte, keeping the fields that you do not mean to change. Release 1.0 software, which
+writes ``CTRL`` as a whole word with bits 7 to 4 at 0, therefore runs unchanged with every anode enabled.
 
 Calibration and lock mass
 -------------------------
@@ -278,8 +310,9 @@ Readout and clear
 sets ``STATUS.READOUT_BUSY`` or ``STATUS.CLEAR_BUSY`` at once, which makes acquisition inactive. Stamps arriving then
 are dropped and counted. The banks are entered only once every anode's pipeline holds no stamp. Then word w of every
 anode (bins 2w and 2w + 1), w = 0 to 1,023 in order, is read and cleared in lockstep. The four values of each bin are
-summed, saturating at 2\ :sup:`32` - 1, and word w is sent as ``m_axis_tdata`` = {bin 2w + 1, bin 2w}. A spectrum is one
-packet of 1,024 words, with ``m_axis_tlast`` on word 1,023.
+summed over the anodes enabled when the readout was accepted, saturating at 2\ :sup:`32` - 1, and word w is sent
+as ``m_axis_tdata`` = {bin 2w + 1, bin 2w}. A spectrum is one packet of 1,024 words, with ``m_axis_tlast`` on word
+1,023.
 
 The SRAM holds no defined value after power-up, and no reset clears it. Write ``COMMAND.CLEAR`` once before the
 first acquisition.
@@ -337,6 +370,64 @@ Requests that meet
    * - a counter increment and ``COMMAND.CLEAR_COUNTERS`` in one cycle
      - the counter clears; the increment is lost
 
+Anode disable
+~~~~~~~~~~~~~
+
+A push edge is the ``clk_core`` edge that samples ``push`` high at its pin, and a write's edge is the ``clk_axi``
+edge on which its ``s_axil_bvalid`` rises.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - ``CTRL.ANODE_DIS`` written between two push edges
+     - ``CTRL`` reads the new value from the write's edge on. The stamps up to and including those of the next push
+       edge keep the old mask, and the new mask applies from the stamp after it. Each anode's bins, ``EVENTS_N``,
+       ``DROPS_N`` and ``RANGE_N`` gain every push whole or not at all.
+   * - a write's edge on a push edge
+     - the mask loads the value from before the write, so the push that starts keeps the old mask and the new value
+       applies from the following push edge
+   * - stamps and a push on one edge, with a new ``ANODE_DIS`` written before that edge
+     - the stamps of that edge belong to the push that ends and use the old mask on every anode; the stamps of the
+       next edge use the new one
+   * - ``ANODE_DIS`` changed during a readout
+     - the readout keeps the mask that it sampled when it was accepted, for all 1,024 words, and clears every
+       anode's bins; the change applies to the stamps after the next push edge as usual, which are dropped while the
+       readout runs and counted in ``DROPS_N`` for the enabled anodes alone
+   * - ``ANODE_DIS`` changed during a clear
+     - the clear clears every bin of all four anodes; the change applies at the next push edge
+   * - ``ANODE_DIS`` changed during a lock update
+     - the update uses the window that closed, whose sums hold, push by push, the lock events of the anodes enabled
+       for that push; the change applies from the next push edge, so a window that spans it mixes the anode sets of
+       its pushes; commits are unchanged
+   * - all four anodes disabled
+     - no stamp reaches a partition, and every ``EVENTS_N``, ``DROPS_N`` and ``RANGE_N`` holds its value;
+       ``PUSH_COUNT`` and ``COMMIT_COUNT`` count every push; with ``CTRL.LOCK_EN`` set every window is rejected at
+       step 1 (n1 = 0), so ``REJECT_COUNT`` counts, ``STATUS.LOCK_REJECT`` is set and each commit carries the last
+       committed set; a readout accepted then sends 1,024 zero words, ``m_axis_tlast`` on the last, and clears every
+       bin
+   * - ``rst_axi_n`` alone
+     - ``CTRL`` reads 0; the applied mask keeps its value until the next push edge and loads 0 there, so the anodes
+       disabled before the reset count nowhere up to and including that edge's stamps; after it every anode's stamps
+       count in ``DROPS_N`` while ``CTRL.ACQ_EN`` is clear
+   * - ``rst_core_n`` alone
+     - ``CTRL`` keeps its value and answers OKAY throughout; the mask is 0 in the reset and then follows ``CTRL`` on
+       every edge until the first push edge, so a disabled anode's ``DROPS_N`` stays 0 while the enabled anodes'
+       stamps before the first push count in theirs; every counter starts from 0 and the bins keep their counts
+   * - a ``CTRL`` write in the first cycle that the slave accepts after ``rst_axi_n``
+     - taken as at any other time; the mask loads it at the next push edge; a ``CTRL`` read there returns 0
+   * - a ``CTRL`` write in the first ``clk_axi`` cycle after ``rst_core_n``, or during it
+     - OKAY; before the first push edge the mask follows it, and the stamps sampled from the second ``clk_core``
+       edge after the write's edge use it (a write during the reset applies from the first stamp taken)
+   * - release 1.0 software's whole-word ``CTRL`` writes, bits 7 to 4 at 0
+     - every anode counts as in release 1.0; ``CTRL`` reads 0 after reset, and bits 7 to 4 read 0
+   * - a write to any register other than ``CTRL``
+     - ``CTRL.ANODE_DIS`` and the applied mask keep their values
+   * - a ``CTRL`` write with ``s_axil_wstrb[0]`` clear
+     - ``CTRL`` is unchanged
+
 AXI4-Lite
 ---------
 
@@ -370,7 +461,7 @@ Unlisted bits read as zero. *core* registers live in the ``clk_core`` domain.
      - RW
      - axi
      - 0
-     - 0 ``ACQ_EN``, 1 ``LOCK_EN``
+     - 0 ``ACQ_EN``, 1 ``LOCK_EN``, 7:4 ``ANODE_DIS`` (see ``CTRL`` below)
    * - 0x008
      - ``COMMAND``
      - WO (reads 0)
@@ -501,3 +592,46 @@ Unlisted bits read as zero. *core* registers live in the ``clk_core`` domain.
      - stamps of anode N out of mass range
 
 Every counter saturates at 2\ :sup:`32` - 1 and is cleared by ``COMMAND.CLEAR_COUNTERS`` and by ``rst_core_n``.
+
+CTRL
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Domain
+     - Meaning
+   * - 0
+     - ``ACQ_EN``
+     - RW
+     - 0
+     - axi
+     - acquisition enable
+   * - 1
+     - ``LOCK_EN``
+     - RW
+     - 0
+     - axi
+     - lock-mass tracking enable
+   * - 3:2
+     -
+     - RO
+     - 0
+     -
+     - reserved, read as 0
+   * - 7:4
+     - ``ANODE_DIS[3:0]``
+     - RW
+     - 0
+     - axi
+     - bit 4 + N leaves anode N out from the next push edge (Per-anode disable)
+   * - 31:8
+     -
+     - RO
+     - 0
+     -
+     - reserved, read as 0

@@ -4,10 +4,10 @@ Reference model
 The reference model (``model/gsac_model.py``) is a transaction-level Python model of Gadulka-SAC, written from
 *Gadulka-SAC interface* and not from the RTL. It computes exactly what the block shows at its ports and registers:
 the conversion of every stamp to mass, the split between two bins, the 32-bit saturating bins of each anode, the summed
-readout, the coefficient sets and their commit, the lock-mass update with every reject condition, the counters and the
-STATUS bits that do not depend on timing. All arithmetic is on Python integers, whose ``//`` and ``>>`` floor on
-negative numbers as the conversion and the update require. It needs Python 3.11 and its standard library, and pytest
-for its own tests.
+readout, the coefficient sets and their commit, the lock-mass update with every reject condition, the per-anode
+disable, the counters and the STATUS bits that do not depend on timing. All arithmetic is on Python integers, whose
+``//`` and ``>>`` floor on negative numbers as the conversion and the update require. It needs Python 3.11 and its
+standard library, and pytest for its own tests.
 
 Using the model
 ---------------
@@ -24,7 +24,8 @@ The class ``GadulkaSac`` takes one event per call, in the order in which the blo
    * - ``read_register(offset)``
      - AXI4-Lite read, returns (data, response)
    * - ``stamp(anode, time)``
-     - one stamp, returns ``accumulated``, ``dropped``, ``range`` or ``ignored`` (core in reset)
+     - one stamp, returns ``accumulated``, ``dropped``, ``range``, ``disabled`` (its anode is left out) or
+       ``ignored`` (core in reset)
    * - ``push()``
      - a push strobe and its commit, with the lock update when it closes a window; returns the update or None
    * - ``cycle(times, push)``
@@ -38,6 +39,13 @@ The class ``GadulkaSac`` takes one event per call, in the order in which the blo
 A commit happens inside ``push()``, so the model stands for a block whose commit arrives before the next stamp that it
 converts. The front end leaves 256 cycles without stamps after each push to make that true. ``push(timeout=True)``
 stands for a commit forced by ``COMMIT_TIMEOUT``, for a testbench that has seen one.
+
+``CTRL.ANODE_DIS`` is kept with the other AXI-domain registers, and the applied mask (``applied_mask``) with the core
+domain. ``push()`` loads the mask from ``CTRL`` before its commit, so the stamps given before it in one ``cycle()``
+use the old mask and those after it the new one. After ``reset()`` or ``set_core_reset(False)`` the mask follows
+``CTRL`` (``mask_follows``) until the first ``push()``. The property ``disabled`` gives the mask that gates a stamp
+now. ``readout()`` sums the anodes that ``disabled`` leaves in when it is called and clears all four, and ``clear()``
+clears all four. ``disable_bits(*anodes)`` gives the ``CTRL`` field that leaves the given anodes out.
 
 The module also holds the helpers that the case generator uses: ``convert`` and ``split``, ``lock_update`` (steps 1 to
 9 on given sums), ``encode_coefficients(a, b, c)`` for a law m = a + b t + c t\ :sup:`2` in bins and samples,
@@ -100,13 +108,38 @@ Each case is a file ``tests/cases/NAME.scn`` that the top-level testbench plays 
      - reset value of every register, the bits that each RW register keeps, SLVERR for unmapped addresses and for
        writes to RO registers, commits of pushes with nothing loaded, and ``CLEAR_COUNTERS``
      - 4,200
+   * - ``anode_dis_legacy``
+     - release 1.0's register sequence with ``CTRL`` written as whole words, two lock windows that pass
+       ``MIN_COUNT`` only with all four anodes, a burst and a readout
+     - 4,200
+   * - ``anode_dis_writes``
+     - every other register written with bits 7 to 4 at 1 with no anode disabled, and at 0 with anodes 1 and 3
+       disabled, then stamps on every anode
+     - 4,600
+   * - ``anode_dis_push``
+     - six pushes with ``CTRL.ANODE_DIS`` changed within each, one by two writes, stamps in the push cycle and the
+       cycle after, masses out of range, each stamp on a bin of its own
+     - 4,900
+   * - ``anode_dis_readout``
+     - anode 2 disabled in mid-acquisition, a readout without it, a second that shows its bins were cleared, a third
+       with anodes 0, 1 and 3 left out, and drops before a push on the enabled anodes alone
+     - 7,200
+   * - ``anode_dis_all``
+     - every anode disabled over three lock windows with bursts and masses out of range, then a readout after they
+       are enabled again
+     - 5,100
+   * - ``anode_dis_lock``
+     - lock windows over the enabled anodes, ``CTRL.ANODE_DIS`` written while an update runs, and stamps that wait
+       for that update's commit
+     - 4,200
 
 The cycle counts are estimates, with about 8 ``clk_core`` cycles for each register access, 200 for each wait for a
 commit, and 1,100 for each readout or clear. Two limits are not reached by any short run, and no case tests them: a bin
 or a summed bin saturating at 2\ :sup:`32` - 1 needs about 16.8 million stamps on one bin, and a lock count passing
 2\ :sup:`24` - 1 needs as many in one window. The model's own tests cover both by presetting its state. The case format
 has no byte strobes and no reset commands, so the model's strobe handling and its core reset (SLVERR from core
-registers, stamps ignored, bins kept) are covered only by its own tests.
+registers, stamps ignored, bins kept, the mask following ``CTRL``) are covered only by its own tests and by the
+testbench's directed tests.
 
 In ``lock_drift`` the update rescales b by the square root of the total ratio Q and c by Q, which corrects a stretch of
 the time axis exactly only for the c t\ :sup:`2` term. The offset a and the b t term leave a small residue, so the lock
@@ -120,9 +153,14 @@ Case files
 The case files follow *Test cases* (section *Scenario format*). The generator uses every command of that format. It
 places stamps at exact mass codes with explicit ``cycle`` lines, and it draws the workload's peaks and background with
 ``burst``, whose stamp generator the model reproduces bit for bit. Burst seeds stay between 1 and 9. After each push a
-case waits with ``wait_commit`` before the next stamp or the next read of a committed register. Reads of ``STATUS``
-carry the mask 0x1F31, which leaves out ``ENABLE_PENDING``, ``READOUT_BUSY``, ``CLEAR_BUSY``, ``ALL_IDLE`` and
-``LOCK_BUSY``. Reads of ``COMMIT_LATENCY`` and ``COMMIT_LATENCY_MAX`` carry the mask 0 except right after reset.
+case waits with ``wait_commit`` before the next stamp or the next read of a committed register. Two cases put a few
+stamps right after a push on purpose: ``anode_dis_push`` in the cycle after it, where the commit carries the same
+set, and ``anode_dis_lock`` while the lock update runs. Those stamps wait in the FIFO for the commit, so they are
+converted with the set that ``push()`` has already committed in the model. A case leaves two idle cycles between a
+``CTRL`` write and the next push, because a write that lands on the push edge itself applies only at the following
+push (*Gadulka-SAC interface*, Anode disable), and the model does not time it. Reads of ``STATUS`` carry the mask
+0x1F31, which leaves out ``ENABLE_PENDING``, ``READOUT_BUSY``, ``CLEAR_BUSY``, ``ALL_IDLE`` and ``LOCK_BUSY``. Reads
+of ``COMMIT_LATENCY`` and ``COMMIT_LATENCY_MAX`` carry the mask 0 except right after reset.
 
 Choices where the specification is silent
 -----------------------------------------
@@ -189,4 +227,5 @@ The model has no clocks, so the testbench checks what depends on timing against 
 ``COMMIT_LATENCY``, the commit within 256 cycles and the time-out, the FIFO filling and the drops it causes, commands
 ignored while a readout or clear is busy, ``ENABLE_PENDING``, stamps dropped during a readout, stream backpressure, the
 host reset and aborted packets, the order of an AXI read and write that meet, the synchronizer delays of the resets,
-and the throughput and read-modify-write figures.
+the edges from which a disable mask applies after a reset, a mask changed by a push during a readout or a clear, and
+the throughput and read-modify-write figures.

@@ -140,6 +140,38 @@ after each push.
    * - total
      - about 140
 
+Per-anode disable
+-----------------
+
+From release 1.1 you can leave an anode whose TDC channel fails or turns noisy out of the summed spectrum and out of
+lock tracking, without a new layout. ``CTRL.ANODE_DIS[3:0]`` (bits 7 to 4) holds one bit for each anode, and a 1 leaves
+the anode out. The field is a disable and resets to 0, because release 1.0 software writes ``CTRL`` as a whole word
+with those bits at 0. That software therefore sees no change. What is seen at the ports and registers is given in
+*Gadulka-SAC interface*, Per-anode disable, and every case where a change meets other requests in its section
+Requests that meet.
+
+The register bits live in the AXI domain and act through an applied mask of four flip-flops on ``clk_core`` in
+``gsac_landing``, reset to 0 by the core reset. The mask loads ``CTRL.ANODE_DIS`` on the edge that lands a push, with
+the ``push`` pin as the enable of its clock gate, and holds it until the next push. The stamps of the push cycle
+belong to the push that ends and are gated by the old mask, and the first stamp of the next push by the new one.
+Each anode therefore takes every push whole or not at all. From the end of a core reset until the first push lands,
+the mask loads in every cycle, so that a disabled anode is left out before the first push too and its stamps are not
+counted as drops.
+
+The mask clears a disabled anode's valid bit at the D input of its landing register. The path from the landing
+registers to the partitions, which crosses the die, gains no gate. The push strobe passes unchanged, so every
+partition still echoes every push and the commit runs as in release 1.0. A disabled anode's stamps never enter its
+partition. They count in none of ``EVENTS_N``, ``DROPS_N`` and ``RANGE_N`` and send no lock event, so lock tracking
+uses the enabled anodes alone.
+
+The readout still reads and clears all four partitions in lockstep. ``gsac_readout`` samples the applied mask when it
+accepts ``COMMAND.READOUT`` and zeroes each disabled anode's read data before the sum, while that anode's bins are
+cleared as usual. A spectrum therefore holds exactly the anodes that were enabled when its readout started. A clear
+clears every anode.
+
+``rst_axi_n`` alone returns ``CTRL`` to 0, and the applied mask follows at the next push. ``rst_core_n`` alone
+returns the mask to 0, and it then follows ``CTRL`` in every cycle until the first push, as above.
+
 Clocks
 ------
 
@@ -179,6 +211,12 @@ All figures are at the slow corner (1.08 V, 125 C) with 260 ps of setup uncertai
      - 10 - 0.26 - 6.95 = 2.8 ns to the output register
    * - AXI4-Lite ports
      - 7.8 ns outside of the 17.39 ns period
+   * - push pin to the enable of the applied disable mask's clock gate
+     - 8.695 - 4.30 - 0.26 = 4.14 ns less the gate's setup
+   * - ``CTRL.ANODE_DIS`` to the applied disable mask
+     - one ``clk_core`` period, as ``CTRL.ACQ_EN``
+
+From release 1.1 the time stamp pin's 2.79 ns also holds the disable gate in front of the landing register.
 
 Scan
 ----
@@ -270,3 +308,76 @@ RTL freeze
 The RTL is frozen at commit 40a822b, after the first whole sign-off runs of both levels and after the testbench reached
 the coverage and mutant bars. Since then every change to ``rtl/`` needs a reason from a report, a review or a failing
 test, and its commit message names it.
+
+Release 1.1 lifts the freeze for the per-anode disable alone, and for the top's RTL alone. A channel that fails must
+be left out of the sum and of lock tracking, which the released logic cannot do, and a new layout is ruled out, so
+the change is made in the top's RTL and carried into the released top by an ECO. The partition's RTL stays as
+released, so its ECO changes no logic. The RTL is frozen again once the change is in, and the freeze commit is given
+in the README. The rule above holds for every later change.
+
+ECO of release 1.0
+------------------
+
+Release 1.1 is made as an ECO of release 1.0's routed databases at both levels. No database is committed, so each
+ECO starts from its level's release 1.0 routed database, which the same make rebuilds from the sources of the release
+commit 5574fc6. The ECO keeps every pin, the pin order, the outline and the place of every cell of that database. It
+may add cells, remove fill where a new cell goes, and reroute the nets that it touches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ECO
+   * - ``gsac_anode``
+     - spare cells and decap, nothing else
+   * - ``gadulka_sac``
+     - the changed registers with their fan-in cones, delay cells for hold, spare cells and decap; the partition's
+       ECO GDS is merged and its ECO views are used
+
+The top's ECO synthesizes the new RTL with the released partition's timing view and compares the new netlist with
+release 1.0's, net by net, under the same 65,536 random patterns at every register output and port. An endpoint
+(a register's or clock gate's input, or an output port) has changed where its value differs, and the patch holds the
+gates of the new netlist down to nets that release 1.0's netlist already has. For this change that is 447 cells
+for 264 endpoints: four ``s_axil_rdata`` bits, the four landing valid bits, the 256 capture registers of the
+readout, and 13 new registers with two new clock gates. Random patterns only find the patch, and the sign-off's
+``equiv`` proves the ECO's netlist against the new netlist. The ECO copies them into the released database under the
+new netlist's register names, and takes each existing net at the nearest point of its buffered tree. Each new
+flip-flop is clocked as in the new netlist. ``CTRL``'s new bits sit behind ``CTRL``'s existing clock gate, and each
+new register group gets a new ``gsac_clock_gate`` whose test enable is ``scan_en``, as every other gate's is. Do not
+hang a new flop on the nearest ungated clock leaf, because its copied D cone holds no enable and it would load on
+every edge. New flops join the top's scan chain of their clock, each ahead of the nearest scan register of that
+clock. Released cells that no longer drive anything stay where they are, with their inputs tied low and outputs
+open, so that no start cell moves or goes, and they serve as spare cells.
+
+New cells go into free sites and move no start cell. A site counts as free only where no existing Metal1 or Via1
+shape comes closer to it than the Metal1 spacing, because release 1.0 filled its rows under the routes and a cell
+placed there would short to or crowd those wires. Spare cells are added next, and the touched nets are rerouted.
+Hold is then repaired on the extracted routes with delay cells in front of the register pins that miss, decap goes
+into the free sites that are left, and the last detailed route follows, so that the router keeps Metal1 spacing
+(M1.b) next to the decap.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells leave both levels ready for later metal-only changes. They are placed as clusters over each level's
+free sites, with inputs tied through the cluster's own tie cells, outputs open and on no scan chain. A cluster
+contains a scan flip-flop, a clock gate, a NAND2, a NOR2, an AND2, an OR2, an XOR2, an inverter, a MUX2 and a buffer,
+with a tie-high cell for the flip-flop's reset and three tie-low cells, so that a change that needs registers with
+an enable, as this release's does, can be made in metal alone.
+
+They are sized from the need: a change of about 30 cells must find that many spares within about 100 um of the logic
+it touches. The plan put that at about 4% of each level's cells. A regular grid at 4% comes first, but it leaves the
+cells at the rows' ends and in the channels between the SRAMs with none within 100 um and gives a mean of 20, so
+clusters are added beside the worst served cell until every placed cell finds 30 spares within 100 um. That takes a
+partition to 1,568 spare cells (10.3% of its 15,292) and the top to 1,778 (9.3% of its 19,215). The ECO's report
+gives the count by type and the worst and mean count within 100 um of every placed cell.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Each ECO is signed off as a whole run of its level. Its ``[frozen]`` section names the release 1.0 database as the
+start and keeps pins, pin order, outline and placement. Fill removed where a new cell goes is excepted, with that
+reason. ``equiv`` compares the final netlist with the netlist synthesized from the new RTL, and proves clock gates as
+enables. The ``frozen`` check's figures (cells added, removed, resized and moved, nets rerouted) are recorded beside
+the verdict, with the ECO's count of new cells over pre-existing Metal1 and its count of spare cells by type within
+100 um of every placed cell.

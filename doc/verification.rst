@@ -5,8 +5,9 @@ The self-checking testbench (``tb_gadulka_sac``) was written from *Gadulka-SAC i
 write the RTL. It plays the scenarios that the reference model generates (*Reference model*) and runs directed tests
 for every row of the design review. The sign-off command runs it at both levels: at the top, and for the partition
 with the partition as ``dut.u_anode0``. Every run ends with ``BENCH PASS``. By the sign-off's measure
-(``rtl_simulation_s``) the twelve runs take 17.5 s in all at the top and 16.5 s at the partition level on an idle
-machine, within the 40 s that it allows.
+(``rtl_simulation_s``) the twelve runs of release 1.0 took 17.5 s in all at the top and 16.5 s at the partition level
+on an idle machine. With release 1.1's runs they took 26.3 s at the top and 20.6 s at the partition level, on a
+machine that was running other jobs, within the 40 s that it allows. The two disable runs take 4.7 s of it.
 
 Runs
 ----
@@ -32,23 +33,141 @@ Runs
      - every reject step and its bounds
    * - ``+case=tests/cases/axi_map.scn``
      - every register's reset value and access, SLVERR
-   * - ``+test=readout_traffic,stream_stall,stream_random``
-     - a readout under full-rate traffic, ``m_axis_tready`` low for 10 us, random ``m_axis_tready``
-   * - ``+test=prepush_drops,push_fifo,lock_ratio``
-     - a stamp and a push in one cycle, a flooded gap, pushes into a full FIFO and several waiting at once, a readout
-       while 63 stamps wait behind an update, a forced time-out, the total ratio
-   * - ``+test=pointer_resets``
-     - ``rst_core_n`` and ``rst_host_n`` alone at every offset of a pointer update in mid-readout
-   * - ``+test=domain_resets``
-     - each reset alone in mid-acquisition, an access in the first cycle after it, SLVERR in a core reset, the
-       calibration-valid flag, an enable during a stalled readout, the closing of a packet cut by a core reset, the
-       edges on which the core first takes stamps and pushes after its reset
+   * - ``+test=readout_traffic,stream_stall,stream_random,prepush_drops,push_fifo,lock_ratio``
+     - a readout under full-rate traffic, ``m_axis_tready`` low for 10 us, random ``m_axis_tready``, a stamp and a
+       push in one cycle, a flooded gap, pushes into a full FIFO and several waiting at once, a readout while 63
+       stamps wait behind an update, a forced time-out, the total ratio
+   * - ``+test=pointer_resets,domain_resets``
+     - ``rst_core_n`` and ``rst_host_n`` alone at every offset of a pointer update in mid-readout, each reset alone in
+       mid-acquisition, an access in the first cycle after it, SLVERR in a core reset, the calibration-valid flag, an
+       enable during a stalled readout, the closing of a packet cut by a core reset, the edges on which the core first
+       takes stamps and pushes after its reset
    * - ``+test=min_resets +verilator+rand+reset+2``
      - every reset at its minimum length, alone and together, from a random start state and at each offset of a
        transfer between clocks
+   * - ``+test=anode_dis_legacy,anode_dis_writes,anode_dis_push,anode_dis_readout,anode_dis_all``
+     - the per-anode disable of release 1.1 in cases of the reference model (Per-anode disable, below)
+   * - ``+test=anode_dis_lock,anode_dis_core_reset,anode_dis_resets,anode_dis_changes``
+     - the per-anode disable across lock updates, resets, readouts and clears (Per-anode disable, below)
 
 The SRAM model returns an unknown word when a read and a write of one address meet on one edge, so a forwarding
 fault shows, and it measures the read-modify-write latency at the bank macros' pins.
+
+Per-anode disable
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds ``CTRL.ANODE_DIS`` (*Gadulka-SAC interface*, Per-anode disable), and nine tests in two runs cover
+it. The first six play a case that the reference model generates (``tests/cases/NAME.scn``), so their counters, lock
+results and spectra are the model's. The last three depend on reset and readout timing, which the model does not
+know, and check the testbench's own expectations. To stay within the twelve runs that the sign-off allows, pointer
+and domain resets share one run, and so do the six directed tests of readout, stream, FIFO and lock ratio. The
+second column names the row of the release 1.1 review (*Design review*), or the table *Anode disable* of
+*Gadulka-SAC interface*, Requests that meet, that each test covers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Covers
+     - What it checks
+   * - ``anode_dis_legacy``
+     - E1
+     - release 1.0's register sequence with ``CTRL`` written as whole words, ``CTRL`` reading 0 after reset, two lock
+       windows that pass ``MIN_COUNT`` only with all four anodes, and a readout of all four
+   * - ``anode_dis_writes``
+     - E3
+     - every other register written with bits 7 to 4 at 1 while no anode is disabled, and at 0 while anodes 1 and 3
+       are, then ``CTRL``, the counters and the spectrum
+   * - ``anode_dis_push``
+     - E2
+     - six pushes with the mask changed within each, one of them by two writes, stamps on every anode in the push
+       cycle and in the cycle after, masses out of range, the counters after every push and a spectrum in which each
+       stamp has a bin of its own
+   * - ``anode_dis_readout``
+     - E4
+     - anode 2 disabled in mid-acquisition, a readout of the other three, drops counted on the enabled anodes alone,
+       a second readout that shows anode 2's bins were cleared, and a readout with anodes 0, 1 and 3 disabled
+   * - ``anode_dis_all``
+     - Anode disable
+     - every anode disabled over three lock windows with bursts and masses out of range: no count, every push
+       committed without a time-out, each window rejected at step 1 with ``LOCK_MONO`` and ``LOCK_M1`` kept
+   * - ``anode_dis_lock``
+     - Anode disable
+     - lock windows over the enabled anodes, where the disabled anode's stamps would fail the ratio test, and a
+       ``CTRL`` write while a lock update runs, which applies at the next push
+   * - ``anode_dis_core_reset``
+     - E7
+     - ``rst_core_n`` alone with anode 1 disabled and stamps on every anode across its release: anode 1's
+       ``DROPS_N`` stays 0, a push on the third edge is not taken, and the mask follows ``CTRL`` until the first push
+       and then holds
+   * - ``anode_dis_resets``
+     - Anode disable
+     - ``rst_axi_n`` alone in mid-traffic after every disable bit was written, a read of ``CTRL`` in the first cycle
+       after it, and the applied mask kept until the next push; a second ``rst_axi_n`` with a ``CTRL`` write in the
+       first cycle; ``rst_core_n`` alone in mid-traffic with reads of ``CTRL`` and ``EVENTS_1`` in the first cycles
+       after it, and a second with a ``CTRL`` write in the first cycle, which the mask follows
+   * - ``anode_dis_changes``
+     - Anode disable, E2
+     - a ``CTRL`` write without byte 0's strobe, pushes that change the mask just after a readout is accepted and
+       while its stream is held, which leave the spectrum under the mask of its start, drops during that readout on
+       the newly enabled anodes alone, a push during a clear, which still clears every anode, and pushes two edges
+       before to two edges after the edge on which a ``CTRL`` write's ``s_axil_bvalid`` rises, of which only the later
+       two apply it
+
+Each test except ``anode_dis_legacy`` fails on release 1.0's top (commit 5574fc6), alone and in the run. The legacy
+test checks what release 1.0 already did, so it passes there by design. Most tests first fail where they read
+``CTRL`` back, which release 1.0 keeps to bits 1 and 0. The first error of each that is not such a read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First error on release 1.0's RTL, reads of ``CTRL`` aside
+   * - ``anode_dis_writes``
+     - ``anode_dis_writes.scn:164 read 0b0 is 00000002, expected 00000000`` (``EVENTS_1``)
+   * - ``anode_dis_push``
+     - ``anode_dis_push.scn:39 read 0a0 is 00000004, expected 00000003`` (``EVENTS_0`` after the first push)
+   * - ``anode_dis_readout``
+     - ``anode_dis_readout.scn:48 read 0c0 is 000001cc, expected 00000136`` (``EVENTS_2``)
+   * - ``anode_dis_all``
+     - ``anode_dis_all.scn:79 read 02c is 7ff58b7a, expected 7ff2c5b5`` (``ACTIVE_B`` after a disabled window)
+   * - ``anode_dis_lock``
+     - ``anode_dis_lock.scn:55 read 02c is 7ff00000, expected 7feea65f`` (the window is rejected)
+   * - ``anode_dis_core_reset``
+     - ``before the reset: disabled anode 1 counted EVENTS 97, DROPS 0, RANGE 3``
+   * - ``anode_dis_resets``
+     - ``rst_axi_n: disabled anode 2 counted EVENTS 606, DROPS 389, RANGE 5``
+   * - ``anode_dis_changes``
+     - ``anode 0 dropped 50 stamps during the readout under mask 0101``
+
+The regenerated ``axi_map`` case also fails there, because ``CTRL`` now keeps bits 7 to 4.
+
+The partition's bench keeps its twelve runs of release 1.0, with the regenerated ``axi_map`` case. The partition's
+RTL did not change, and the disable acts in the top's landing registers and readout, which the top's runs cover.
+
+The sign-off's mutant draw for the top (see Coverage and mutants) holds no mutant of the new logic, so the new logic
+was also mutated by hand. Each of 53 mutants was put into a copy of the RTL and run in the project's simulator on the
+two disable runs and ``axi_map``: every one-bit stuck or inverted term of the mask's clock-gate enable and of
+``push_seen``, each bit of the applied and the readout mask stuck at 0 and at 1, the landing gate and each anode's
+zeroing of even and odd words left out, the readout mask loaded at the wrong time, and ``CTRL``'s new bits misplaced,
+reserved, or reset to 1. 49 were caught. Four survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test catches it
+   * - the applied mask without reset, or reset to all ones
+     - the mask loads ``CTRL`` on the first edge after a core reset, and the stamps landed on that edge reach the
+       partitions while they are still in reset. A readout is accepted one edge later at the earliest, when the mask
+       already holds ``CTRL``.
+   * - the readout's mask without reset
+     - it loads the applied mask whenever a readout is accepted, before the readout uses it
+   * - the readout's mask also loaded when a clear is accepted
+     - a clear sends no word, and the next readout loads the mask again
+
+A draw with another seed (``--seed 2``) took the first of these, the applied mask without reset, and it survived there
+too. That draw still met both bars, with 27 of 30 and 19 of 20.
 
 Extra runs
 ~~~~~~~~~~
@@ -89,15 +208,15 @@ These stay in the RTL, unchanged, and have no labels, so each is named by its fi
 
    * - Assertion
      - Checks
-   * - ``gadulka_sac.sv:524``
+   * - ``gadulka_sac.sv:531``
      - the four partitions return read data in lockstep
-   * - ``gsac_axil_regs.sv:869``
+   * - ``gsac_axil_regs.sv:872``
      - a write response stays, unchanged, until it is taken
-   * - ``gsac_axil_regs.sv:871``
+   * - ``gsac_axil_regs.sv:874``
      - a read response stays, unchanged, until it is taken
-   * - ``gsac_axil_regs.sv:875``
+   * - ``gsac_axil_regs.sv:878``
      - one transaction is open at a time
-   * - ``gsac_axil_regs.sv:877``
+   * - ``gsac_axil_regs.sv:880``
      - no ready is high while a response is on offer
    * - ``gsac_stream_fifo.sv:365``
      - the write pointer's Gray code steps one bit a cycle
@@ -202,6 +321,10 @@ figures come from the whole sign-off runs anode-12 and top-10, the extra runs in
      - 26 of 30
      - 19 of 20
 
+On the release 1.1 RTL, in a run of the sign-off's bench, coverage and mutant checks alone, the top reached 99.4% of
+lines (1,051 of 1,057) and 98.9% of branches (364 of 368). Its mutant draw gave 26 of 30 and 19 of 20 with the same
+five survivors as before, and held no mutant of the new logic (see Per-anode disable).
+
 These mutants survive, for the reasons given:
 
 .. list-table::
@@ -255,3 +378,6 @@ What is not covered
 * The ingress's property that a push always finds an entry no longer holds and is not checked in its new form (no
   write into a full FIFO, no push lost while fewer than 15 wait).
 * No netlist holds an assertion, so gate simulation checks each netlist at its ports alone.
+* The sign-off's default mutant draw holds no mutant of the per-anode disable. Its logic was mutated by hand in the
+  project's simulator (see Per-anode disable), which no sign-off run repeats.
+* The partition's bench does not run the disable tests, since they exercise the top's logic alone.

@@ -17,7 +17,8 @@ help:
 	@echo "flat-timing, measure-anode, measure-top, check-scan-anode, check-scan-top, check-xreset-top, ci,"
 	@echo "views-top, check-withdrawn-netlists, handoff, test-handoff, own-checks, signoff,"
 	@echo "drc-extra-top, model-compare, test-model-compare, handoff-sdc, check-handoff-sdc, test-check-handoff-sdc,"
-	@echo "integration-figures (ANODE_RUN=... TOP_RUN=...), test-integration-figures"
+	@echo "integration-figures (ANODE_RUN=... TOP_RUN=...), test-integration-figures,"
+	@echo "release-1.0, test-eco-faults, decap-capacitance, test-decap-capacitance, eco-figures (ECO_RUN=...), test-eco-tables"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv

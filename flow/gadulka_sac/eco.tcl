@@ -12,6 +12,12 @@ set ::clock_tree_built 1
 set eco_hold_margin 0.05
 set eco_delay_cells {0.15 sg13g2_dlygate4sd1_1 0.3 sg13g2_dlygate4sd2_1 10 sg13g2_dlygate4sd3_1}
 
+# Clock buffer that drives each group of new registers
+set eco_clock_buffer sg13g2_buf_4
+
+# A new pin joins an existing net with fewer loads than the cells' fanout limit where the tree has one
+set eco_max_fanout 8
+
 # Detailed routing of the ECO stops after this many passes, to bound its time
 set eco_route_iterations 24
 
@@ -221,7 +227,18 @@ proc nearest_tree_net {root inst pin_name} {
     }
     set best ""
     set best_distance inf
-    foreach net [buffered_nets $root] {
+    set full ""
+    set full_distance inf
+    set candidates [buffered_nets $root]
+    if {[llength $candidates] > 1 && [llength [[lindex $candidates 0] getBTerms]]} {
+        # An input port's net feeds its input buffer alone
+        set candidates [lrange $candidates 1 end]
+    }
+    foreach net $candidates {
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            incr loads [$iterm isInputSignal]
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set other [$iterm getInst]
@@ -232,16 +249,46 @@ proc nearest_tree_net {root inst pin_name} {
             }
             lassign [$other getLocation] px py
             set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$distance < $best_distance} {
+            if {$loads >= $::eco_max_fanout} {
+                if {$distance < $full_distance} {
+                    set full $net
+                    set full_distance $distance
+                }
+            } elseif {$distance < $best_distance} {
                 set best $net
                 set best_distance $distance
             }
         }
     }
     if {$best eq ""} {
+        set best $full
+    }
+    if {$best eq ""} {
         error "no net of [$root getName]'s tree suits [$inst getName]/$pin_name"
     }
     return $best
+}
+
+# Take the free sites that a resized cell now covers beyond its old width, if all are free
+proc grow_in_place {inst old_master} {
+    set box [$inst getBBox]
+    set old_end [expr {[$box xMin] + [$old_master getWidth]}]
+    set spans [eco::row_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set extra {}
+    foreach span $spans {
+        lassign $span row first end
+        lassign [lindex $eco::rows $row] row_x - step
+        set from [expr {max($first, ($old_end - $row_x + $step - 1) / $step)}]
+        if {$from >= $end} continue
+        if {[string trim [string range $eco::sites($row) $from [expr {$end - 1}]] .] ne ""} {
+            return 0
+        }
+        lappend extra [list $row $from [expr {$end - $from}]]
+    }
+    foreach item $extra {
+        eco::occupy {*}$item
+    }
+    return 1
 }
 
 # The net that fed each changed endpoint. A new gate that drives an endpoint takes its input from that
@@ -288,6 +335,28 @@ dict for {inst_name entry} $created {
         }
     }
     dict set target $inst_name $points
+}
+
+# A new register on an existing gated clock goes beside the registers of that clock, so that its clock
+# wire stays short
+set beside_clock [dict create]
+dict for {inst_name entry} $created {
+    lassign $entry inst pins
+    foreach item $pins {
+        lassign $item pin reference
+        if {$pin ne "CLK" || [lindex $reference 0] ne "driver"} continue
+        set sinks {}
+        foreach net [buffered_nets [reference_net $reference]] {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    lappend sinks [[$iterm getInst] getLocation]
+                }
+            }
+        }
+        if {[llength $sinks]} {
+            dict set beside_clock $inst_name $sinks
+        }
+    }
 }
 foreach item $rewires {
     lassign $item instance pin reference
@@ -338,7 +407,9 @@ proc mean_point {points} {
 }
 set located [dict create]
 dict for {inst_name points} $target {
-    if {[llength $points]} {
+    if {[dict exists $beside_clock $inst_name]} {
+        dict set located $inst_name [mean_point [dict get $beside_clock $inst_name]]
+    } elseif {[llength $points]} {
         dict set located $inst_name [mean_point $points]
     }
 }
@@ -359,6 +430,30 @@ for {set round 0} {$round < 8 && [dict size $located] < [dict size $created]} {i
 if {[dict size $located] < [dict size $created]} {
     error "[expr {[dict size $created] - [dict size $located]}] new cells have no placed neighbour"
 }
+
+# A new clock gate and the new registers that it clocks go together, at their mean place, so that the
+# gated clock's wire stays short
+dict for {inst_name entry} $created {
+    lassign $entry inst pins
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    foreach item $pins {
+        lassign $item pin reference
+        if {$pin ne "GCLK"} continue
+        set group {}
+        foreach user [dict get $::eco_new_nets [lindex $reference 1]] {
+            lassign $user other
+            if {$other ne "" && $other ne $inst_name && [dict exists $located $other]} {
+                lappend group $other
+            }
+        }
+        if {![llength $group]} continue
+        set center [mean_point [lmap other $group {dict get $located $other}]]
+        foreach other [concat $group [list $inst_name]] {
+            dict set located $other $center
+        }
+    }
+}
+
 
 # Place each new cell in the free site nearest its target, registers and clock gates first
 set order {}
@@ -450,6 +545,48 @@ foreach item $rewires {
     lappend hold_endpoints $iterm
 }
 puts "== rewired [llength $rewires] endpoints"
+
+# Drive the new registers' clock pins through a clock buffer beside the driver of their clock net, one for
+# each clock net that they share. Free sites are scarce in the spine, so the registers of one group can lie
+# 100 um apart, and a clock gate or a clock leaf alone would then give their clock pins too slow a slew.
+set clock_groups [dict create]
+dict for {inst_name entry} $created {
+    set inst [lindex $entry 0]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    dict lappend clock_groups [[$clock_pin getNet] getName] $clock_pin
+}
+set clock_buffers 0
+dict for {net_name pins} $clock_groups {
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    set net [$block findNet $net_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_buffer] eco_clock_buffer_[incr clock_buffers]]
+    set x [expr {round($sx / [llength $pins])}]
+    set y [expr {round($sy / [llength $pins])}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
+    eco::place_instance $buffer $x $y
+    set leaf [odb::dbNet_create $block eco_clock_leaf_$clock_buffers]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    touch $net
+    touch $leaf
+    puts "== clock: [llength $pins] new registers on $net_name through [$buffer getName]"
+}
 
 # Scan: each new register takes the scan enable and joins its clock's chain ahead of the nearest
 # scan register of that clock
@@ -626,6 +763,109 @@ foreach iterm [lsort -unique $hold_endpoints] {
 }
 global_route -start_incremental
 set retouched [dict create]
+
+# Repair slew, capacitance and fanout, which the new loads and the rerouted nets broke on a few nets, with
+# the sign-off's margin on extracted wires. Each buffer that the repair adds goes into the free site nearest
+# its place.
+set start_names [dict create]
+foreach inst [$block getInsts] {
+    dict set start_names [$inst getName] [[$inst getMaster] getName]
+}
+
+# Nets that the SRAMs and partitions drive are left as they are, since their outputs keep their own limits
+# and a buffer at such a pin would sit in the macro's halo
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+}
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+set design_cells 0
+set resized 0
+set changed {}
+foreach inst [$block getInsts] {
+    if {![dict exists $start_names [$inst getName]]
+        || [dict get $start_names [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+    }
+}
+foreach inst $changed {
+    if {![dict exists $start_names [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus NONE
+        eco::place_instance $inst $x $y
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set retouched [$net getName] $net
+            }
+        }
+        incr design_cells
+        continue
+    }
+    set old_master [dict get $start_names [$inst getName]]
+    if {$old_master eq [[$inst getMaster] getName]} continue
+
+    # A resized cell keeps its origin and grows into free sites beside it, or takes its old size back
+    if {[grow_in_place $inst [[ord::get_db] findMaster $old_master]]} {
+        incr resized
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set retouched [$net getName] $net
+            }
+        }
+        puts "== design repair: [$inst getName] resized from $old_master to [[$inst getMaster] getName]"
+    } else {
+        # Split the output net at its middle instead, with a buffer
+        $inst swapMaster [[ord::get_db] findMaster $old_master]
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output [$iterm getNet]
+            }
+        }
+        if {$output eq ""} continue
+        lassign [$inst getLocation] dx dy
+        set loads {}
+        set sx 0.0
+        set sy 0.0
+        foreach iterm [$output getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [[$iterm getInst] getLocation] lx ly
+            lappend loads $iterm
+            set sx [expr {$sx + $lx}]
+            set sy [expr {$sy + $ly}]
+        }
+        if {![llength $loads]} continue
+        set mx [expr {round(($dx + $sx / [llength $loads]) / 2)}]
+        set my [expr {round(($dy + $sy / [llength $loads]) / 2)}]
+        set split [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] eco_split_[incr design_cells]]
+        eco::place_instance $split $mx $my
+        set far [odb::dbNet_create $block eco_split_net_$design_cells]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $far
+        }
+        [$split findITerm A] connect $output
+        [$split findITerm X] connect $far
+        dict set retouched [$output getName] $output
+        dict set retouched [$far getName] $far
+        puts "== design repair: [$inst getName] keeps $old_master, and a buffer splits its net [$output getName]"
+    }
+}
+puts "== design repair: $design_cells buffers, $resized cells resized in place"
+
 set hold_cells 0
 foreach fix $hold_fixes {
     lassign $fix iterm miss
@@ -668,6 +908,15 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# The shared tie nets at the SRAMs are dont_touch, which would keep a diode off them where the router has
+# rerouted one, so they are released while antennas are repaired.
+set tie_nets {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend tie_nets $net
+    }
+}
 for {set round 1} {[check_antennas] > 0} {incr round} {
     if {$round > $antenna_rounds} {
         error "antenna violations are left after $antenna_rounds rounds of repair"
@@ -678,6 +927,9 @@ for {set round 1} {[check_antennas] > 0} {incr round} {
     check_placement
     detailed_route -output_drc $build/eco.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1 \
         -droute_end_iter $eco_route_iterations
+}
+foreach net $tie_nets {
+    $net setDoNotTouch 1
 }
 detailed_route -check_only -output_drc $build/eco.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
 check_antennas -report_file $build/eco.antenna.rpt

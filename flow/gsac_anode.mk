@@ -105,7 +105,7 @@ $(ANODE)/views/gsac_anode.lef: $(ANODE)/abstract.inputs
 ANODE_SIGNOFF := build/signoff/gsac_anode
 signoff-anode: $(ANODE)/signoff.done
 
-$(ANODE)/signoff.inputs: $(ANODE)/final.gds FORCE
+$(ANODE)/signoff.inputs: $(ANODE)/final.gds $(ANODE)/synth/gsac_anode.v FORCE
 	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def $(ANODE)/final.gds $(ANODE)/synth/gsac_anode.v \
 	    signoff/gsac_anode.toml signoff/gsac_anode.limits.toml designs/gsac_anode.json $(ANODE_RTL) $(ANODE_SDC) \
 	    $(wildcard signoff/pending tb/*.sv)

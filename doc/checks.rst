@@ -195,7 +195,8 @@ Running it
    * - Variable
      - Default
    * - ``MEASURE_ANODE_PLACED``, ``MEASURE_TOP_PLACED``
-     - ``build/gsac_anode/place.odb``, ``build/gadulka_sac/place.odb``
+     - ``build/release-1.0/build/gsac_anode/place.odb``, ``build/release-1.0/build/gadulka_sac/place.odb``, release
+       1.0's first placement, which the ECO keeps
    * - ``MEASURE_ANODE_STAGE``, ``MEASURE_TOP_STAGE``
      - ``build/gsac_anode/final.odb``, ``build/gadulka_sac/final.odb``
    * - ``ANODE_VIEWS``
@@ -204,7 +205,7 @@ Running it
      - ``build/checks/measure``
 
 To measure an earlier stage, give it by name, for example ``make measure-top
-MEASURE_TOP_STAGE=build/gadulka_sac/repair.odb``. A DEF is read with the kit's LEF, and at the top with the
+MEASURE_TOP_STAGE=build/release-1.0/build/gadulka_sac/repair.odb``. A DEF is read with the kit's LEF, and at the top with the
 partition's LEF as well. The script prints the two tables and writes ``LEVEL.tsv`` with the columns ``level``,
 ``stage``, ``corner``, ``clock``, ``group``, ``figure``, ``value`` and ``unit``. The group is the group of sinks, or the
 master for the macro counts of each master. It fails if an input is missing, if the
@@ -253,3 +254,19 @@ The flat timing cases are a small hand-made design in ``tests/cases/flat_timing/
 inverter and register block between two registers) with its own SDC. ``parasitics.py`` there writes a lumped SPEF for
 every net of each case under ``build/checks/flat_timing_tests``, so the test needs only the kit. The level figure cases
 run on the partition's first placement, which ``make place-anode`` builds.
+
+ECO figures
+-----------
+
+The ECO stage of each level writes ``build/LEVEL/eco.report.rpt``: the spare cells by type, the fewest and the mean
+count of spares within 100 um of a placed function cell, the decap cells, the cells added and the fill removed, the
+new cells whose box meets a Metal1 or Via1 shape of a signal net of the start, the start cells moved or removed, and
+the start nets whose wiring changed. The stage fails if a new cell meets such a shape or a start cell moved.
+``make test-eco-faults`` places a cell over a Metal1 wire and moves a start cell in a copy of the partition's start,
+and shows the report and the DEF comparison (``tests/cases/eco_compare_def.py``) refusing both.
+
+``make decap-capacitance`` takes each decap cell's transistors from the kit's CDL netlist, simulates the cell's
+capacitance between VDD and VSS at 1 MHz with the typical MOS models at 1.2 V, and multiplies by the counts in
+the reports. ``make eco-figures ECO_RUN=NAME`` writes both tables into ``doc/generated``.
+``make test-decap-capacitance`` and ``make test-eco-tables`` show a report without its decap line and one whose spare
+counts miss their total refused.

@@ -295,7 +295,7 @@ def trace_chains(trace, libs, netlists, top, resets, out):
     command = [sys.executable, str(trace), "--top", top, "--report", str(out)]
     for lib in libs:
         command += ["--lib", str(lib)]
-    command += ["--hold", "test_mode=1", "--hold", "scan_en=1"]
+    command += ["--hold", "test_mode=1", "--hold", "scan_en=1", "--spare", "*spare_*"]
     for reset in resets:
         command += ["--reset", reset]
     command += [str(netlist) for netlist in netlists]

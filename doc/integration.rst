@@ -397,7 +397,7 @@ Open items
   levels' sessions, not a flat timing of both.
 * The router ends the top's detailed route with a few Metal4 spacing markers against the partition abstract's
   obstruction beside a pin. The merged GDS passes the kit's DRC there.
-* Release 1.1's ECO rerouted about 1,800 of the top's nets and 660 of the partition's beside its new wires, more than
-  it touched. Take the extraction of the 1.1 layouts, not of 1.0's.
+* Release 1.1's ECO rerouted 2,833 of the top's nets and 656 of the partition's beside its new wires, more than it
+  touched. Take the extraction of the 1.1 layouts, not of 1.0's.
 * The spare cells are about 10% of each level's cells, above the 4% of the plan, because the need for 30 spares within
   100 um of every placed cell sets their count.

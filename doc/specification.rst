@@ -369,7 +369,7 @@ They are sized from the need: a change of about 30 cells must find that many spa
 it touches. The plan put that at about 4% of each level's cells. A regular grid at 4% comes first, but it leaves the
 cells at the rows' ends and in the channels between the SRAMs with none within 100 um and gives a mean of 20, so
 clusters are added beside the worst served cell until every placed cell finds 30 spares within 100 um. That takes a
-partition to 1,568 spare cells (10.3% of its 15,292) and the top to 1,778 (9.3% of its 19,215). The ECO's report
+partition to 1,568 spare cells (10.3% of its 15,292) and the top to 1,792 (9.3% of its 19,215). The ECO's report
 gives the count by type and the worst and mean count within 100 um of every placed cell.
 
 Sign-off of the ECO

@@ -293,14 +293,14 @@ Planted faults
 For each of the five assertions of the partition and the nine of the top, a ``[[fault]]`` in the configuration of its level
 plants one bug in a copy of the RTL and runs one bench run in the project's simulator (``make bench-run``). The
 fault is caught when the run fails and prints that assertion's file and line. *Test cases* lists the
-patches under *Planted faults*. In the whole sign-off runs anode-12 and top-10 every fault was caught: 5 of 5 at
-the partition and 9 of 9 at the top.
+patches under *Planted faults*. In the whole sign-off runs anode-14 and top-12 of release 1.1 every fault was caught:
+5 of 5 at the partition and 9 of 9 at the top.
 
 Coverage and mutants
 --------------------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level. The
-figures come from the whole sign-off runs anode-12 and top-10, the extra runs included.
+figures come from the whole sign-off runs anode-14 and top-12 of release 1.1, the extra runs included.
 
 .. list-table::
    :header-rows: 1
@@ -316,14 +316,14 @@ figures come from the whole sign-off runs anode-12 and top-10, the extra runs in
      - 27 of 30
      - 20 of 20
    * - ``gadulka_sac``
-     - 99.4% (1,035 of 1,041)
-     - 98.9% (358 of 362)
+     - 99.4% (1,051 of 1,057)
+     - 98.9% (364 of 368)
      - 26 of 30
      - 19 of 20
 
-On the release 1.1 RTL, in a run of the sign-off's bench, coverage and mutant checks alone, the top reached 99.4% of
-lines (1,051 of 1,057) and 98.9% of branches (364 of 368). Its mutant draw gave 26 of 30 and 19 of 20 with the same
-five survivors as before, and held no mutant of the new logic (see Per-anode disable).
+Release 1.0's runs anode-12 and top-10 gave the same mutant figures, with the top at 99.4% of 1,041 lines and 98.9%
+of 362 branches. The top's draw holds the same five survivors as in release 1.0 and no mutant of the new logic (see
+Per-anode disable).
 
 These mutants survive, for the reasons given:
 
@@ -366,7 +366,7 @@ Gate simulation
 The sign-off runs every main run on the synthesized and the final netlist of each level, from three random starts
 and from all ones. No netlist holds an assertion. The RTL that runs beside a netlist (the top at the partition level,
 the partitions at the top) keeps its assertions, which the bench holds off until every domain has been reset once.
-In runs anode-12 and top-10 gate simulation passed every run at both levels.
+In runs anode-14 and top-12 gate simulation passed every run at both levels, on the ECO netlists.
 
 What is not covered
 -------------------

@@ -3,33 +3,33 @@ gadulka_sac,bench_events_per_cycle,4
 gadulka_sac,bench_lock_update_cycles,141
 gadulka_sac,bench_rmw_latency_cycles,4
 gadulka_sac,bench_stream_words_per_host_cycle,1
-gadulka_sac,cell_area_um2,356697
+gadulka_sac,cell_area_um2,388822
 gadulka_sac,core_area_um2,807771
 gadulka_sac,die_area_um2,5.70774e+06
-gadulka_sac,excepted_endpoints,6450
+gadulka_sac,excepted_endpoints,6476
 gadulka_sac,exceptions,18
-gadulka_sac,hold_slack_ns,0.084316
+gadulka_sac,hold_slack_ns,0.042534
 gadulka_sac,max_delays_ns,38.0425
 gadulka_sac,period_ns,8.695
-gadulka_sac,power_mw,74.6228
-gadulka_sac,setup_slack_ns,0.360211
-gadulka_sac,synth_cells,12837
-gadulka_sac,timed_endpoints,20821
-gadulka_sac,wire_length_um,1.89672e+06
+gadulka_sac,power_mw,74.7749
+gadulka_sac,setup_slack_ns,0.17188
+gadulka_sac,synth_cells,13153
+gadulka_sac,timed_endpoints,20903
+gadulka_sac,wire_length_um,2.05461e+06
 gsac_anode,bench_events_per_cycle,4
 gsac_anode,bench_lock_update_cycles,141
 gsac_anode,bench_rmw_latency_cycles,4
 gsac_anode,bench_stream_words_per_host_cycle,1
-gsac_anode,cell_area_um2,308141
+gsac_anode,cell_area_um2,331308
 gsac_anode,core_area_um2,1.12452e+06
 gsac_anode,die_area_um2,1.17035e+06
 gsac_anode,excepted_endpoints,5694
 gsac_anode,exceptions,6
-gsac_anode,hold_slack_ns,0.118584
+gsac_anode,hold_slack_ns,0.119214
 gsac_anode,max_delays_ns,4
 gsac_anode,period_ns,8.695
-gsac_anode,power_mw,16.6342
-gsac_anode,setup_slack_ns,0.764993
+gsac_anode,power_mw,16.6507
+gsac_anode,setup_slack_ns,0.759505
 gsac_anode,synth_cells,12160
 gsac_anode,timed_endpoints,17859
-gsac_anode,wire_length_um,850766
+gsac_anode,wire_length_um,874163

@@ -78,6 +78,7 @@ module gadulka_sac (
   // Land the time stamps
   logic [3:0]       anode_disable;
   logic [3:0]       applied_disable;
+  logic [3:0]       readout_disable;
   logic [3:0]       landed_valid;
   logic [3:0][21:0] landed_time;
   logic             landed_push;
@@ -207,6 +208,8 @@ module gadulka_sac (
     .overflow_pulse        (overflow_pulse),
     .abort_pulse           (abort_pulse),
     .command_ignored_pulse (command_ignored_pulse),
+    .applied_disable       (applied_disable),
+    .readout_disable       (readout_disable),
     .event_pulse           (anode_event_pulse),
     .drop_pulse            (anode_drop_pulse),
     .range_pulse           (anode_range_pulse),
@@ -488,6 +491,7 @@ module gadulka_sac (
     .start_clear           (start_clear),
     .all_idle              (all_idle),
     .applied_disable       (applied_disable),
+    .readout_disable       (readout_disable),
     .readout_busy          (readout_busy),
     .clear_busy            (clear_busy),
     .command_ignored_pulse (command_ignored_pulse),

@@ -70,6 +70,8 @@ module gsac_axil_regs (
   input  logic        overflow_pulse,
   input  logic        abort_pulse,
   input  logic        command_ignored_pulse,
+  input  logic [3:0]  applied_disable,
+  input  logic [3:0]  readout_disable,
   input  logic [3:0]  event_pulse,
   input  logic [3:0]  drop_pulse,
   input  logic [3:0]  range_pulse,
@@ -98,6 +100,7 @@ module gsac_axil_regs (
   localparam logic [11:0] OFFSET_ACTIVE_B           = 12'h02C;
   localparam logic [11:0] OFFSET_ACTIVE_C           = 12'h030;
   localparam logic [11:0] OFFSET_LOCK_RATIO         = 12'h034;
+  localparam logic [11:0] OFFSET_REVISION           = 12'h038;
   localparam logic [11:0] OFFSET_MONO_LO            = 12'h040;
   localparam logic [11:0] OFFSET_MONO_HI            = 12'h044;
   localparam logic [11:0] OFFSET_M1_LO              = 12'h048;
@@ -133,6 +136,7 @@ module gsac_axil_regs (
   localparam logic [11:0] OFFSET_RANGE_3            = 12'h0D8;
 
   localparam logic [31:0] ID_VALUE = 32'h4753_4143;
+  localparam logic [31:0] REVISION_VALUE = 32'h0001_0002;
   localparam logic [1:0]  RESPONSE_OKAY = 2'b00;
   localparam logic [1:0]  RESPONSE_SLVERR = 2'b10;
 
@@ -728,7 +732,7 @@ module gsac_axil_regs (
         core_side = 1'b0;
       end
       OFFSET_STATUS: begin
-        read_value = {19'd0, status};
+        read_value = {11'd0, readout_disable, applied_disable, status};
         writable = 1'b1;
       end
       OFFSET_STAGE_A: begin
@@ -752,6 +756,10 @@ module gsac_axil_regs (
       OFFSET_ACTIVE_B: read_value = active_b;
       OFFSET_ACTIVE_C: read_value = active_c;
       OFFSET_LOCK_RATIO: read_value = lock_ratio;
+      OFFSET_REVISION: begin
+        read_value = REVISION_VALUE;
+        core_side = 1'b0;
+      end
       OFFSET_MONO_LO: begin
         read_value = {13'd0, mono_lo};
         writable = 1'b1;

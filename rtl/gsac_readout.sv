@@ -9,6 +9,7 @@ module gsac_readout (
   input  logic        start_clear,
   input  logic        all_idle,
   input  logic [3:0]  applied_disable,
+  output logic [3:0]  readout_disable,
   output logic        readout_busy,
   output logic        clear_busy,
   output logic        command_ignored_pulse,
@@ -56,7 +57,6 @@ module gsac_readout (
   logic [9:0]  in_flight;
   logic        in_flight_clock;
 
-  logic [3:0]  readout_disable;
   logic        readout_mask_clock;
 
   logic        s0_valid;

@@ -8,6 +8,8 @@ with the partition as ``dut.u_anode0``. Every run ends with ``BENCH PASS``. By t
 (``rtl_simulation_s``) the twelve runs of release 1.0 took 17.5 s in all at the top and 16.5 s at the partition level
 on an idle machine. With release 1.1's runs they took 26.3 s at the top and 20.6 s at the partition level, on a
 machine that was running other jobs, within the 40 s that it allows. The two disable runs take 4.7 s of it.
+Release 1.2 adds four tests to the two disable runs and no run, and the top's runs took 21.3 s in a run of the
+bench, coverage and mutant checks on four threads.
 
 Runs
 ----
@@ -45,10 +47,12 @@ Runs
    * - ``+test=min_resets +verilator+rand+reset+2``
      - every reset at its minimum length, alone and together, from a random start state and at each offset of a
        transfer between clocks
-   * - ``+test=anode_dis_legacy,anode_dis_writes,anode_dis_push,anode_dis_readout,anode_dis_all``
-     - the per-anode disable of release 1.1 in cases of the reference model (Per-anode disable, below)
-   * - ``+test=anode_dis_lock,anode_dis_core_reset,anode_dis_resets,anode_dis_changes``
-     - the per-anode disable across lock updates, resets, readouts and clears (Per-anode disable, below)
+   * - ``+test=anode_dis_legacy,anode_dis_writes,anode_dis_push,anode_dis_readout,anode_dis_all,status_dis_applied,status_dis_readout``
+     - the per-anode disable of release 1.1 in cases of the reference model (Per-anode disable, below), and the
+       applied and readout masks in ``STATUS`` (Status masks and revision, below)
+   * - ``+test=anode_dis_lock,anode_dis_core_reset,anode_dis_resets,anode_dis_changes,status_dis_resets,revision_reg``
+     - the per-anode disable across lock updates, resets, readouts and clears (Per-anode disable, below), both
+       masks in ``STATUS`` across resets, and ``REVISION``
 
 The SRAM model returns an unknown word when a read and a write of one address meet on one edge, so a forwarding
 fault shows, and it measures the read-modify-write latency at the bank macros' pins.
@@ -168,6 +172,85 @@ reserved, or reset to 1. 49 were caught. Four survive:
 
 A draw with another seed (``--seed 2``) took the first of these, the applied mask without reset, and it survived there
 too. That draw still met both bars, with 27 of 30 and 19 of 20.
+
+Status masks and revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 makes both disable masks readable in ``STATUS``, the applied mask as ``DIS_APPLIED`` (bits 16 to 13)
+and the mask of the last accepted readout as ``DIS_READOUT`` (bits 20 to 17), and adds ``REVISION`` at 0x038. Four
+directed tests cover them. They share the two disable runs, so the bench keeps its twelve runs. The reference model
+holds both fields and ``REVISION``, so every ``STATUS`` read of a case now compares bits 20 to 13 too (mask
+0x001FFF31), and ``axi_map`` reads ``REVISION`` with the reset values and writes it with the read-only registers
+instead of the unmapped addresses. The regenerated cases differ from release 1.1's only in their ``STATUS`` reads
+and their accesses of 0x038. The
+reset-value checks of ``domain_resets`` and ``min_resets`` include ``REVISION`` and both fields, which read 0 there
+because those tests leave ``CTRL.ANODE_DIS`` at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``status_dis_applied``
+     - ``DIS_APPLIED`` following two ``CTRL`` writes before the first push, held across three writes and a ``STATUS``
+       write of all ones within a push, and loaded from the last write at the push. A ``STATUS`` read is then
+       started at 13 offsets around a push edge that changes the mask. A push before the first edge that sees
+       ``s_axil_arvalid`` must show the new mask, and a push on or after the edge on which ``s_axil_rvalid`` rises
+       the old one, with one switch in between. Last come six ``CTRL`` writes whose ``s_axil_bvalid`` rises from
+       five edges after to two edges before a push edge, and the push loads only the two whose response came
+       before it.
+   * - ``status_dis_readout``
+     - three readouts under masks 0110, 1001 and 0000. A ``CTRL`` write, a push and a clear between readouts leave
+       ``DIS_READOUT`` alone. The second readout is held in mid-stream, where ``DIS_READOUT`` already reads its
+       mask, a push changes ``DIS_APPLIED`` alone, a ``COMMAND.READOUT`` is ignored and loads nothing, and a
+       ``STATUS`` write of all ones clears ``COMMAND_IGNORED`` alone. Each spectrum holds the anodes enabled at its
+       start.
+   * - ``status_dis_resets``
+     - ``rst_axi_n`` alone with masks 1010 and 0101, with a ``STATUS`` read in its first cycle, after which both are
+       kept until the next push loads ``CTRL``'s 0. ``rst_core_n`` alone, during which ``STATUS`` answers SLVERR
+       with zero data to reads and a write, after which both read 0 with ``CTRL.ANODE_DIS`` at 0. A second
+       ``rst_core_n`` with ``CTRL.ANODE_DIS`` at 0011, after which ``DIS_APPLIED`` follows ``CTRL`` until the first
+       push and ``DIS_READOUT`` reads 0. Last, a ``STATUS`` read started at 12 offsets across the release of a
+       12-cycle ``rst_core_n``, each of which must answer SLVERR, or OKAY with both masks at 0.
+   * - ``revision_reg``
+     - ``REVISION`` reading 0x0001_0002, three writes (all ones, zero, two bytes) answered SLVERR that leave it,
+       0x03C and 0x838 still unmapped, reads answered OKAY during a 90-cycle ``rst_core_n`` while ``STATUS`` and
+       ``WORK_A`` answer SLVERR, and a read in the first cycle after ``rst_axi_n``.
+
+The sweeps of ``status_dis_applied`` place the push and the read at exact ``clk_core`` edges. On the current RTL
+the reads show the new mask for a push up to the edge before ``s_axil_rvalid`` rises, and the old one from that
+edge on. Every new test fails on release 1.1's RTL (commit 9e6bef8), alone and in its run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - First error on release 1.1's RTL
+   * - ``status_dis_applied``
+     - ``status_dis_applied: before the first push: STATUS is 00000040, expected 0000a000 (mask 001fe000)``
+   * - ``status_dis_readout``
+     - ``status_dis_readout: before any readout: STATUS is 00000051, expected 0000c000 (mask 001fe000)``
+   * - ``status_dis_resets``
+     - ``status_dis_resets: before rst_axi_n: STATUS is 00000051, expected 000b4000 (mask 001fe000)``
+   * - ``revision_reg``
+     - ``AXI read of 038 answered 2, expected 0``
+
+In the first disable run the regenerated ``anode_dis_all`` case fails first there
+(``anode_dis_all.scn:101 read 00c is 00000451, expected 0001e411``), and the run stops at 40 errors within
+``status_dis_applied``. The ``axi_map`` case and the runs of ``domain_resets`` and ``min_resets`` also fail there,
+at their reads of ``REVISION``. The writes to 0x038 answer SLVERR on both releases, so they check nothing by
+themselves.
+
+The sign-off's draw for the top holds one mutant of the new logic, the decode of ``REVISION``, which the bench
+catches. The read-back was therefore also mutated by hand, and each of 31 mutants was run in the project's
+simulator on the whole bench: every bit of both fields stuck at 0 and at 1, the fields swapped, moved up one bit,
+or ``DIS_APPLIED`` taken from ``CTRL``, the readout's mask loaded also by a clear, by any ``COMMAND.READOUT`` or in
+every cycle, or kept across a core reset, ``STATUS`` answering OKAY in a core reset, and ``REVISION`` writable,
+core-side, at 0x03C or with a bit of either number flipped. The four new tests alone catch 29. Two survive, as in
+release 1.1: the applied mask without reset, and reset to all ones. The mask loads ``CTRL`` on the first edge after
+the core reset, and on both mutants no read of the sweep in ``status_dis_resets`` that answered OKAY returned the
+reset value. The two release 1.1 survivors of the readout's mask, without reset and loaded by a clear, are now
+caught.
 
 Extra runs
 ~~~~~~~~~~
@@ -321,6 +404,11 @@ figures come from the whole sign-off runs anode-14 and top-12 of release 1.1, th
      - 26 of 30
      - 19 of 20
 
+A run of the top's bench, coverage and mutant checks alone on release 1.2's RTL and bench, which is no sign-off,
+gave 99.4% of lines (1,054 of 1,060) and 98.9% of branches (365 of 369), or 99.1% and 98.4% by the main runs alone,
+and 27 of 30 and 19 of 20 mutants. Its survivors are the lock tracker's overflow, the drop counter's saturation,
+bit 15 of the mass sum and bit 9 of the readout's count in flight, all listed below.
+
 Release 1.0's runs anode-12 and top-10 gave the same mutant figures, with the top at 99.4% of 1,041 lines and 98.9%
 of 362 branches. The top's draw holds the same five survivors as in release 1.0 and no mutant of the new logic (see
 Per-anode disable).
@@ -381,3 +469,7 @@ What is not covered
 * The sign-off's default mutant draw holds no mutant of the per-anode disable. Its logic was mutated by hand in the
   project's simulator (see Per-anode disable), which no sign-off run repeats.
 * The partition's bench does not run the disable tests, since they exercise the top's logic alone.
+* The applied mask's reset value cannot be read. The mask loads ``CTRL`` on the first edge after a core reset, while
+  ``STATUS`` still answers SLVERR, so two hand mutants of its reset survive (see Status masks and revision).
+* *Gadulka-SAC interface* does not name the edge on which a ``STATUS`` read takes its data, so the bench places it
+  only between the first edge that sees ``s_axil_arvalid`` and the edge on which ``s_axil_rvalid`` rises.

@@ -43,10 +43,16 @@ LOCK_REJECT = 1 << 10
 LOCK_OVERFLOW = 1 << 11
 COMMAND_IGNORED = 1 << 12
 STICKY = COMMIT_TIMEOUT | READOUT_ABORT | LOCK_REJECT | LOCK_OVERFLOW | COMMAND_IGNORED
+DIS_APPLIED_SHIFT = 13
+DIS_APPLIED = 0xF << DIS_APPLIED_SHIFT
+DIS_READOUT_SHIFT = 17
+DIS_READOUT = 0xF << DIS_READOUT_SHIFT
 
 # Only these STATUS bits are fixed once the block is quiet. The busy and idle bits
 # follow the pipelines and the readout, which the model does not time.
-STATUS_STEADY = ACQ_ACTIVE | CAL_VALID | APPLY_PENDING | STICKY
+STATUS_STEADY = ACQ_ACTIVE | CAL_VALID | APPLY_PENDING | STICKY | DIS_APPLIED | DIS_READOUT
+
+REVISION_VALUE = 0x0001_0002
 
 
 @dataclass(frozen=True)
@@ -65,7 +71,7 @@ def _register_table():
         Register("ID", 0x000, "RO", "axi", 0x4753_4143),
         Register("CTRL", 0x004, "RW", "axi", 0, ANODE_DIS | LOCK_EN | ACQ_EN),
         Register("COMMAND", 0x008, "WO", "axi", 0, 0xF),
-        Register("STATUS", 0x00C, "STATUS", "core", 0, 0x1FFF, STATUS_STEADY),
+        Register("STATUS", 0x00C, "STATUS", "core", 0, 0x1F_FFFF, STATUS_STEADY),
         Register("STAGE_A", 0x010, "RW", "axi"),
         Register("STAGE_B", 0x014, "RW", "axi"),
         Register("STAGE_C", 0x018, "RW", "axi"),
@@ -75,6 +81,7 @@ def _register_table():
         Register("ACTIVE_B", 0x02C, "RO", "core"),
         Register("ACTIVE_C", 0x030, "RO", "core"),
         Register("LOCK_RATIO", 0x034, "RO", "core", ONE),
+        Register("REVISION", 0x038, "RO", "axi", REVISION_VALUE),
         Register("MONO_LO", 0x040, "RW", "axi", 0, 0x7FFFF),
         Register("MONO_HI", 0x044, "RW", "axi", 0, 0x7FFFF),
         Register("M1_LO", 0x048, "RW", "axi", 0, 0x7FFFF),
@@ -368,6 +375,7 @@ class GadulkaSac:
         self.armed = [False] * ANODES
         self.applied_mask = 0
         self.mask_follows = True
+        self.readout_mask = 0
 
     def reset(self):
         """All three domains, as after power-up. Bin counts are kept."""
@@ -421,6 +429,7 @@ class GadulkaSac:
             value |= CAL_VALID
         if self.apply_pending:
             value |= APPLY_PENDING
+        value |= self.disabled << DIS_APPLIED_SHIFT | self.readout_mask << DIS_READOUT_SHIFT
         return value | ALL_IDLE
 
     def lock_settings(self):
@@ -559,6 +568,7 @@ class GadulkaSac:
         if self.core_in_reset:
             return None
         mask = self.disabled
+        self.readout_mask = mask
         spectra = [spectrum for anode, spectrum in enumerate(self.bins) if not mask >> anode & 1]
         words = []
         for word in range(WORDS):
@@ -593,7 +603,7 @@ class GadulkaSac:
         name = register.name
         if register.access == "RW":
             return self.axi[name]
-        if name == "ID":
+        if name in ("ID", "REVISION"):
             return register.reset
         if name == "COMMAND":
             return 0

@@ -243,6 +243,17 @@ def test_register_map():
     assert model.register("CTRL") == 0xF3
 
 
+def test_revision_register():
+    model = GadulkaSac()
+    assert model.read_register(0x038) == (0x0001_0002, OKAY)
+    assert model.write_register(0x038, 0) == SLVERR
+    assert model.register("REVISION") == 0x0001_0002
+    model.set_core_reset(True)
+    assert model.read_register(0x038) == (0x0001_0002, OKAY)
+    assert model.read_register(0x00C) == (0, SLVERR)
+    assert model.read_register(0x03C) == (0, SLVERR)
+
+
 # per-anode disable
 
 def anode_counts(model, anode):
@@ -371,6 +382,78 @@ def test_axi_reset_mask_follows_at_next_push():
     assert model.cycle([1000] * 4) == ["dropped", "dropped", "disabled", "dropped"]
     model.push()
     assert model.cycle([1000] * 4) == ["dropped"] * 4
+
+
+def status_masks(model):
+    status = model.register("STATUS")
+    return status >> 13 & 0xF, status >> 17 & 0xF
+
+
+class ReadoutOnClear(GadulkaSac):
+    """Also loads the readout's disable mask when a clear is accepted."""
+
+    def clear(self):
+        super().clear()
+        self.readout_mask = self.disabled
+
+
+class StatusShowsCtrl(GadulkaSac):
+    """Reports CTRL.ANODE_DIS as the applied mask."""
+
+    def status(self):
+        return super().status() & ~gsac.DIS_APPLIED | self.anode_disable << 13
+
+
+def status_mask_errors(model):
+    """Both STATUS masks across a mask change, two readouts, a clear, a STATUS write and each reset."""
+    errors = []
+
+    def expect(label, applied, readout):
+        actual = status_masks(model)
+        if actual != (applied, readout):
+            errors.append(f"{label}: DIS_APPLIED, DIS_READOUT {actual}, expected {(applied, readout)}")
+
+    for name, value in zip(("STAGE_A", "STAGE_B", "STAGE_C"), (0, 1 << 30, 0)):
+        model.set_register(name, value)
+    model.set_register("COMMAND", APPLY)
+    model.set_register("CTRL", ACQ_EN | disable_bits(1))
+    expect("before the first push", 0b0010, 0)
+    model.push()
+    model.set_register("CTRL", ACQ_EN | disable_bits(0, 3))
+    expect("within a push", 0b0010, 0)
+    model.push()
+    expect("after the push", 0b1001, 0)
+    model.readout()
+    model.set_register("CTRL", ACQ_EN | disable_bits(2))
+    model.push()
+    expect("after the first readout", 0b0100, 0b1001)
+    model.readout()
+    expect("after the second readout", 0b0100, 0b0100)
+    model.set_register("CTRL", ACQ_EN | disable_bits(0, 1))
+    model.push()
+    model.clear()
+    model.write_register(0x00C, 0xFFFF_FFFF)
+    expect("after a clear and a STATUS write", 0b0011, 0b0100)
+    model.reset_axi()
+    expect("after rst_axi_n", 0b0011, 0b0100)
+    model.push()
+    expect("after the push that follows rst_axi_n", 0, 0b0100)
+    model.set_register("CTRL", disable_bits(3))
+    model.set_core_reset(True)
+    model.set_core_reset(False)
+    expect("after rst_core_n", 0b1000, 0)
+    return errors
+
+
+def test_status_masks():
+    assert status_mask_errors(GadulkaSac()) == []
+
+
+@pytest.mark.parametrize("faulty", [ReadoutOnClear, StatusShowsCtrl], ids=lambda kind: kind.__name__)
+def test_status_mask_check_fails_on_a_faulty_model(faulty):
+    errors = status_mask_errors(faulty())
+    print(errors)
+    assert errors
 
 
 def test_whole_word_writes_leave_every_anode_enabled():

@@ -18,7 +18,8 @@ help:
 	@echo "views-top, check-withdrawn-netlists, handoff, test-handoff, own-checks, signoff,"
 	@echo "drc-extra-top, model-compare, test-model-compare, handoff-sdc, check-handoff-sdc, test-check-handoff-sdc,"
 	@echo "integration-figures (ANODE_RUN=... TOP_RUN=...), test-integration-figures,"
-	@echo "release-1.0, test-eco-faults, decap-capacitance, test-decap-capacitance, eco-figures (ECO_RUN=...), test-eco-tables"
+	@echo "release-1.1, test-eco-faults, decap-capacitance, test-decap-capacitance, eco-figures (ECO_RUN=...), test-eco-tables,"
+	@echo "check-eco-patch, test-check-eco-patch, check-masks-top, test-layout-digest"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -73,13 +74,15 @@ ci: kit test-model test-checks signoff-sources-gsac_anode signoff-sources-gadulk
 
 .PHONY: test-model ci
 
-# Withdrawn macro in every netlist of both levels: release 1.0's synthesis and layout stages, the new
-# synthesis, the ECO's final netlist and the sign-off export
+# Withdrawn macro in every netlist of both levels: release 1.0's synthesis and layout stages, release
+# 1.1's synthesis and ECO netlists, the new synthesis, the final netlists and the sign-off export
 LAYOUT_STAGES := setup floorplan scan_swap grid place scan_stitch clock repair route final
-LEVEL_NETLISTS = $(foreach level,gsac_anode gadulka_sac,$(RELEASE_BUILD)/$(level)/synth/$(level).v \
-    $(foreach stage,$(LAYOUT_STAGES),$(RELEASE_BUILD)/$(level)/$(stage).v) \
+LEVEL_NETLISTS = $(foreach level,gsac_anode gadulka_sac,$(RELEASE_1_0_BUILD)/$(level)/synth/$(level).v \
+    $(foreach stage,$(LAYOUT_STAGES),$(RELEASE_1_0_BUILD)/$(level)/$(stage).v) \
+    $(RELEASE_BUILD)/$(level)/final.v \
     build/$(level)/synth/$(level).v build/$(level)/final.v \
-    build/signoff/$(level)/layout/final.v build/signoff/$(level)/layout/final.pg.v)
+    build/signoff/$(level)/layout/final.v build/signoff/$(level)/layout/final.pg.v) \
+    $(RELEASE_BUILD)/gadulka_sac/synth/gadulka_sac.v
 
 check-withdrawn-netlists:
 	python3 scripts/check_withdrawn.py $(LEVEL_NETLISTS)
@@ -109,8 +112,8 @@ test-handoff:
 .PHONY: check-withdrawn-netlists handoff test-handoff
 
 # Own checks of both levels after sign-off, in order, up to the first failure
-OWN_CHECKS := check-scan-anode check-scan-top test-eco-faults decap-capacitance test-decap-capacitance \
-    test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
+OWN_CHECKS := check-scan-anode check-scan-top check-eco-patch test-check-eco-patch check-masks-top \
+    test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
     measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures handoff
 
@@ -125,7 +128,7 @@ own-checks:
 # Both levels from a clean checkout: the kit, each level to GDS and views, the partition first, then
 # sign-off of each level, the top's extra DRC rules and the own checks. Each step runs in a make of its own, because the top's
 # synthesis takes the partition's timing view only if it exists when the makefile is read.
-SIGNOFF_STEPS := kit release-1.0 gds-anode views-anode gds-top views-top signoff-anode signoff-top drc-extra-top own-checks
+SIGNOFF_STEPS := kit release-1.1 gds-anode views-anode gds-top views-top signoff-anode signoff-top drc-extra-top own-checks
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \

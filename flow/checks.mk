@@ -97,9 +97,9 @@ test-flat-timing: build/kit/manifest.tsv
 
 # Level figures: the first placement, and a stage after the clock tree, each a database or DEF
 MEASURE_REPORTS ?= build/checks/measure
-MEASURE_ANODE_PLACED ?= $(RELEASE_BUILD)/gsac_anode/place.odb
+MEASURE_ANODE_PLACED ?= $(RELEASE_1_0_BUILD)/gsac_anode/place.odb
 MEASURE_ANODE_STAGE ?= build/gsac_anode/final.odb
-MEASURE_TOP_PLACED ?= $(RELEASE_BUILD)/gadulka_sac/place.odb
+MEASURE_TOP_PLACED ?= $(RELEASE_1_0_BUILD)/gadulka_sac/place.odb
 MEASURE_TOP_STAGE ?= build/gadulka_sac/final.odb
 MEASURE_RCX_RULES ?= $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 MEASURE_RC_SCRIPT ?= $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl

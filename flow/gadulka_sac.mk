@@ -104,23 +104,36 @@ $(eval $(call top_late_stage,clock,$(TOP_PLACED).odb))
 $(eval $(call top_late_stage,repair,$(TOP)/clock.odb))
 $(eval $(call top_late_stage,route,$(TOP)/repair.odb))
 
-# Final layout: release 1.0's routed top with the new RTL's changes, spare cells and decap, by a
-# scripted ECO. The patch holds the new netlist's logic that release 1.0's netlist lacks.
+# Final layout: release 1.1's routed top with the patch on its spare cells, by a metal-only ECO. The ECO
+# routes the touched nets in the start's database; the splice then keeps every other net's wires from the
+# start, taking the router's wires only for nets in conflict with the new ones, round by round until
+# the routing check finds nothing.
 TOP_START := $(RELEASE_BUILD)/gadulka_sac/final
-TOP_PATCH := $(TOP)/eco.patch.tcl
+TOP_PATCH := flow/gadulka_sac/eco_metal_patch.tcl
+TOP_ECO_FLOW := $(TOP_LATE_FLOW) flow/gadulka_sac/eco_metal.tcl flow/gadulka_sac/eco_metal_check.tcl \
+    flow/gadulka_sac/eco_metal_final.tcl scripts/def_splice.py
+ECO_SPLICE_ROUNDS := 10
 
-$(TOP_PATCH): $(TOP)/synth/gadulka_sac.v $(RELEASE_BUILD)/gadulka_sac/synth/gadulka_sac.v scripts/eco_diff.py
-	python3 scripts/eco_diff.py --old $(RELEASE_BUILD)/gadulka_sac/synth/gadulka_sac.v --new $(TOP)/synth/gadulka_sac.v \
-	    --top gadulka_sac --liberty build/kit/lib/sg13g2_stdcell_slow_1p08V_125C.lib --liberty $(RELEASE_ANODE_LIB) \
-	    --out $@.part | tee $(TOP)/eco.patch.log
-	mv $@.part $@
-
-$(TOP)/final.inputs: $(TOP_PATCH) release-1.0 FORCE
-	python3 scripts/stage_inputs.py $@ $(TOP_START).def $(TOP_PATCH) $(TOP_LATE_FLOW) flow/eco_lib.tcl \
-	    flow/gadulka_sac/eco.tcl $(TOP_SDC) $(ANODE_LEF) $(ANODE_LIB) $(ANODE_FAST_LIB)
+$(TOP)/final.inputs: release-1.1 FORCE
+	python3 scripts/stage_inputs.py $@ $(TOP_START).def $(TOP_PATCH) $(TOP_ECO_FLOW) $(TOP_SDC) \
+	    $(ANODE_LEF) $(ANODE_LIB) $(ANODE_FAST_LIB)
 
 $(TOP)/final.odb: $(TOP)/final.inputs
-	ECO_START=$(TOP_START).odb ECO_PATCH=$(TOP_PATCH) $(LAYOUT) -log $(TOP)/eco.log flow/gadulka_sac/eco.tcl
+	ECO_START=$(TOP_START).odb ECO_PATCH=$(TOP_PATCH) $(LAYOUT) -log $(TOP)/eco_metal.log flow/gadulka_sac/eco_metal.tcl
+	cp $(TOP)/eco_metal.nets.txt $(TOP)/eco_metal.routed_nets.txt
+	for round in $$(seq 1 $(ECO_SPLICE_ROUNDS)); do \
+	    python3 scripts/def_splice.py splice --patched $(TOP)/eco_metal.patched.def --routed $(TOP)/eco_metal.routed.def \
+	        --nets $(TOP)/eco_metal.routed_nets.txt --out $(TOP)/eco_metal.spliced.def; \
+	    ECO_DEF=$(TOP)/eco_metal.spliced.def ECO_DRC=$(TOP)/eco_metal.splice_drc.rpt $(LAYOUT) \
+	        -log $(TOP)/eco_metal_check.log flow/gadulka_sac/eco_metal_check.tcl > /dev/null; \
+	    status=0; python3 scripts/def_splice.py conflicts --report $(TOP)/eco_metal.splice_drc.rpt \
+	        --nets $(TOP)/eco_metal.routed_nets.txt || status=$$?; \
+	    test $$status = 0 && break; test $$status = 1 || exit 1; \
+	    test $$round -lt $(ECO_SPLICE_ROUNDS) || { echo "eco: FAIL, conflicts left after $$round rounds"; exit 1; }; \
+	done
+	$(LAYOUT) -log $(TOP)/eco_metal_final.log flow/gadulka_sac/eco_metal_final.tcl
+	python3 scripts/def_splice.py compare --start $(TOP_START).def --final $(TOP)/final.def \
+	    --list $(TOP)/eco_metal.nets_changed.txt --allowed $(TOP)/eco_metal.routed_nets.txt
 
 # GDS: the routed DEF with the kit's cells, the stream macros and the four partitions
 TOP_GDS_CELLS = build/kit/gds/sg13g2_stdcell.gds build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds

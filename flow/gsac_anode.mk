@@ -38,67 +38,29 @@ $(eval $(call anode_stage,clock,$(ANODE)/scan_stitch.odb))
 $(eval $(call anode_stage,repair,$(ANODE)/clock.odb))
 $(eval $(call anode_stage,route,$(ANODE)/repair.odb))
 
-# Final layout: release 1.0's routed partition with spare cells and decap, by a scripted ECO
+# Final layout: release 1.1's partition as it was released. The metal-only ECO of release 1.2 leaves the
+# partition alone, so its layout, GDS and views are copied from the rebuilt start.
 ANODE_START := $(RELEASE_BUILD)/gsac_anode/final
+ANODE_COPIED := final.odb final.def final.v final.gds views/gsac_anode.lef \
+    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,views/gsac_anode_$(corner).lib)
 
-$(ANODE)/final.inputs: release-1.0 FORCE
-	@python3 scripts/stage_inputs.py $@ $(ANODE_START).def $(ANODE_FLOW) flow/eco_lib.tcl flow/gsac_anode/eco.tcl $(ANODE_SDC)
+$(ANODE)/final.inputs: release-1.1 FORCE
+	@python3 scripts/stage_inputs.py $@ $(addprefix $(RELEASE_BUILD)/gsac_anode/,$(ANODE_COPIED))
 
 $(ANODE)/final.odb: $(ANODE)/final.inputs
-	ECO_START=$(ANODE_START).odb $(LAYOUT) -log $(ANODE)/eco.log flow/gsac_anode/eco.tcl
+	mkdir -p $(ANODE)/views
+	for file in $(ANODE_COPIED); do cp $(RELEASE_BUILD)/gsac_anode/$$file $(ANODE)/$$file.part; \
+	    mv $(ANODE)/$$file.part $(ANODE)/$$file; done
+	touch $@
 
-# Clock tree and timing repair, routing with fill, GDS, views for the top
+# Clock tree and routing of the partition's own flow, and the released layout, GDS and views
 cts-anode: $(ANODE)/repair.odb
 route-anode: $(ANODE)/final.odb
 gds-anode: $(ANODE)/final.gds
 views-anode: $(ANODE)/views/gsac_anode.lef
 
-# GDS: the routed DEF with the kit's cell and SRAM layouts, merged by KLayout
-ANODE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-ANODE_STREAM_LEF := build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef \
-    build/kit/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-ANODE_STREAM_GDS := build/kit/gds/sg13g2_stdcell.gds build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
-
-$(ANODE)/gds.inputs: $(ANODE)/final.odb FORCE
-	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def flow/stream.py $(ANODE_PLATFORM)/sg13g2.map \
-	    $(ANODE_STREAM_LEF) $(ANODE_STREAM_GDS)
-
-$(ANODE)/final.gds: $(ANODE)/gds.inputs
-	klayout -zz -r flow/stream.py -rd def=$(ANODE)/final.def -rd out=$(ANODE)/final.part.gds -rd map=$(ANODE_PLATFORM)/sg13g2.map \
-	    -rd lef="$(ANODE_STREAM_LEF)" -rd gds="$(ANODE_STREAM_GDS)" > $(ANODE)/gds.log 2>&1 || { tail -5 $(ANODE)/gds.log; exit 1; }
-	grep "^stream:" $(ANODE)/gds.log
-	mv $(ANODE)/final.part.gds $@
-
-# The sign-off's extraction of the final layout at each corner, which the views read
-ANODE_RC := $(ANODE)/rc
-$(ANODE)/rc.inputs: $(ANODE)/final.odb FORCE
-	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def signoff/gsac_anode.toml signoff/gsac_anode.limits.toml
-
-$(ANODE_RC)/parasitics/slow_1p08V_125C.spef: $(ANODE)/rc.inputs
-	signoff run signoff/gsac_anode.toml -j $(THREADS) --only parasitics --out $(ANODE_RC) > $(ANODE)/rc.log 2>&1 || { \
-	    tail -5 $(ANODE)/rc.log; exit 1; }
-	grep "^PASS  parasitics" $(ANODE)/rc.log
-
-# Views, each corner in a session of its own
-$(ANODE)/views.inputs: $(ANODE)/final.odb $(ANODE_RC)/parasitics/slow_1p08V_125C.spef FORCE
-	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.odb $(ANODE_FLOW) flow/gsac_anode/views.tcl $(ANODE_SDC) \
-	    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(ANODE_RC)/parasitics/$(corner).spef)
-
-$(ANODE)/views.bloated.lef: $(ANODE)/views.inputs
-	for corner in fast typical slow; do \
-	    CORNER=$$corner VIEWS_PARASITICS=$(ANODE_RC)/parasitics $(LAYOUT) -log $(ANODE)/views.$$corner.log \
-	    flow/gsac_anode/views.tcl; done
-
-# Abstract: the layout's own, with its obstructions cut back to the pins against the GDS, and checked
-# before it replaces the last one
-$(ANODE)/abstract.inputs: $(ANODE)/views.bloated.lef $(ANODE)/final.gds FORCE
-	@python3 scripts/stage_inputs.py $@ $(ANODE)/views.bloated.lef $(ANODE)/final.gds $(ABSTRACT_INPUTS)
-
-$(ANODE)/views/gsac_anode.lef: $(ANODE)/abstract.inputs
-	$(ABSTRACT) write $(ABSTRACT_LAYERS) --lef $(ANODE)/views.bloated.lef --gds $(ANODE)/final.gds --out $(ANODE)/views.abstract.lef
-	$(ABSTRACT) check $(ABSTRACT_LAYERS) --lef $(ANODE)/views.abstract.lef --gds $(ANODE)/final.gds
-	cp $(ANODE)/views.abstract.lef $@.part
-	mv $@.part $@
+# The GDS and views come with the layout
+$(ANODE)/final.gds $(ANODE)/views/gsac_anode.lef: $(ANODE)/final.odb
 
 # Whole sign-off, redone when the layout, the sign-off files or the design's sources change.
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.

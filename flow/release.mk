@@ -1,25 +1,40 @@
-# Release 1.0, rebuilt from its own commit
+# Release 1.1, rebuilt from its own commit
 
-# Release 1.1 is an ECO of release 1.0's routed databases. No database is committed, so both levels of
-# release 1.0 are rebuilt here by that commit's own make, from its own sources, in a folder of their own.
-RELEASE_COMMIT := 5574fc6ab44c7db16d16fa46366e2bdfb6edb109
-RELEASE := build/release-1.0
-RELEASE_BUILD := $(RELEASE)/build
-RELEASE_STEPS := kit gds-anode views-anode gds-top views-top
+# Release 1.2 is a metal-only ECO of release 1.1's routed top. No database is committed, so release 1.1
+# is rebuilt here by its own make, from its own sources, which rebuild release 1.0 from theirs.
+# Its layouts repeat exactly only at the thread count of its release run, so the nested makes run at
+# that count whatever the caller gives, and they get none of the caller's variables. Their sources lie
+# outside this checkout when build/ is a link, so they are given this checkout's repository.
+START_COMMIT := 8dcf508c09e1df70e019815598f15021cdc5738f
+START_THREADS := 8
+START := build/release-1.1
+RELEASE_BUILD := $(START)/build
+RELEASE_1_0_BUILD := $(RELEASE_BUILD)/release-1.0/build
+START_STEPS := kit release-1.0 gds-anode views-anode gds-top
+START_GIT := $(shell git rev-parse --absolute-git-dir)
 
-$(RELEASE)/src/Makefile:
-	rm -rf $(RELEASE)/src
-	mkdir -p $(RELEASE)/src $(RELEASE_BUILD)
-	git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE)/src
-	ln -sfn ../build $(RELEASE)/src/build
+# Release 1.1's layouts as recorded from its rebuild; make stops before the ECO when the rebuild differs
+START_DIGESTS := flow/release-1.1.digests.tsv
+START_LEVELS := gsac_anode gadulka_sac
+
+$(START)/src/Makefile:
+	rm -rf $(START)/src
+	mkdir -p $(START)/src $(RELEASE_BUILD)
+	git archive --format=tar $(START_COMMIT) | tar -x -C $(START)/src
+	ln -sfn ../build $(START)/src/build
 	test -f $@
 
-# Each step in a make of its own, as the release's own make signoff runs them
-release-1.0: $(RELEASE)/src/Makefile
-	@for step in $(RELEASE_STEPS); do \
-	    echo "release-1.0: $$step"; \
-	    $(MAKE) --no-print-directory -C $(RELEASE)/src $$step THREADS=$(THREADS) || { \
-	        echo "release-1.0: FAIL at $$step"; exit 1; }; \
+release-1.1: $(START)/src/Makefile
+	@for step in $(START_STEPS); do \
+	    echo "release-1.1: $$step"; \
+	    env MAKEFLAGS= MAKEOVERRIDES= GIT_DIR=$(START_GIT) $(MAKE) --no-print-directory -C $(START)/src $$step \
+	        THREADS=$(START_THREADS) || { echo "release-1.1: FAIL at $$step"; exit 1; }; \
 	done
+	@for level in $(START_LEVELS); do \
+	    $(PYTHON_EXE) scripts/layout_digest.py check --digests $(START_DIGESTS) --level $$level \
+	        --def $(RELEASE_BUILD)/$$level/final.def --gds $(RELEASE_BUILD)/$$level/final.gds || { \
+	        echo "release-1.1: FAIL, the rebuilt $$level differs from the released layout"; exit 1; }; \
+	done
+	@echo "release-1.1: both levels equal the released layouts"
 
-.PHONY: release-1.0
+.PHONY: release-1.1

@@ -208,3 +208,47 @@ Four more bench tests cover the other disable rows of *Gadulka-SAC interface*, R
 ``test=anode_dis_all`` with all four anodes disabled, ``test=anode_dis_lock`` with a lock update,
 ``test=anode_dis_resets`` with each reset alone and an access in the first cycle after it, and
 ``test=anode_dis_changes`` with changes during a readout, a clear and a push.
+
+Release 1.2 review
+------------------
+
+These rows concern the metal-only ECO of release 1.2, which carries the read-back of the disable masks and
+``REVISION`` into release 1.1's routed top. Runs anode-15 and top-13 are release 1.2's whole sign-off runs of the
+partition and the top, and run clean-03 is its ``make signoff`` from a fresh clone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The nested makes rebuild release 1.1 at the caller's thread count. The rebuilt layouts then differ from the
+       released ones, while the ``frozen`` checks, which compare against the rebuild, still pass.
+     - high
+     - The nested makes run at 8 threads whatever the caller gives. The digests of release 1.1's routed DEF and of
+       its GDS layers are committed, and make stops before the ECO when the rebuild differs from them.
+     - ``make signoff THREADS=6`` from a fresh clone (run clean-03), whose rebuild matches the digests;
+       ``make test-layout-digest``, which shows the check refusing a changed DEF and a moved Activ shape
+   * - M2
+     - The patch is cut as a cone difference against a fresh synthesis. It names unrelated gates or carries release
+       1.1's change again, and needs more spares than lie in reach.
+     - high
+     - The patch is written against release 1.1's final netlist and counted by spare type before routing.
+     - the ECO report's spares by type; ``make check-eco-patch`` and ``make test-check-eco-patch``; sign-off
+       ``equiv`` and ``rtl`` in the top's whole run (top-13)
+   * - M3
+     - The partition's ``[frozen]`` start is release 1.0's routed partition, at a path that the nested chain no longer
+       writes.
+     - medium
+     - Release 1.2's partition is frozen against release 1.1's rebuilt partition, keeping ``base_layers``, ``pins``,
+       ``pin_order``, ``outline`` and ``netlist``, with every metal and via layer under ``layers``.
+     - the partition's whole sign-off run (anode-15)
+   * - M4
+     - The nested make stops with "not a git repository" when ``build/`` is a link outside the checkout.
+     - medium
+     - The nested makes run with the checkout's repository named in ``GIT_DIR``.
+     - ``make signoff`` from a fresh clone with ``build/`` a link under /var/cache (run clean-03)

@@ -349,7 +349,8 @@ metal-only changes. Each spare cluster holds a scan flip-flop, a clock gate, a N
 XOR2, an inverter, a MUX2 and a buffer, with a tie-high and three tie-low cells. Their inputs are tied, their
 outputs are open, and they are on no scan chain. Every placed cell finds at least 30 spares within 100 um. The top
 also keeps, as spares, the released cells that the change left without a load, with their inputs tied low. The
-decap fills the free sites that are left.
+decap fills the free sites that are left. Release 1.2's metal-only change takes 32 of the top's spares, 16 logic
+cells and 16 buffers, and none of the partition's.
 
 .. include:: generated/spares.rst
 
@@ -382,6 +383,11 @@ From release 1.1, ``CTRL`` bits 7 to 4 are ``ANODE_DIS[3:0]``. Write them as 0 t
 release 1.0 software does, and set a bit to leave out an anode whose TDC channel fails or turns noisy. The change
 takes effect at the next push, and a readout sums the anodes that were enabled when it started (*Gadulka-SAC
 interface*, Per-anode disable).
+
+Software tells the releases apart by reading ``REVISION`` at 0x038. Releases 1.0 and 1.1 leave that offset unmapped
+and answer SLVERR, and release 1.2 answers OKAY with 0x0001_0002, also while the core domain is in reset. From
+release 1.2 ``STATUS`` also shows the applied mask and the mask of the last accepted readout
+(*Gadulka-SAC interface*, Reading the masks).
 
 Open items
 ----------

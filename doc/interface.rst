@@ -226,8 +226,8 @@ The top keeps an applied mask, which loads ``CTRL.ANODE_DIS`` on every push edge
 stamps sampled on a push edge belong to the push that ends and use the old mask, and the stamps from the next edge on
 use the new one. Each anode therefore takes every push whole or not at all. ``CTRL`` takes a write on the
 ``clk_axi`` edge on which ``s_axil_bvalid`` rises, and the mask loads ``CTRL`` as it stood before the push edge. A
-write whose ``s_axil_bvalid`` rises on the push edge itself waits for the following push edge. The applied mask
-cannot be read, and ``CTRL`` reads back the value last written.
+write whose ``s_axil_bvalid`` rises on the push edge itself waits for the following push edge. ``CTRL`` reads back
+the value last written, and ``STATUS.DIS_APPLIED`` the applied mask (Reading the masks, below).
 
 From the end of a core reset until the first push edge that the top takes, the mask loads ``CTRL.ANODE_DIS`` on
 every ``clk_core`` edge. A stamp is then gated by ``CTRL.ANODE_DIS`` as it stood before the previous ``clk_core``
@@ -238,6 +238,20 @@ A readout samples the applied mask when ``COMMAND.READOUT`` is accepted. Its spe
 were enabled then. A disabled anode's bins are read and cleared with the others and add zero to every word, so the
 counts that it gathered before it was disabled are discarded. An anode that is enabled again before the next readout
 keeps the counts of every push for which it was enabled.
+
+Reading the masks
+~~~~~~~~~~~~~~~~~
+
+From release 1.2 ``STATUS`` shows both masks, so you can see when a change has taken effect and which anodes a
+spectrum holds. ``DIS_APPLIED`` (bits 16 to 13) is the applied mask, and ``DIS_READOUT`` (bits 20 to 17) the mask
+that the last accepted readout sampled. A readout is accepted on the ``clk_core`` edge on which
+``STATUS.READOUT_BUSY`` rises, and ``DIS_READOUT`` loads on that edge and holds until the next readout is accepted.
+Both fields are read-only and reset to 0 by ``rst_core_n``, and ``rst_axi_n`` leaves them. After a core reset
+``DIS_APPLIED`` follows ``CTRL.ANODE_DIS`` until the first push edge, as the applied mask does.
+
+The slave takes a read's data on the ``clk_axi`` edge on which its ``s_axil_rvalid`` rises, so a ``STATUS`` read shows
+both masks as they stood just before that edge. A push edge or a readout accepted on that edge shows in the next
+read. The cases are listed in Requests that meet, Status masks and revision.
 
 ``ANODE_DIS`` shares byte 0 of ``CTRL`` with ``ACQ_EN`` and ``LOCK_EN``, so a write that changes one of them writes
 all three. Write the whole byte, keeping the fields that you do not mean to change. Release 1.0 software, which
@@ -428,6 +442,35 @@ edge on which its ``s_axil_bvalid`` rises.
    * - a ``CTRL`` write with ``s_axil_wstrb[0]`` clear
      - ``CTRL`` is unchanged
 
+Status masks and revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A read's edge is the ``clk_axi`` edge on which its ``s_axil_rvalid`` rises, where the slave takes its data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - a push edge that loads a new mask on a ``STATUS`` read's edge
+     - the read returns the old ``DIS_APPLIED``, and the next read the new one
+   * - a readout accepted on a ``STATUS`` read's edge
+     - the read returns the old ``DIS_READOUT``, and the next read the new one
+   * - ``rst_core_n`` alone
+     - a ``STATUS`` read answers SLVERR with zero data during the reset, while ``REVISION`` answers OKAY; the first
+       ``STATUS`` read that answers OKAY after the release shows ``DIS_READOUT`` = 0 and ``DIS_APPLIED`` equal to
+       ``CTRL.ANODE_DIS``, because until the first push edge the applied mask follows ``CTRL``, which ``rst_core_n``
+       does not reset
+   * - ``rst_axi_n`` alone
+     - ``CTRL.ANODE_DIS`` reads 0, and ``DIS_APPLIED`` and ``DIS_READOUT`` keep their values; ``DIS_APPLIED``
+       changes at the next push edge, or follows ``CTRL`` to 0 on the next ``clk_core`` edge if no push edge has
+       come since the last core reset; ``DIS_READOUT`` changes at the next accepted readout
+   * - a ``STATUS`` write with bits 20 to 13 set
+     - OKAY; ``DIS_APPLIED`` and ``DIS_READOUT`` are unchanged, and only the sticky bits written as 1 clear
+   * - a write to ``REVISION``
+     - SLVERR; ``REVISION`` is unchanged
+
 AXI4-Lite
 ---------
 
@@ -475,7 +518,8 @@ Unlisted bits read as zero. *core* registers live in the ``clk_core`` domain.
      - 0
      - 0 ``ACQ_ACTIVE``, 1 ``ENABLE_PENDING``, 2 ``READOUT_BUSY``, 3 ``CLEAR_BUSY``, 4 ``CAL_VALID``,
        5 ``APPLY_PENDING``, 6 ``ALL_IDLE``, 7 ``LOCK_BUSY``; sticky: 8 ``COMMIT_TIMEOUT``, 9 ``READOUT_ABORT``,
-       10 ``LOCK_REJECT``, 11 ``LOCK_OVERFLOW``, 12 ``COMMAND_IGNORED``
+       10 ``LOCK_REJECT``, 11 ``LOCK_OVERFLOW``, 12 ``COMMAND_IGNORED``; masks: 16:13 ``DIS_APPLIED``,
+       20:17 ``DIS_READOUT`` (see ``STATUS`` below)
    * - 0x010, 0x014, 0x018
      - ``STAGE_A``, ``STAGE_B``, ``STAGE_C``
      - RW
@@ -500,6 +544,12 @@ Unlisted bits read as zero. *core* registers live in the ``clk_core`` domain.
      - core
      - 0x40000000
      - total ratio Q, UQ2.30
+   * - 0x038
+     - ``REVISION``
+     - RO
+     - axi
+     - 0x00010002
+     - release number, major in 31:16 and minor in 15:0
    * - 0x040, 0x044
      - ``MONO_LO``, ``MONO_HI``
      - RW
@@ -634,4 +684,99 @@ CTRL
      - RO
      - 0
      -
+     - reserved, read as 0
+
+STATUS
+~~~~~~
+
+Every field is in the ``clk_core`` domain and resets to 0 with ``rst_core_n``. A write to ``STATUS`` clears the sticky
+bits that it writes as 1 and changes no other bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - ``ACQ_ACTIVE``
+     - RO
+     - 0
+     - acquisition is active (Acquisition)
+   * - 1
+     - ``ENABLE_PENDING``
+     - RO
+     - 0
+     - ``CTRL.ACQ_EN`` is set while a readout or clear runs, and takes effect when it ends
+   * - 2
+     - ``READOUT_BUSY``
+     - RO
+     - 0
+     - a readout runs
+   * - 3
+     - ``CLEAR_BUSY``
+     - RO
+     - 0
+     - a clear runs
+   * - 4
+     - ``CAL_VALID``
+     - RO
+     - 0
+     - an applied set has been committed since the core reset
+   * - 5
+     - ``APPLY_PENDING``
+     - RO
+     - 0
+     - an applied set waits for its commit
+   * - 6
+     - ``ALL_IDLE``
+     - RO
+     - 0
+     - no anode's pipeline holds a stamp
+   * - 7
+     - ``LOCK_BUSY``
+     - RO
+     - 0
+     - a lock update runs
+   * - 8
+     - ``COMMIT_TIMEOUT``
+     - sticky, write 1 to clear
+     - 0
+     - a push was committed by time-out
+   * - 9
+     - ``READOUT_ABORT``
+     - sticky, write 1 to clear
+     - 0
+     - a readout was aborted by ``rst_host_n``
+   * - 10
+     - ``LOCK_REJECT``
+     - sticky, write 1 to clear
+     - 0
+     - a lock window was rejected
+   * - 11
+     - ``LOCK_OVERFLOW``
+     - sticky, write 1 to clear
+     - 0
+     - a lock count passed 2\ :sup:`24` - 1
+   * - 12
+     - ``COMMAND_IGNORED``
+     - sticky, write 1 to clear
+     - 0
+     - a command came while a readout or clear was busy, or ``CLEAR`` came with ``READOUT`` in one write
+   * - 16:13
+     - ``DIS_APPLIED[3:0]``
+     - RO
+     - 0
+     - the applied disable mask, bit 13 + N for anode N (Reading the masks)
+   * - 20:17
+     - ``DIS_READOUT[3:0]``
+     - RO
+     - 0
+     - the mask that the last accepted readout sampled, bit 17 + N for anode N
+   * - 31:21
+     -
+     - RO
+     - 0
      - reserved, read as 0

@@ -44,8 +44,9 @@ stands for a commit forced by ``COMMIT_TIMEOUT``, for a testbench that has seen 
 domain. ``push()`` loads the mask from ``CTRL`` before its commit, so the stamps given before it in one ``cycle()``
 use the old mask and those after it the new one. After ``reset()`` or ``set_core_reset(False)`` the mask follows
 ``CTRL`` (``mask_follows``) until the first ``push()``. The property ``disabled`` gives the mask that gates a stamp
-now. ``readout()`` sums the anodes that ``disabled`` leaves in when it is called and clears all four, and ``clear()``
-clears all four. ``disable_bits(*anodes)`` gives the ``CTRL`` field that leaves the given anodes out.
+now, and ``STATUS`` shows it as ``DIS_APPLIED``. ``readout()`` sums the anodes that ``disabled`` leaves in when it is
+called, keeps that mask for ``DIS_READOUT`` (``readout_mask``) and clears all four, and ``clear()`` clears all four.
+``disable_bits(*anodes)`` gives the ``CTRL`` field that leaves the given anodes out.
 
 The module also holds the helpers that the case generator uses: ``convert`` and ``split``, ``lock_update`` (steps 1 to
 9 on given sums), ``encode_coefficients(a, b, c)`` for a law m = a + b t + c t\ :sup:`2` in bins and samples,
@@ -159,7 +160,9 @@ set, and ``anode_dis_lock`` while the lock update runs. Those stamps wait in the
 converted with the set that ``push()`` has already committed in the model. A case leaves two idle cycles between a
 ``CTRL`` write and the next push, because a write that lands on the push edge itself applies only at the following
 push (*Gadulka-SAC interface*, Anode disable), and the model does not time it. Reads of ``STATUS`` carry the mask
-0x1F31, which leaves out ``ENABLE_PENDING``, ``READOUT_BUSY``, ``CLEAR_BUSY``, ``ALL_IDLE`` and ``LOCK_BUSY``. Reads
+0x1FFF31, which leaves out ``ENABLE_PENDING``, ``READOUT_BUSY``, ``CLEAR_BUSY``, ``ALL_IDLE`` and ``LOCK_BUSY``. It
+was 0x1F31 before release 1.2 and now keeps ``DIS_APPLIED`` and ``DIS_READOUT`` (bits 20 to 13), because they change
+only at ``CTRL`` writes, pushes and accepted readouts, which a case gives in the order that the model follows. Reads
 of ``COMMIT_LATENCY`` and ``COMMIT_LATENCY_MAX`` carry the mask 0 except right after reset.
 
 Choices where the specification is silent
@@ -227,5 +230,5 @@ The model has no clocks, so the testbench checks what depends on timing against 
 ``COMMIT_LATENCY``, the commit within 256 cycles and the time-out, the FIFO filling and the drops it causes, commands
 ignored while a readout or clear is busy, ``ENABLE_PENDING``, stamps dropped during a readout, stream backpressure, the
 host reset and aborted packets, the order of an AXI read and write that meet, the synchronizer delays of the resets,
-the edges from which a disable mask applies after a reset, a mask changed by a push during a readout or a clear, and
-the throughput and read-modify-write figures.
+the edges from which a disable mask applies after a reset, a mask changed by a push during a readout or a clear, the
+edge from which a ``STATUS`` read shows a new mask, and the throughput and read-modify-write figures.

@@ -172,6 +172,19 @@ clears every anode.
 ``rst_axi_n`` alone returns ``CTRL`` to 0, and the applied mask follows at the next push. ``rst_core_n`` alone
 returns the mask to 0, and it then follows ``CTRL`` in every cycle until the first push, as above.
 
+Status masks and revision
+-------------------------
+
+From release 1.2 software can read both disable masks and the release it talks to. ``STATUS`` bits 16 to 13
+(``DIS_APPLIED``) read the applied mask in ``gsac_landing``, and bits 20 to 17 (``DIS_READOUT``) the mask that
+``gsac_readout`` sampled when it accepted the last readout. Both are registers that release 1.1 already has, so no
+flip-flop is added, and they stay in the core domain with their reset. A write to ``STATUS`` still clears only the
+sticky bits. ``REVISION`` at 0x038 is a constant of the AXI domain, 0x0001_0002 (major 1 in bits 31 to 16, minor 2
+in bits 15 to 0). It answers OKAY to reads, also while the core is in reset, and SLVERR to writes. Releases 1.0 and
+1.1 leave the offset unmapped, so software tells the releases apart by reading it. The fields are given in
+*Gadulka-SAC interface*, Reading the masks, and every case where a read meets other requests in its section Requests
+that meet.
+
 Clocks
 ------
 
@@ -215,6 +228,8 @@ All figures are at the slow corner (1.08 V, 125 C) with 260 ps of setup uncertai
      - 8.695 - 4.30 - 0.26 = 4.14 ns less the gate's setup
    * - ``CTRL.ANODE_DIS`` to the applied disable mask
      - one ``clk_core`` period, as ``CTRL.ACQ_EN``
+   * - ``DIS_APPLIED`` and ``DIS_READOUT`` to the AXI read data register
+     - one ``clk_core`` period, as every core register that the slave reads
 
 From release 1.1 the time stamp pin's 2.79 ns also holds the disable gate in front of the landing register.
 
@@ -315,6 +330,11 @@ the change is made in the top's RTL and carried into the released top by an ECO.
 released, so its ECO changes no logic. The RTL is frozen again once the change is in, and the freeze commit is given
 in the README. The rule above holds for every later change.
 
+Release 1.2 lifts the freeze for the read-back of the masks and ``REVISION`` alone. Software could not see when a
+mask took effect, which anodes a spectrum holds, or which release it talks to. The change touches
+``gsac_axil_regs`` (the read multiplexer and the response), ``gsac_readout`` (its sampled mask brought out as a port)
+and the wiring in ``gadulka_sac``. The partition's RTL is unchanged. The RTL is frozen again at commit 2e08931.
+
 ECO of release 1.0
 ------------------
 
@@ -381,3 +401,68 @@ reason. ``equiv`` compares the final netlist with the netlist synthesized from t
 enables. The ``frozen`` check's figures (cells added, removed, resized and moved, nets rerouted) are recorded beside
 the verdict, with the ECO's count of new cells over pre-existing Metal1 and its count of spare cells by type within
 100 um of every placed cell.
+
+ECO of release 1.1
+------------------
+
+Release 1.2 is a metal-only ECO of release 1.1's routed top, and its partition is release 1.1's. No database is
+committed, so make rebuilds release 1.1 from its own commit 8dcf508, whose make in turn rebuilds release 1.0 from
+5574fc6 and repeats its own ECO. The top's ECO keeps every cell of that database in place and at its size, fill and
+decap included, and changes only the metal and via layers.
+
+Rebuilding the start
+~~~~~~~~~~~~~~~~~~~~
+
+The rebuilt layouts repeat the released ones exactly only at the thread count of release 1.1's run, so the nested
+makes run at 8 threads whatever ``THREADS`` you give, and they get none of the caller's variables. They are also
+given the checkout's git repository (``GIT_DIR``), because their sources are unpacked under ``build/``, and a
+``build/`` that is a link outside the checkout leaves them without one.
+
+The SHA-256 digests of release 1.1's routed DEF and of every GDS layer of both levels are committed in
+``flow/release-1.1.digests.tsv``, written by ``scripts/layout_digest.py``. The rebuild is compared with them, and
+make stops before the ECO when any differs, because every ``frozen`` comparison would otherwise pass against a start
+that is not the released layout.
+
+Patch
+~~~~~
+
+The patch (``flow/gadulka_sac/eco_metal_patch.tcl``) is written against release 1.1's final netlist and names its
+nets. A patch cut as a cone difference against a fresh synthesis would name unrelated gates, or carry release 1.1's
+change again, and need more spares than lie in reach. It holds 16 gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Function
+   * - 1 NOR2
+     - ``STATUS`` selected and the core out of reset
+   * - 8 MUX2
+     - the two masks into read data bits 13 to 20
+   * - 2 AND2, 1 NAND2, 1 inverter
+     - 0x038 decoded on reads
+   * - 2 OR2
+     - read data bits 1 and 16 set for ``REVISION``
+   * - 1 AND2
+     - the response error cleared for ``REVISION``
+
+Each gate is mapped onto a spare cell of release 1.1 of its own type, and the ECO report counts the spares used by
+type before routing. The eight mask wires are about 1.1 to 1.5 mm long, and 16 spare buffers repeat them in two
+stages. No cell is added, removed, moved or resized. Antennas are repaired by routing alone, with layer jumps,
+because no diode can be added.
+
+``scripts/eco_metal_check.py`` compares the patched netlist with the new synthesis under random patterns
+(``make check-eco-patch``), and ``make test-check-eco-patch`` shows it refusing a patch with two mask bits swapped.
+Random patterns only test the patch, and the sign-off's ``equiv`` proves the whole design.
+
+Sign-off of the metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each level is signed off as a whole run (anode-15 and top-13). The partition's ``[frozen]`` section names release
+1.1's rebuilt partition as the start and keeps the base layers, pins, pin order, outline and netlist, with every
+metal and via layer compared under ``layers``, so any change to its cells, connections or wires fails. The sign-off
+refuses that comparison, because the start equals the final layout, so the row stays open in ``signoff/pending``
+and the layout digests stand in: make compares the partition's DEF and every GDS layer with release 1.1's
+(``make check-partition-copy``). The top's ``levels`` check is open with it. The top's
+section names release 1.1's rebuilt top and keeps the base layers, pins, pin order, outline and clock tree.
+``equiv`` compares the top's final netlist with the netlist synthesized from the new RTL.

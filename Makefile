@@ -112,7 +112,7 @@ test-handoff:
 .PHONY: check-withdrawn-netlists handoff test-handoff
 
 # Own checks of both levels after sign-off, in order, up to the first failure
-OWN_CHECKS := check-scan-anode check-scan-top check-eco-patch test-check-eco-patch check-masks-top \
+OWN_CHECKS := check-scan-anode check-scan-top check-eco-patch test-check-eco-patch check-masks-top check-partition-copy \
     test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
     measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures handoff

@@ -291,15 +291,15 @@ These stay in the RTL, unchanged, and have no labels, so each is named by its fi
 
    * - Assertion
      - Checks
-   * - ``gadulka_sac.sv:531``
+   * - ``gadulka_sac.sv:535``
      - the four partitions return read data in lockstep
-   * - ``gsac_axil_regs.sv:872``
-     - a write response stays, unchanged, until it is taken
-   * - ``gsac_axil_regs.sv:874``
-     - a read response stays, unchanged, until it is taken
-   * - ``gsac_axil_regs.sv:878``
-     - one transaction is open at a time
    * - ``gsac_axil_regs.sv:880``
+     - a write response stays, unchanged, until it is taken
+   * - ``gsac_axil_regs.sv:882``
+     - a read response stays, unchanged, until it is taken
+   * - ``gsac_axil_regs.sv:886``
+     - one transaction is open at a time
+   * - ``gsac_axil_regs.sv:888``
      - no ready is high while a response is on offer
    * - ``gsac_stream_fifo.sv:365``
      - the write pointer's Gray code steps one bit a cycle
@@ -471,5 +471,6 @@ What is not covered
 * The partition's bench does not run the disable tests, since they exercise the top's logic alone.
 * The applied mask's reset value cannot be read. The mask loads ``CTRL`` on the first edge after a core reset, while
   ``STATUS`` still answers SLVERR, so two hand mutants of its reset survive (see Status masks and revision).
-* *Gadulka-SAC interface* does not name the edge on which a ``STATUS`` read takes its data, so the bench places it
-  only between the first edge that sees ``s_axil_arvalid`` and the edge on which ``s_axil_rvalid`` rises.
+* *Gadulka-SAC interface* names the ``clk_axi`` edge on which ``s_axil_rvalid`` rises as the one whose masks a
+  ``STATUS`` read shows, but the bench holds the design only to a switch between the first edge that sees
+  ``s_axil_arvalid`` and that edge, so a read taken one edge early would still pass.

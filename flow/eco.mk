@@ -86,3 +86,11 @@ check-masks-top: MASKS_BUILD = build
 check-masks-top: masks-gadulka_sac
 
 .PHONY: check-eco-patch test-check-eco-patch check-masks-top
+
+# Release 1.2's partition, copied from the rebuilt start, against release 1.1's committed digests. This stands
+# in for the partition's frozen check, which the sign-off cannot run on an unchanged layout.
+check-partition-copy: build/gsac_anode/final.odb
+	$(PYTHON_EXE) scripts/layout_digest.py check --digests $(START_DIGESTS) --level gsac_anode \
+	    --def build/gsac_anode/final.def --gds build/gsac_anode/final.gds
+
+.PHONY: check-partition-copy

@@ -223,4 +223,12 @@ picture-routed-top: doc/gadulka_sac_routed.png
 doc/gadulka_sac_routed.png: $(TOP_FINAL).odb flow/gadulka_sac/picture.tcl
 	DEF=$(TOP_FINAL).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gadulka_sac/picture.tcl
 
-.PHONY: cts-top route-top gds-top test-check-gds-top signoff-top picture-routed-top
+# Picture of the metal-only patch beside the AXI slave, with the spares it uses and its new nets marked
+picture-patch-top: doc/gadulka_sac_patch.png
+
+doc/gadulka_sac_patch.png: $(TOP_FINAL).odb flow/gadulka_sac/patch_picture.tcl
+	DEF=$(TOP_FINAL).def IMAGE=$(TOP)/patch.png SPARES=$(TOP)/eco_metal.spares.txt AREA="1780 1180 2157 1420" \
+	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gadulka_sac/patch_picture.tcl
+	convert $(TOP)/patch.png -resize 1000x -colors 64 $@
+
+.PHONY: cts-top route-top gds-top test-check-gds-top signoff-top picture-routed-top picture-patch-top

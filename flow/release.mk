@@ -11,7 +11,7 @@ START := build/release-1.1
 RELEASE_BUILD := $(START)/build
 RELEASE_1_0_BUILD := $(RELEASE_BUILD)/release-1.0/build
 START_STEPS := kit release-1.0 gds-anode views-anode gds-top
-START_GIT := $(shell git rev-parse --absolute-git-dir)
+START_GIT := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 # Release 1.1's layouts as recorded from its rebuild; make stops before the ECO when the rebuild differs
 START_DIGESTS := flow/release-1.1.digests.tsv
@@ -30,11 +30,19 @@ release-1.1: $(START)/src/Makefile
 	    env MAKEFLAGS= MAKEOVERRIDES= GIT_DIR=$(START_GIT) $(MAKE) --no-print-directory -C $(START)/src $$step \
 	        THREADS=$(START_THREADS) || { echo "release-1.1: FAIL at $$step"; exit 1; }; \
 	done
+	@python3 scripts/stage_inputs.py $(START)/digests.inputs $(START_DIGESTS) scripts/layout_digest.py \
+	    $(foreach level,$(START_LEVELS),$(RELEASE_BUILD)/$(level)/final.def $(RELEASE_BUILD)/$(level)/final.gds)
+	@$(MAKE) --no-print-directory $(START)/digests.ok
+	@echo "release-1.1: both levels equal the released layouts"
+
+# The digests take about two minutes, so they are taken again only when the rebuilt layouts change
+$(START)/digests.ok: $(START)/digests.inputs
+	rm -f $@
 	@for level in $(START_LEVELS); do \
 	    $(PYTHON_EXE) scripts/layout_digest.py check --digests $(START_DIGESTS) --level $$level \
 	        --def $(RELEASE_BUILD)/$$level/final.def --gds $(RELEASE_BUILD)/$$level/final.gds || { \
 	        echo "release-1.1: FAIL, the rebuilt $$level differs from the released layout"; exit 1; }; \
 	done
-	@echo "release-1.1: both levels equal the released layouts"
+	touch $@
 
 .PHONY: release-1.1

@@ -418,6 +418,9 @@ foreach name [lsort [dict keys $touched]] {
 set handle [open $report w]
 puts $handle [join $lines \n]
 close $handle
+set handle [open [stage_file eco_metal spares.txt] w]
+puts $handle [join [lsort [lmap inst $used_spares {$inst getName}]] \n]
+close $handle
 puts [join [lrange $lines 0 [expr {[llength $gates] + 20}]] \n]
 
 # Estimated limits and the worst paths through the patch at both corners

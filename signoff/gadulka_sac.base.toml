@@ -15,14 +15,13 @@ synth = "build/gadulka_sac/synth/gadulka_sac.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# The final layout is an ECO of release 1.0's routed top, which make rebuilds from the release commit's
-# sources. It adds the changed logic, delay cells, spare cells and decap in free sites, and reroutes the
-# nets it touches. The check does not compare fill, so the fill taken out under new cells needs no
-# exception.
+# The final layout is a metal-only ECO of release 1.1's routed top, which make rebuilds from that
+# release's sources: spare cells take the patch on the metal and via layers, and no cell, fill or decap
+# changes, so the clock tree stays as it was.
 [frozen]
-start = "build/release-1.0/build/gadulka_sac/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 is an ECO of release 1.0's routed top: new cells go into free sites and no start cell moves"
+start = "build/release-1.1/build/gadulka_sac/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.2 rewires release 1.1's spare cells on the metal and via layers only"
 
 # Feed points of the rails. The chip's supply ring runs round the block and meets both ends of every
 # TopMetal2 strap at the west and east die edges. The straps run the full width of the die, VDD at
@@ -218,31 +217,31 @@ plusargs = [
 name = "anode3_reads_even"
 patch = "tests/cases/faults/anode3_reads_even.patch"
 command = "make bench-run BENCH_RUN=hazards"
-says = "gadulka_sac.sv:531"
+says = "gadulka_sac.sv:535"
 
 [[fault]]
 name = "axil_bvalid_dropped"
 patch = "tests/cases/faults/axil_bvalid_dropped.patch"
 command = "make bench-run BENCH_RUN=stream_random"
-says = "gsac_axil_regs.sv:872"
+says = "gsac_axil_regs.sv:880"
 
 [[fault]]
 name = "axil_rvalid_dropped"
 patch = "tests/cases/faults/axil_rvalid_dropped.patch"
 command = "make bench-run BENCH_RUN=stream_random"
-says = "gsac_axil_regs.sv:874"
+says = "gsac_axil_regs.sv:882"
 
 [[fault]]
 name = "axil_read_during_write"
 patch = "tests/cases/faults/axil_read_during_write.patch"
 command = "make bench-run BENCH_RUN=axi_map"
-says = "gsac_axil_regs.sv:878"
+says = "gsac_axil_regs.sv:886"
 
 [[fault]]
 name = "axil_ready_with_response"
 patch = "tests/cases/faults/axil_ready_with_response.patch"
 command = "make bench-run BENCH_RUN=axi_map"
-says = "gsac_axil_regs.sv:880"
+says = "gsac_axil_regs.sv:888"
 
 [[fault]]
 name = "stream_write_binary"

@@ -6,13 +6,14 @@ synth = "build/gsac_anode/synth/gsac_anode.v"
 def = "build/gsac_anode/final.def"
 gds = "build/gsac_anode/final.gds"
 
-# The final layout is an ECO of release 1.0's routed partition, which make rebuilds from the release
-# commit's sources. It adds spare cells and decap and keeps everything else of the start. The check does
-# not compare fill, so the fill taken out under new cells needs no exception.
+# Release 1.2's partition is release 1.1's, which make rebuilds from that release's sources and copies
+# here. Every metal and via layer is compared with that start as well.
 [frozen]
-start = "build/release-1.0/build/gsac_anode/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 adds spare cells and decap to release 1.0's routed partition, in free sites only"
+start = "build/release-1.1/build/gsac_anode/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "netlist"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
+    "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.2 changes the top alone: the partition is release 1.1's, so any change to its cells, connections or wires fails"
 
 # The memory release as the kit set-up installs it, without the withdrawn shape
 [[macro]]

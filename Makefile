@@ -19,7 +19,8 @@ help:
 	@echo "drc-extra-top, model-compare, test-model-compare, handoff-sdc, check-handoff-sdc, test-check-handoff-sdc,"
 	@echo "integration-figures (ANODE_RUN=... TOP_RUN=...), test-integration-figures,"
 	@echo "release-1.1, test-eco-faults, decap-capacitance, test-decap-capacitance, eco-figures (ECO_RUN=...), test-eco-tables,"
-	@echo "check-eco-patch, test-check-eco-patch, check-masks-top, test-layout-digest"
+	@echo "check-eco-patch, test-check-eco-patch, check-masks-top, check-partition-copy, test-layout-digest,"
+	@echo "check-lef-top, test-check-lef-top, picture-patch-top, release-digests"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -92,8 +93,23 @@ HANDOFF := build/handoff
 HANDOFF_LEVELS = --level gsac_anode $(ANODE) $(ANODE_VIEWS) $(ANODE_SIGNOFF) constraints/gsac_anode \
     --level gadulka_sac $(TOP) $(TOP_VIEWS) build/signoff/gadulka_sac constraints/gadulka_sac
 
-handoff:
+handoff: check-lef-top
 	python3 scripts/handoff.py --out $(HANDOFF) --kit kit/install_kit.py $(HANDOFF_LEVELS)
+
+# The top's pins are frozen, so its abstract must equal release 1.1's, pin by pin and shape by shape
+check-lef-top: $(TOP_VIEWS)/gadulka_sac.lef
+	python3 scripts/compare_lef.py $(RELEASE_BUILD)/gadulka_sac/views/gadulka_sac.lef $(TOP_VIEWS)/gadulka_sac.lef
+
+# An abstract with one supply shape moved by 1 um must be refused
+test-check-lef-top: $(TOP_VIEWS)/gadulka_sac.lef
+	@mkdir -p build/checks/lef_tests
+	@awk '!done && /^ *RECT / {$$3 += 1; $$5 += 1; done = 1} {print}' $(TOP_VIEWS)/gadulka_sac.lef > build/checks/lef_tests/moved.lef
+	@if python3 scripts/compare_lef.py $(RELEASE_BUILD)/gadulka_sac/views/gadulka_sac.lef build/checks/lef_tests/moved.lef \
+	    > build/checks/lef_tests/moved.out 2>&1; then \
+	    echo "test-check-lef-top: FAIL, the moved shape passed"; exit 1; fi
+	@grep -q "shapes removed, 1 added" build/checks/lef_tests/moved.out || { \
+	    cat build/checks/lef_tests/moved.out; echo "test-check-lef-top: FAIL, not refused for the moved shape"; exit 1; }
+	@echo "test-check-lef-top: pass, refused: $$(grep -m1 FAIL build/checks/lef_tests/moved.out)"
 
 # The hand-off must refuse a top without its views
 test-handoff:
@@ -109,13 +125,13 @@ test-handoff:
 	@test ! -e build/checks/handoff_tests/handoff || { echo "test-handoff: FAIL, a partial hand-off was left"; exit 1; }
 	@echo "test-handoff: pass, the hand-off was refused: $$(grep -m1 'LEF missing' build/checks/handoff_tests/no_views.out)"
 
-.PHONY: check-withdrawn-netlists handoff test-handoff
+.PHONY: check-withdrawn-netlists handoff test-handoff check-lef-top test-check-lef-top
 
 # Own checks of both levels after sign-off, in order, up to the first failure
 OWN_CHECKS := check-scan-anode check-scan-top check-eco-patch test-check-eco-patch check-masks-top check-partition-copy \
     test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
     measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare check-handoff-sdc \
-    test-check-handoff-sdc test-integration-figures handoff
+    test-check-handoff-sdc test-integration-figures test-check-lef-top handoff
 
 own-checks:
 	@for check in $(OWN_CHECKS); do \

@@ -92,3 +92,14 @@ test-layout-digest:
 	@echo "test-layout-digest: pass"
 
 .PHONY: test-layout-digest
+
+# Digests of this release's layouts, for its notes
+RELEASE_DIGESTS := runs/release-1.2.digests.tsv
+
+release-digests:
+	$(LAYOUT_DIGEST) digest --level gsac_anode --def build/gsac_anode/final.def --gds build/gsac_anode/final.gds \
+	    --out $(RELEASE_DIGESTS)
+	$(LAYOUT_DIGEST) digest --level gadulka_sac --def build/gadulka_sac/final.def --gds build/gadulka_sac/final.gds \
+	    --out $(RELEASE_DIGESTS)
+
+.PHONY: release-digests

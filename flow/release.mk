@@ -10,7 +10,7 @@ START_THREADS := 8
 START := build/release-1.1
 RELEASE_BUILD := $(START)/build
 RELEASE_1_0_BUILD := $(RELEASE_BUILD)/release-1.0/build
-START_STEPS := kit release-1.0 gds-anode views-anode gds-top
+START_STEPS := kit release-1.0 gds-anode views-anode gds-top views-top
 START_GIT := $(shell git rev-parse --absolute-git-dir 2>/dev/null)
 
 # Release 1.1's layouts as recorded from its rebuild; make stops before the ECO when the rebuild differs

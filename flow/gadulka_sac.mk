@@ -201,7 +201,7 @@ $(TOP_VIEWS)/gadulka_sac.lef: $(TOP)/abstract.inputs
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_TOP_ARGS ?=
 
-signoff-top: $(TOP_FINAL).gds
+signoff-top: $(TOP_FINAL).gds $(TOP)/synth/gadulka_sac.v
 	signoff run signoff/gadulka_sac.toml -j $(THREADS) -D anode_views=$(ANODE_VIEWS) $(SIGNOFF_TOP_ARGS) \
 	    --out build/signoff/gadulka_sac
 

@@ -81,6 +81,9 @@ def field(data, *keys, where):
 
 # Sign-off runs
 
+# Checks whose figures the tables take
+FIGURE_CHECKS = ("power", "clocks", "slack", "parasitics")
+
 class SignoffRun:
     def __init__(self, level, run, report_path):
         self.level, self.run = level, run
@@ -93,8 +96,17 @@ class SignoffRun:
         if field(self.report, "name", where=where) != level:
             raise Refused(f"{report_path} is the run of {self.report['name']}, not of {level}")
         verdict = field(self.report, "verdict", where=where)
-        if verdict != "PASS":
-            raise Refused(f"{report_path} says {verdict}; only a passing sign-off run gives integration figures")
+        checks = field(self.report, "checks", where=where)
+        if verdict == "OPEN":
+            # An open run's failures are all on the pending list; the figures need their own checks to pass
+            open_checks = sorted(name for name, check in checks.items() if check.get("status") == "open")
+            needed = [name for name in FIGURE_CHECKS if field(checks, name, "status", where=where) != "pass"]
+            if needed:
+                raise Refused(f"{report_path} says OPEN and its {', '.join(needed)} check did not pass")
+            print(f"integration_figures: {report_path} says OPEN on {', '.join(open_checks)} alone, "
+                  f"and its {', '.join(FIGURE_CHECKS)} checks pass")
+        elif verdict != "PASS":
+            raise Refused(f"{report_path} says {verdict}; only a passing or open sign-off run gives integration figures")
         self.inputs = field(self.report, "inputs", where=where)
         self.power_check = field(self.report, "checks", "power", where=where)
         self.where = where

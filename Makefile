@@ -20,7 +20,7 @@ help:
 	@echo "integration-figures (ANODE_RUN=... TOP_RUN=...), test-integration-figures,"
 	@echo "release-1.1, test-eco-faults, decap-capacitance, test-decap-capacitance, eco-figures (ECO_RUN=...), test-eco-tables,"
 	@echo "check-eco-patch, test-check-eco-patch, check-masks-top, check-partition-copy, test-layout-digest,"
-	@echo "check-lef-top, test-check-lef-top, picture-patch-top, release-digests"
+	@echo "check-lef-top, test-check-lef-top, test-eco-splice, picture-patch-top, release-digests"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -128,7 +128,7 @@ test-handoff:
 .PHONY: check-withdrawn-netlists handoff test-handoff check-lef-top test-check-lef-top
 
 # Own checks of both levels after sign-off, in order, up to the first failure
-OWN_CHECKS := check-scan-anode check-scan-top check-eco-patch test-check-eco-patch check-masks-top check-partition-copy \
+OWN_CHECKS := check-scan-anode check-scan-top check-eco-patch test-check-eco-patch test-eco-splice check-masks-top check-partition-copy \
     test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
     measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures test-check-lef-top handoff

@@ -205,7 +205,7 @@ Running it
      - ``build/checks/measure``
 
 To measure an earlier stage, give it by name, for example ``make measure-top
-MEASURE_TOP_STAGE=build/release-1.0/build/gadulka_sac/repair.odb``. A DEF is read with the kit's LEF, and at the top with the
+MEASURE_TOP_STAGE=build/release-1.1/build/release-1.0/build/gadulka_sac/repair.odb``. A DEF is read with the kit's LEF, and at the top with the
 partition's LEF as well. The script prints the two tables and writes ``LEVEL.tsv`` with the columns ``level``,
 ``stage``, ``corner``, ``clock``, ``group``, ``figure``, ``value`` and ``unit``. The group is the group of sinks, or the
 master for the macro counts of each master. It fails if an input is missing, if the
@@ -258,7 +258,8 @@ run on the partition's first placement, which ``make place-anode`` builds.
 ECO figures
 -----------
 
-The ECO stage of each level writes ``build/LEVEL/eco.report.rpt``: the spare cells by type, the fewest and the mean
+Release 1.1's ECO stage of each level writes ``eco.report.rpt`` in its own build, which release 1.2 rebuilds as
+``build/release-1.1/build/LEVEL/eco.report.rpt``: the spare cells by type, the fewest and the mean
 count of spares within 100 um of a placed function cell, the decap cells, the cells added and the fill removed, the
 new cells whose box meets a Metal1 or Via1 shape of a signal net of the start, the start cells moved or removed, and
 the start nets whose wiring changed. The stage fails if a new cell meets such a shape or a start cell moved.
@@ -270,3 +271,38 @@ capacitance between VDD and VSS at 1 MHz with the typical MOS models at 1.2 V, a
 the reports. ``make eco-figures ECO_RUN=NAME`` writes both tables into ``doc/generated``.
 ``make test-decap-capacitance`` and ``make test-eco-tables`` show a report without its decap line and one whose spare
 counts miss their total refused.
+
+Metal-only ECO checks
+---------------------
+
+Release 1.2 changes only the top's metal and via layers, and these checks hold it to that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - What it checks
+     - Bad input it is seen to refuse
+   * - ``make release-1.1``
+     - the rebuilt release 1.1 against ``flow/release-1.1.digests.tsv``: the SHA-256 of each level's routed DEF and of
+       every GDS layer, flattened and sorted, so that GDS dates and cell order do not count
+     - ``make test-layout-digest``: a DEF with one byte changed, a GDS with one Activ shape moved by 0.48 um
+   * - ``make check-eco-patch``
+     - release 1.1's final netlist with the patch against the new synthesis, every register of the AXI slave under
+       65,536 random patterns
+     - ``make test-check-eco-patch``: the patch with two mask bits swapped
+   * - the ECO stage's DEF comparison (``scripts/def_splice.py compare``)
+     - every cell, pin and special net of the final DEF equal to release 1.1's, and no net changed but those routed
+     - ``make test-eco-splice``: a final DEF with one cell moved, and one with a net changed that was not routed
+   * - ``make check-masks-top``
+     - every base layer of the top's GDS equal to release 1.1's digests, and the metal and via layers that change
+     - ``make test-layout-digest``: the moved Activ shape, and a moved Metal1 shape listed as a changed mask
+   * - ``make check-partition-copy``
+     - the partition's DEF and every GDS layer equal to release 1.1's digests, in place of its ``frozen`` check
+     - ``make test-layout-digest``
+   * - ``make check-lef-top`` (run by ``make handoff``)
+     - the top's abstract equal to release 1.1's, pin by pin and shape by shape
+     - ``make test-check-lef-top``: a copy with one supply shape moved by 1 um
+
+The digests follow KLayout's text form of each polygon, so a new KLayout that writes them otherwise makes the
+check fail, and the digests must then be taken again from a rebuild that is trusted.

@@ -94,3 +94,28 @@ check-partition-copy: build/gsac_anode/final.odb
 	    --def build/gsac_anode/final.def --gds build/gsac_anode/final.gds
 
 .PHONY: check-partition-copy
+
+# The ECO's DEF comparison must refuse a final layout with one cell moved, and one with a net changed that the
+# ECO did not route
+SPLICE_TESTS := build/checks/splice_tests
+SPLICE_COMPARE = python3 scripts/def_splice.py compare --start $(RELEASE_BUILD)/gadulka_sac/final.def \
+    --allowed build/gadulka_sac/eco_metal.routed_nets.txt
+
+test-eco-splice: build/gadulka_sac/final.odb
+	@mkdir -p $(SPLICE_TESTS)
+	@awk '/^COMPONENTS/ {inside = 1} inside && !done && /PLACED \( [0-9]+ / {sub(/PLACED \( [0-9]+ /, "PLACED ( 480 "); done = 1} {print}' \
+	    build/gadulka_sac/final.def > $(SPLICE_TESTS)/moved.def
+	@awk '/^NETS/ {inside = 1} inside && !done && /ROUTED Metal2/ && !/eco12_/ {sub(/ROUTED Metal2/, "ROUTED Metal3"); done = 1} {print}' \
+	    build/gadulka_sac/final.def > $(SPLICE_TESTS)/rerouted.def
+	@for case in moved rerouted; do \
+	    case $$case in moved) expected="COMPONENTS entry";; rerouted) expected="differs and was not routed";; esac; \
+	    if $(SPLICE_COMPARE) --final $(SPLICE_TESTS)/$$case.def --list $(SPLICE_TESTS)/$$case.nets \
+	        > $(SPLICE_TESTS)/$$case.out 2>&1; then \
+	        echo "test-eco-splice: FAIL, the $$case layout passed"; exit 1; fi; \
+	    grep -q "$$expected" $(SPLICE_TESTS)/$$case.out || { \
+	        cat $(SPLICE_TESTS)/$$case.out; echo "test-eco-splice: FAIL, the $$case layout not refused for its change"; exit 1; }; \
+	    echo "test-eco-splice: the $$case layout was refused: $$(grep -m1 'FAIL,' $(SPLICE_TESTS)/$$case.out)"; \
+	done
+	@echo "test-eco-splice: pass"
+
+.PHONY: test-eco-splice

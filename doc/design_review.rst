@@ -214,7 +214,7 @@ Release 1.2 review
 
 These rows concern the metal-only ECO of release 1.2, which carries the read-back of the disable masks and
 ``REVISION`` into release 1.1's routed top. Runs anode-15 and top-13 are release 1.2's whole sign-off runs of the
-partition and the top, and run clean-03 is its ``make signoff`` from a fresh clone.
+partition and the top, and run clean-04 is its ``make signoff`` from a fresh clone.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +231,7 @@ partition and the top, and run clean-03 is its ``make signoff`` from a fresh clo
      - high
      - The nested makes run at 8 threads whatever the caller gives. The digests of release 1.1's routed DEF and of
        its GDS layers are committed, and make stops before the ECO when the rebuild differs from them.
-     - ``make signoff THREADS=6`` from a fresh clone (run clean-03), whose rebuild matches the digests;
+     - ``make signoff THREADS=6`` from a fresh clone (run clean-04), whose rebuild matches the digests;
        ``make test-layout-digest``, which shows the check refusing a changed DEF and a moved Activ shape
    * - M2
      - The patch is cut as a cone difference against a fresh synthesis. It names unrelated gates or carries release
@@ -246,9 +246,11 @@ partition and the top, and run clean-03 is its ``make signoff`` from a fresh clo
      - medium
      - Release 1.2's partition is frozen against release 1.1's rebuilt partition, keeping ``base_layers``, ``pins``,
        ``pin_order``, ``outline`` and ``netlist``, with every metal and via layer under ``layers``.
-     - the partition's whole sign-off run (anode-15)
+     - not covered as planned: in the partition's whole run (anode-15) the sign-off refuses the comparison, because
+       the start equals the final layout, so the row is open in ``signoff/pending``; ``make check-partition-copy``
+       (the partition's DEF and every GDS layer against release 1.1's digests) stands in
    * - M4
      - The nested make stops with "not a git repository" when ``build/`` is a link outside the checkout.
      - medium
      - The nested makes run with the checkout's repository named in ``GIT_DIR``.
-     - ``make signoff`` from a fresh clone with ``build/`` a link under /var/cache (run clean-03)
+     - ``make signoff`` from a fresh clone with ``build/`` a link under /var/cache (run clean-04)

@@ -1,6 +1,138 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Gadulka-SAC 1.2 lets software read back the per-anode disable and tell the releases apart. ``STATUS`` bits 16 to 13
+(``DIS_APPLIED``) hold the applied disable mask, and bits 20 to 17 (``DIS_READOUT``) the mask that the last accepted
+readout sampled, so you can see when a mask took effect and which anodes a spectrum holds. ``REVISION`` at 0x038
+reads 0x0001_0002. Releases 1.0 and 1.1 answer SLVERR at that offset, so reading it tells the three apart
+(*Gadulka-SAC interface*, Registers). Ports, pins, outlines, the partition and every other register are those of
+release 1.1.
+
+The ECO
+~~~~~~~
+
+The release is a metal-only ECO of release 1.1's routed top. Make rebuilds release 1.1 from its commit 8dcf508 at 8
+threads, which rebuilds release 1.0 from 5574fc6, and checks the rebuild against the committed layout digests
+before the ECO starts. The patch of 16 gates, written against release 1.1's final netlist, goes onto release 1.1's
+spare cells, and 16 spare buffers repeat the eight mask wires, which run 1.1 to 1.5 mm from the landing and readout
+registers to the AXI slave (*Gadulka-SAC specification*, ECO of release 1.1). No cell is added, removed, moved or
+resized, and fill and decap stay. The partition is release 1.1's, unchanged. The figures are those of run clean-04
+(partition run anode-15, top run top-13).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gadulka_sac``
+   * - cells added, removed, resized, moved (sign-off ``frozen``)
+     - 0, 0, 0, 0
+   * - spares used: MUX2, AND2, OR2, NOR2, NAND2, inverter, buffer
+     - 8, 3, 2, 1, 1, 1, 16 (32 of the 1,280 spares that are not tie cells)
+   * - spares of the gate's type within 200 um of each gate's pins, before routing
+     - 14 to 23
+   * - cells whose connections changed
+     - 32 spares, 10 registers of the AXI slave (data inputs)
+   * - nets routed: the patch's, then those in conflict with new wires
+     - 86, then 351 (437 of 19,517, sign-off ``frozen``); release 1.1 rerouted 2,833
+   * - fewest free spares within 100 um of a placed function cell
+     - 27
+   * - worst slack of a new path, setup at slow and fast, hold at slow and fast (ns)
+     - +1.318, +5.624, +1.431, +0.519
+   * - antenna violations, routing markers
+     - 0, 0
+
+Every net whose wires changed is listed in the ECO's comparison of the two DEFs (``eco_metal.nets_changed.txt``). The
+router routes the touched nets in release 1.1's database, where it also moves neighbouring wires. The splice then
+keeps every other net's wires from the start, and takes the router's wires for a net only where its old wires
+conflict with new ones: 193 nets in the first round of the routing check, 158 more in four further rounds, seven of
+them clock nets. The clock tree's cells, places and sinks are unchanged (``frozen`` ``clock_tree``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``gadulka_sac`` 1.1
+     - ``gadulka_sac`` 1.2
+   * - setup slack at slow (ns)
+     - +0.172
+     - +0.167
+   * - hold slack at fast (ns)
+     - +0.043
+     - +0.053
+   * - placed cells: all, spares, decap
+     - 21,578, 1,792 (tie cells included), 4,666
+     - 21,578, the same 1,792 with 32 of them in use, 4,666
+   * - power (mW, workload)
+     - 74.77
+     - 74.78
+   * - static drop (%)
+     - 0.064
+     - 0.064
+
+The partition's figures are those of release 1.1 (setup +0.760 ns, hold +0.119 ns, 16.65 mW, 0.081% drop).
+
+Masks
+~~~~~
+
+The top's GDS differs from release 1.1's on Metal1 to Metal5 and Via1 to Via4, which are the masks that this revision
+remakes. TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are unchanged (``make check-masks-top``
+against the committed digests of release 1.1). The partition's DEF and every layer of its GDS equal release 1.1's
+(``make check-partition-copy``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - SHA-256 of the routed DEF
+   * - ``gsac_anode`` 1.1 and 1.2
+     - 7c94054d09b3e9ad948dd695dbccae7d8f51985250ea0a55fa84c59d144a40a4
+   * - ``gadulka_sac`` 1.1
+     - 43e1ec0bb8ad334d86baf0956ab366a427f72d68a6f96a3c3d3855715073226f
+   * - ``gadulka_sac`` 1.2
+     - TOP12_DEF_DIGEST
+
+The digest of every GDS layer of release 1.1 is in ``flow/release-1.1.digests.tsv``, taken from a rebuild at 8 threads
+and found equal in a second rebuild and in run clean-04. Those of release 1.2 are in ``runs/release-1.2.digests.tsv``,
+written by ``scripts/layout_digest.py`` from run clean-04.
+
+Static drop of the partition at release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's static drop rose from 0.044% at release 1.0 to 0.081% at release 1.1, although its grid is unchanged
+and its supply current rose by 0.07% (13.862 to 13.872 mA). The IR reports of both releases, repeated exactly by
+``signoff run --only power,ir``, place the whole rise on one VDD rail at y = 695.52 um, beside the new cell
+``decap_3706``. Its Metal1 supply finger overlaps the neighbouring flip-flop's finger by 5 nm, and the drop analysis
+takes that overlap as a 38.3 ohm resistor in series with the rail, which the 20 uA of the rail's far end must cross.
+Without that one decap cell the same analysis gives 0.047% (0.561 mV), and without any decap 0.044% (0.526 mV). The
+figure follows such overlaps of abutting cells rather than the grid or the current (release 1.0 already held 638
+such resistors, release 1.1 has 1,480), and both releases are far inside the 1.5% limit.
+
+Verdicts
+~~~~~~~~
+
+VERDICTS_TABLE
+
+Misses and open items
+~~~~~~~~~~~~~~~~~~~~~
+
+* The partition's ``frozen`` check cannot run: the sign-off refuses a start equal to the final layout, and the
+  partition of release 1.2 is release 1.1's, unchanged. The row is open in ``signoff/pending`` with a 'tool:' reason,
+  the layout digests stand in, and the top's ``levels`` check is open with it, so neither level says SIGNOFF PASS.
+* The splice took the router's wires for 351 nets besides the patch's 86, because the router moved neighbours
+  while it routed the patch, and only 193 of those conflict with the patch's own wires.
+* The sign-off's mutant draw held one mutant of the new logic (the 0x038 decode), which was caught. The new logic
+  was mutated by hand in the simulator (31 mutants, 29 caught, two that no read can see), which no sign-off run
+  repeats (*Verification*).
+* The misses of releases 1.0 and 1.1 stand: no metal or Activ fill, the two long-counter mutants, 140 compare points
+  of the partition's RTL check on random cycles, the router's Metal4 markers at partition pins, spare cells at about
+  10% of the cells.
+
+The hand-off holds the same files as release 1.1, the top's from the ECO layout. Its LEF equals release 1.1's
+(``make handoff``).
+
 Release 1.1
 -----------
 

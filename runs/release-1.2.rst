@@ -1,0 +1,360 @@
+Release 1.2 run
+===============
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record SIGNOFF_TOP_ARGS=--record`` ran from a fresh clone of commit 3848c7b,
+with ``build/`` an empty folder linked under /var/cache, start to end in CLEAN_TIME (run clean-04). It rebuilt release
+1.1 from its commit 8dcf508 at 8 threads, whose make rebuilt release 1.0 from 5574fc6 and repeated release 1.1's ECO,
+and found both levels equal to the committed digests (``flow/release-1.1.digests.tsv``) before the ECO. It then copied
+release 1.1's partition, made the top's metal-only ECO, built its GDS and views, signed off each level (partition run
+anode-15, top run top-13), ran the top's extra DRC rules and every own check, and collected the hand-off. Then
+``signoff run signoff/NAME.toml --release`` ran at both levels on the same build.
+
+A rehearsal from a fresh clone of 5de9904 (run clean-03) reached the top's sign-off in 52 minutes and failed there:
+the metal-only ECO no longer reads the new netlist, so nothing had synthesized it for ``equiv``, ``size`` and
+``gatesim``. Commit 181e13b makes that synthesis a prerequisite of the top's sign-off. ``make own-checks`` on that
+build then stopped at the integration figures, whose script took figures only from a run that says PASS; commit
+b469a63 lets it take them from a run that is open on pending rows alone, if its power, clocks, slack and parasitics
+checks pass. The rehearsal's layouts, at 6 threads, were byte-identical to the development build's at 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - rebuilt release 1.1 against the committed digests (DEF and every GDS layer of both levels)
+     - equal, at 8 threads from a caller at 6
+   * - ``signoff run signoff/gsac_anode.toml`` (anode-15)
+     - ANODE_VERDICT
+   * - ``signoff run signoff/gadulka_sac.toml`` (top-13)
+     - TOP_VERDICT
+   * - ``make drc-extra-top`` on the ECO GDS
+     - DRC_EXTRA
+   * - own checks
+     - OWN_CHECKS_RESULT
+   * - ``signoff run signoff/gsac_anode.toml --release``
+     - ANODE_RELEASE
+   * - ``signoff run signoff/gadulka_sac.toml --release``
+     - TOP_RELEASE
+
+The partition's ``frozen`` check stops with "frozen.start is the final layout itself": the partition of release
+1.2 is release 1.1's, so its final DEF equals the start byte for byte. Pointing the start at a second, independent
+rebuild of release 1.1 gave the same refusal (``--only frozen``), since that rebuild is identical as well. The row
+stands in ``signoff/pending`` with a 'tool:' reason, and ``make check-partition-copy`` compares the partition's DEF
+and every layer of its GDS with release 1.1's committed digests instead. The top's ``levels`` check needs a partition
+run that says PASS, so it is open with it.
+
+Patch and spares
+----------------
+
+The patch (``flow/gadulka_sac/eco_metal_patch.tcl``) names nets of release 1.1's final netlist, found by simulating
+that netlist under random patterns with the AXI address held to the register map. ``make check-eco-patch`` adds the
+patch to that netlist and compares every register of the AXI slave with the new synthesis: 1,109 data inputs, none
+differing. With two mask bits swapped the check names read data bit 13 (``make test-check-eco-patch``).
+
+Each gate goes onto the nearest free spare of its type at the mean of the pins it connects, leaving out a pin that lies
+far from the others (the mask flip-flops, 1.1 to 1.5 mm away). Without repeaters the mask flip-flops drove 0.32 to
+0.45 pF against Liberty's 0.3 pF limit, with up to 2.82 ns of slew against 2.51 ns, in the placement estimate. One
+spare buffer beside each mask flip-flop and one half way took the eight wires inside the limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare type
+     - Used
+     - Free before
+     - Of its type within 200 um of each gate, before routing
+   * - ``sg13g2_mux2_1``
+     - 8
+     - 128
+     - 14 to 21
+   * - ``sg13g2_and2_1``
+     - 3
+     - 128
+     - 19 to 20
+   * - ``sg13g2_or2_1``
+     - 2
+     - 128
+     - 18 to 21
+   * - ``sg13g2_nor2_1``, ``sg13g2_nand2_1``, ``sg13g2_inv_1``
+     - 1 each
+     - 128 each
+     - 21, 23, 19
+   * - ``sg13g2_buf_1`` (repeaters)
+     - 16
+     - 128
+     - nearest to evenly spaced points on each mask wire
+   * - ``sg13g2_xor2_1``, ``sg13g2_sdfrbp_1``, ``sg13g2_slgcp_1``
+     - 0
+     - 128 each
+     -
+
+After the ECO every placed function cell still has at least 27 free spares within 100 um (30 at release 1.1).
+
+The cells whose connections changed are the 32 spares (each input off its tie net, its output on a new net) and the
+data inputs of 10 registers of the AXI slave: ``s_axil_rdata[13]`` to ``[20]``, ``s_axil_rdata[1]`` and
+``response_error``. The ECO's patch report (``build/gadulka_sac/eco_metal.patch.rpt``) lists each with its spare and
+the net it left.
+
+Routing
+-------
+
+The ECO routes the 86 nets whose pins changed in release 1.1's database, where the router also moves neighbouring
+wires. A splice then writes the patched DEF with the router's wires for those nets alone, and the routing check of the
+whole layout finds the other nets whose old wires now conflict. Those take the router's wires too, round by round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations in the routing check
+     - Nets that join
+   * - 1
+     - 436
+     - 193
+   * - 2
+     - 237
+     - 107
+   * - 3
+     - 66
+     - 42
+   * - 4
+     - 14
+     - 7
+   * - 5
+     - 2
+     - 2
+   * - 6
+     - 0
+     -
+
+437 nets took new wires (405 changed and 32 new, ``build/gadulka_sac/eco_metal.nets_changed.txt``), seven of them
+clock nets. The comparison of the final DEF with release 1.1's finds every cell, pin and special net unchanged and no
+other net changed. The router found no antenna violation, so no layer jump was needed. Holding every other net as fixed
+special wiring in a scratch database was tried first: the router then routed 91 nets, but the held copies missed some
+shapes of nets with non-default rules, and the check of the spliced layout found 20 markers against them, so that
+method was dropped.
+
+Timing of the new paths
+-----------------------
+
+Worst slack through each new net, from the ECO's extraction (``build/gadulka_sac/eco_metal.report.rpt``), in ns. A
+name with ``_A1_`` is a stage of a repeated mask wire. The worst, +1.318 ns of setup into read data bit 1, is release
+1.1's path through two hold delay cells with the new OR2 on its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New net
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+   * - ``eco12_read_data_1``
+     - +1.318
+     - +5.624
+     - +1.431
+     - +0.519
+   * - ``eco12_read_data_16``
+     - +1.909
+     - +5.817
+     - +1.764
+     - +0.658
+   * - ``eco12_response_error``
+     - +3.135
+     - +6.309
+     - +1.566
+     - +0.602
+   * - ``eco12_revision_high``
+     - +13.358
+     - +15.610
+     - +1.566
+     - +0.602
+   * - ``eco12_revision_low``
+     - +14.199
+     - +15.948
+     - +1.567
+     - +0.602
+   * - ``eco12_revision_miss``
+     - +13.358
+     - +15.610
+     - +1.566
+     - +0.602
+   * - ``eco12_revision_read``
+     - +13.358
+     - +15.610
+     - +1.754
+     - +0.680
+   * - ``eco12_status_13``
+     - +2.411
+     - +6.016
+     - +1.508
+     - +0.551
+   * - ``eco12_status_13_A1_1``
+     - +4.680
+     - +6.985
+     - +1.890
+     - +0.654
+   * - ``eco12_status_13_A1_2``
+     - +4.680
+     - +6.985
+     - +1.890
+     - +0.654
+   * - ``eco12_status_14``
+     - +2.383
+     - +6.008
+     - +1.652
+     - +0.610
+   * - ``eco12_status_14_A1_1``
+     - +4.853
+     - +7.051
+     - +1.775
+     - +0.610
+   * - ``eco12_status_14_A1_2``
+     - +4.853
+     - +7.051
+     - +1.775
+     - +0.610
+   * - ``eco12_status_15``
+     - +2.064
+     - +5.923
+     - +1.693
+     - +0.619
+   * - ``eco12_status_15_A1_1``
+     - +4.603
+     - +6.944
+     - +1.977
+     - +0.691
+   * - ``eco12_status_15_A1_2``
+     - +4.603
+     - +6.944
+     - +1.977
+     - +0.691
+   * - ``eco12_status_16``
+     - +1.909
+     - +5.817
+     - +1.866
+     - +0.658
+   * - ``eco12_status_16_A1_1``
+     - +4.778
+     - +7.021
+     - +1.897
+     - +0.658
+   * - ``eco12_status_16_A1_2``
+     - +4.778
+     - +7.021
+     - +1.897
+     - +0.658
+   * - ``eco12_status_17``
+     - +2.354
+     - +5.993
+     - +1.526
+     - +0.556
+   * - ``eco12_status_17_A1_1``
+     - +4.155
+     - +6.741
+     - +2.386
+     - +0.878
+   * - ``eco12_status_17_A1_2``
+     - +4.155
+     - +6.741
+     - +2.386
+     - +0.878
+   * - ``eco12_status_18``
+     - +2.229
+     - +5.950
+     - +1.665
+     - +0.604
+   * - ``eco12_status_18_A1_1``
+     - +4.042
+     - +6.705
+     - +2.482
+     - +0.908
+   * - ``eco12_status_18_A1_2``
+     - +4.042
+     - +6.705
+     - +2.482
+     - +0.908
+   * - ``eco12_status_19``
+     - +2.166
+     - +5.911
+     - +1.612
+     - +0.597
+   * - ``eco12_status_19_A1_1``
+     - +4.305
+     - +6.789
+     - +2.280
+     - +0.841
+   * - ``eco12_status_19_A1_2``
+     - +4.305
+     - +6.789
+     - +2.280
+     - +0.841
+   * - ``eco12_status_20``
+     - +2.238
+     - +5.941
+     - +1.672
+     - +0.614
+   * - ``eco12_status_20_A1_1``
+     - +4.295
+     - +6.782
+     - +2.309
+     - +0.852
+   * - ``eco12_status_20_A1_2``
+     - +4.295
+     - +6.782
+     - +2.309
+     - +0.852
+   * - ``eco12_status_read``
+     - +2.080
+     - +5.887
+     - +3.241
+     - +1.262
+
+Masks
+-----
+
+``make check-masks-top`` compares the top's GDS layer by layer with release 1.1's committed digests (91 million shapes
+after flattening, 94 s): every base layer is unchanged, and the layers that change are Metal1, Via1, Metal2, Via2,
+Metal3, Via3, Metal4, Via4 and Metal5. TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged. ``make
+test-layout-digest`` shows the check refusing a copy with one Activ shape moved by 0.48 um, and the start check
+refusing a DEF with one byte changed.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``gadulka_sac`` 1.1 (top-12)
+     - ``gadulka_sac`` 1.2 (top-13)
+   * - setup slack at slow (ns)
+     - +0.172
+     - TOP_SETUP
+   * - hold slack at fast (ns)
+     - +0.043
+     - TOP_HOLD
+   * - placed cells, spares among them (tie cells included), spares in use
+     - 21,578, 1,792, 0
+     - 21,578, 1,792, 32
+   * - power (mW, workload)
+     - 74.77
+     - TOP_POWER
+   * - static drop (%)
+     - 0.064
+     - TOP_IR
+
+The partition is unchanged and its figures repeat release 1.1's (anode-15 against anode-14).
+
+Pictures
+--------
+
+.. image:: ../doc/gadulka_sac_routed.png
+   :width: 600
+
+.. image:: ../doc/gadulka_sac_patch.png
+   :width: 800
+
+The second picture shows the AXI slave's corner of the top (x 1,780 to 2,157 um, y 1,180 to 1,420 um) with the spares
+that the patch uses boxed and its new nets drawn (``make picture-patch-top``). The repeaters near the mask flip-flops
+lie to the west, outside it.

@@ -47,11 +47,11 @@ ANODE_COPIED := final.odb final.def final.v final.gds views/gsac_anode.lef \
 $(ANODE)/final.inputs: release-1.1 FORCE
 	@python3 scripts/stage_inputs.py $@ $(addprefix $(RELEASE_BUILD)/gsac_anode/,$(ANODE_COPIED))
 
+# The database is copied first, so that the GDS, netlist and views are not older than it
 $(ANODE)/final.odb: $(ANODE)/final.inputs
 	mkdir -p $(ANODE)/views
 	for file in $(ANODE_COPIED); do cp $(RELEASE_BUILD)/gsac_anode/$$file $(ANODE)/$$file.part; \
 	    mv $(ANODE)/$$file.part $(ANODE)/$$file; done
-	touch $@
 
 # Clock tree and routing of the partition's own flow, and the released layout, GDS and views
 cts-anode: $(ANODE)/repair.odb

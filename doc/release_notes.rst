@@ -92,7 +92,7 @@ against the committed digests of release 1.1). The partition's DEF and every lay
    * - ``gadulka_sac`` 1.1
      - 43e1ec0bb8ad334d86baf0956ab366a427f72d68a6f96a3c3d3855715073226f
    * - ``gadulka_sac`` 1.2
-     - TOP12_DEF_DIGEST
+     - 78d0168b158b9a8abdd1ce6cc39563f9fd5baa3a73c1a1e3ab4a3de102322333
 
 The digest of every GDS layer of release 1.1 is in ``flow/release-1.1.digests.tsv``, taken from a rebuild at 8 threads
 and found equal in a second rebuild and in run clean-04. Those of release 1.2 are in ``runs/release-1.2.digests.tsv``,
@@ -113,7 +113,25 @@ such resistors, release 1.1 has 1,480), and both releases are far inside the 1.5
 Verdicts
 ~~~~~~~~
 
-VERDICTS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``gsac_anode``
+     - ``gadulka_sac``
+   * - whole sign-off in ``make signoff`` (clean-04)
+     - SIGNOFF OPEN, 30 checks passed, ``frozen`` open (refused on an unchanged layout)
+     - SIGNOFF OPEN, 31 checks passed, ``frozen`` 5 of 5 and ``equiv`` among them, ``levels`` open
+   * - ``signoff run --release``
+     - SIGNOFF FAIL, 31 checks passed, ``frozen`` failed
+     - SIGNOFF FAIL, 32 checks passed, ``levels`` failed
+   * - the top's extra DRC rules on the ECO GDS
+     -
+     - pass, no marker (704 s)
+   * - own checks, in ``make signoff``
+     - every one passed but the hand-off, which stopped on the partition copies' dates and passed after commit
+       0a64d58 on the same build
+     -
 
 Misses and open items
 ~~~~~~~~~~~~~~~~~~~~~

@@ -2,7 +2,7 @@ Release 1.2 run
 ===============
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record SIGNOFF_TOP_ARGS=--record`` ran from a fresh clone of commit 3848c7b,
-with ``build/`` an empty folder linked under /var/cache, start to end in CLEAN_TIME (run clean-04). It rebuilt release
+with ``build/`` an empty folder linked under /var/cache, start to end in 94 min 37 s (run clean-04). It rebuilt release
 1.1 from its commit 8dcf508 at 8 threads, whose make rebuilt release 1.0 from 5574fc6 and repeated release 1.1's ECO,
 and found both levels equal to the committed digests (``flow/release-1.1.digests.tsv``) before the ECO. It then copied
 release 1.1's partition, made the top's metal-only ECO, built its GDS and views, signed off each level (partition run
@@ -24,21 +24,30 @@ checks pass. The rehearsal's layouts, at 6 threads, were byte-identical to the d
    * - rebuilt release 1.1 against the committed digests (DEF and every GDS layer of both levels)
      - equal, at 8 threads from a caller at 6
    * - ``signoff run signoff/gsac_anode.toml`` (anode-15)
-     - ANODE_VERDICT
+     - SIGNOFF OPEN, 30 checks passed; ``frozen`` open (refused, see below); ``record`` N/A, written
    * - ``signoff run signoff/gadulka_sac.toml`` (top-13)
-     - TOP_VERDICT
+     - SIGNOFF OPEN, 31 checks passed, ``frozen`` 5 of 5 (0 cells added, removed, resized or moved, 437 nets rerouted), ``equiv`` and ``rtl`` against the new RTL; ``levels`` open; ``record`` N/A, written
    * - ``make drc-extra-top`` on the ECO GDS
-     - DRC_EXTRA
+     - pass, the kit's extra rules with no marker, 704 s
    * - own checks
-     - OWN_CHECKS_RESULT
+     - every one passed: scan shift of the final netlists (2 and 12 chains), the patch against the new synthesis (1,109 register inputs) and its swapped-bit case, the ECO's DEF comparison and its two bad layouts, the masks (base layers unchanged, Metal1 to Metal5 and Via1 to Via4 changed), the partition's copy against release 1.1's digests, the digest checks' bad inputs, release 1.1's ECO report faults and tables, four-state reset at both levels, flat timing in both modes (setup +0.277 ns, hold +0.053 ns), level figures, TopMetal2 spacing, no withdrawn macro in 33 netlists, the model comparison, the hand-off SDCs (66 figures within 10 ps) and their bad inputs, the integration figures' bad inputs and the abstract comparison's; the hand-off itself stopped on the partition copies' dates (below)
    * - ``signoff run signoff/gsac_anode.toml --release``
-     - ANODE_RELEASE
+     - SIGNOFF FAIL, 31 checks passed with ``record``; ``frozen`` failed, because the release bars leave nothing open; 10 min 34 s
    * - ``signoff run signoff/gadulka_sac.toml --release``
-     - TOP_RELEASE
+     - SIGNOFF FAIL, 32 checks passed with ``record``; ``levels`` failed, because the partition's run is open; 12 min 35 s
+
+The hand-off, the last own check, stopped: the copy rule touched the partition's database after copying its GDS,
+netlist and views, and the hand-off refuses views older than the database. Commit 0a64d58 copies the database first
+and no longer touches it. On the same build, ``make gds-anode`` copied the partition again (the same bytes) and
+``make handoff`` then passed, with the top's abstract equal to release 1.1's and 23 files in the hand-off. The
+sign-off runs read only the copies' contents, so they stand.
 
 The partition's ``frozen`` check stops with "frozen.start is the final layout itself": the partition of release
-1.2 is release 1.1's, so its final DEF equals the start byte for byte. Pointing the start at a second, independent
-rebuild of release 1.1 gave the same refusal (``--only frozen``), since that rebuild is identical as well. The row
+1.2 is release 1.1's, so its final DEF equals the start byte for byte. Three starts were tried, each with ``--only frozen``. A second, independent
+rebuild of release 1.1 gave the same refusal, since it is identical as well. Release 1.0's partition, release 1.1's
+own start, with the same keep list and layers, runs and fails on release 1.1's own ECO (1,568 cells added, 21,638
+changes of fill and decap on the base layers, 26 to 656 changed nets on each metal and via layer), so it cannot show
+that release 1.2 leaves the partition alone. The row
 stands in ``signoff/pending`` with a 'tool:' reason, and ``make check-partition-copy`` compares the partition's DEF
 and every layer of its GDS with release 1.1's committed digests instead. The top's ``levels`` check needs a partition
 run that says PASS, so it is open with it.
@@ -130,9 +139,9 @@ whole layout finds the other nets whose old wires now conflict. Those take the r
 437 nets took new wires (405 changed and 32 new, ``build/gadulka_sac/eco_metal.nets_changed.txt``), seven of them
 clock nets. The comparison of the final DEF with release 1.1's finds every cell, pin and special net unchanged and no
 other net changed. The router found no antenna violation, so no layer jump was needed. Holding every other net as fixed
-special wiring in a scratch database was tried first: the router then routed 91 nets, but the held copies missed some
-shapes of nets with non-default rules, and the check of the spliced layout found 20 markers against them, so that
-method was dropped.
+special wiring in a scratch database was tried first. The router then routed 91 nets, but the held copies, made by
+walking each net's wire paths, lost some shapes (a clock net's among them), and the check of the spliced layout found
+20 markers between new wires and held nets, one of them a short, so that method was dropped.
 
 Timing of the new paths
 -----------------------
@@ -330,19 +339,19 @@ Before and after
      - ``gadulka_sac`` 1.2 (top-13)
    * - setup slack at slow (ns)
      - +0.172
-     - TOP_SETUP
+     - +0.167
    * - hold slack at fast (ns)
      - +0.043
-     - TOP_HOLD
+     - +0.053
    * - placed cells, spares among them (tie cells included), spares in use
      - 21,578, 1,792, 0
      - 21,578, 1,792, 32
    * - power (mW, workload)
      - 74.77
-     - TOP_POWER
+     - 74.78
    * - static drop (%)
      - 0.064
-     - TOP_IR
+     - 0.064
 
 The partition is unchanged and its figures repeat release 1.1's (anode-15 against anode-14).
 

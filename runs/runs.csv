@@ -25,3 +25,5 @@ anode-13,signoff,0.765,0.000,0.119,0,0,308141,15292
 top-11,signoff,0.360,0.000,0.084,0,0,356697,19215
 anode-14,signoff,0.760,0.000,0.119,0,0,331308,16860
 top-12,signoff,0.172,0.000,0.043,0,0,388822,21578
+anode-15,signoff,0.760,0.000,0.119,0,0,331308,16860
+top-13,signoff,0.167,0.000,0.053,0,0,388822,21578

@@ -8,14 +8,14 @@ gadulka_sac,core_area_um2,807771
 gadulka_sac,die_area_um2,5.70774e+06
 gadulka_sac,excepted_endpoints,6476
 gadulka_sac,exceptions,18
-gadulka_sac,hold_slack_ns,0.042534
+gadulka_sac,hold_slack_ns,0.052729
 gadulka_sac,max_delays_ns,38.0425
 gadulka_sac,period_ns,8.695
-gadulka_sac,power_mw,74.7749
-gadulka_sac,setup_slack_ns,0.17188
-gadulka_sac,synth_cells,13153
+gadulka_sac,power_mw,74.7786
+gadulka_sac,setup_slack_ns,0.166938
+gadulka_sac,synth_cells,13182
 gadulka_sac,timed_endpoints,20903
-gadulka_sac,wire_length_um,2.05461e+06
+gadulka_sac,wire_length_um,2.0717e+06
 gsac_anode,bench_events_per_cycle,4
 gsac_anode,bench_lock_update_cycles,141
 gsac_anode,bench_rmw_latency_cycles,4

@@ -1,5 +1,5 @@
 .. Excerpt of build/handoff_sdc/comparison.rst, copied by scripts/doc_excerpt.py.
-   make check-handoff-sdc on the sign-off runs anode-14 and top-12, commit 8dcf508.
+   make check-handoff-sdc on the sign-off runs anode-15 and top-13, commit 0a64d58.
    Do not edit.
 
 
@@ -41,39 +41,39 @@ gsac_anode   shift  fast_1p32V_m40C  hold          0.11924   0.11924        +0.0
 gsac_anode   shift  fast_1p32V_m40C  output_setup  33.91200  33.91219       +0.19
 gsac_anode   shift  fast_1p32V_m40C  output_hold   0.19935   0.19940        +0.05
 gsac_anode   shift  fast_1p32V_m40C  recovery      3.17700   3.17699        -0.01
-gadulka_sac  func   slow_1p08V_125C  setup         0.17188   0.17107        -0.81
-gadulka_sac  func   slow_1p08V_125C  hold          0.19368   0.19368        +0.00
-gadulka_sac  func   slow_1p08V_125C  output_setup  2.75160   2.75245        +0.85
-gadulka_sac  func   slow_1p08V_125C  output_hold   0.43181   0.43186        +0.05
-gadulka_sac  func   slow_1p08V_125C  recovery      1.63460   1.63456        -0.04
-gadulka_sac  func   slow_1p08V_125C  removal       0.96427   0.96427        +0.00
-gadulka_sac  func   typ_1p20V_25C    setup         1.18170   1.18106        -0.64
-gadulka_sac  func   typ_1p20V_25C    hold          0.11573   0.11573        +0.00
-gadulka_sac  func   typ_1p20V_25C    output_setup  4.26380   4.26442        +0.62
-gadulka_sac  func   typ_1p20V_25C    output_hold   0.23336   0.23270        -0.66
-gadulka_sac  func   typ_1p20V_25C    recovery      4.36870   4.36873        +0.03
-gadulka_sac  func   typ_1p20V_25C    removal       0.55152   0.55152        +0.00
-gadulka_sac  func   fast_1p32V_m40C  setup         1.72510   1.72515        +0.05
-gadulka_sac  func   fast_1p32V_m40C  hold          0.04254   0.04254        +0.00
-gadulka_sac  func   fast_1p32V_m40C  output_setup  5.14120   5.14112        -0.08
-gadulka_sac  func   fast_1p32V_m40C  output_hold   0.13033   0.13078        +0.45
+gadulka_sac  func   slow_1p08V_125C  setup         0.16694   0.16587        -1.07
+gadulka_sac  func   slow_1p08V_125C  hold          0.18207   0.18207        +0.00
+gadulka_sac  func   slow_1p08V_125C  output_setup  2.75430   2.75540        +1.10
+gadulka_sac  func   slow_1p08V_125C  output_hold   0.43222   0.43285        +0.63
+gadulka_sac  func   slow_1p08V_125C  recovery      1.52170   1.52172        +0.02
+gadulka_sac  func   slow_1p08V_125C  removal       0.96443   0.96443        +0.00
+gadulka_sac  func   typ_1p20V_25C    setup         1.17980   1.17897        -0.83
+gadulka_sac  func   typ_1p20V_25C    hold          0.10959   0.10959        +0.00
+gadulka_sac  func   typ_1p20V_25C    output_setup  4.26530   4.26607        +0.77
+gadulka_sac  func   typ_1p20V_25C    output_hold   0.23366   0.23324        -0.42
+gadulka_sac  func   typ_1p20V_25C    recovery      4.30860   4.30864        +0.04
+gadulka_sac  func   typ_1p20V_25C    removal       0.55165   0.55165        +0.00
+gadulka_sac  func   fast_1p32V_m40C  setup         1.72440   1.72437        -0.03
+gadulka_sac  func   fast_1p32V_m40C  hold          0.05273   0.05273        +0.00
+gadulka_sac  func   fast_1p32V_m40C  output_setup  5.14200   5.14201        +0.01
+gadulka_sac  func   fast_1p32V_m40C  output_hold   0.13051   0.13105        +0.54
 gadulka_sac  func   fast_1p32V_m40C  recovery      4.82800   4.82803        +0.03
-gadulka_sac  func   fast_1p32V_m40C  removal       0.31934   0.31934        +0.00
-gadulka_sac  shift  slow_1p08V_125C  setup         7.15190   7.15192        +0.02
-gadulka_sac  shift  slow_1p08V_125C  hold          0.19382   0.19382        +0.00
-gadulka_sac  shift  slow_1p08V_125C  output_setup  31.11100  31.11128       +0.28
-gadulka_sac  shift  slow_1p08V_125C  output_hold   0.43186   0.43191        +0.05
-gadulka_sac  shift  slow_1p08V_125C  recovery      12.85400  12.85351       -0.49
-gadulka_sac  shift  typ_1p20V_25C    setup         7.76300   7.76303        +0.03
-gadulka_sac  shift  typ_1p20V_25C    hold          0.11571   0.11571        +0.00
-gadulka_sac  shift  typ_1p20V_25C    output_setup  31.44000  31.44083       +0.83
-gadulka_sac  shift  typ_1p20V_25C    output_hold   0.23331   0.23264        -0.67
-gadulka_sac  shift  typ_1p20V_25C    recovery      15.77000  15.76981       -0.19
-gadulka_sac  shift  fast_1p32V_m40C  setup         8.09880   8.09885        +0.05
-gadulka_sac  shift  fast_1p32V_m40C  hold          0.04253   0.04253        -0.00
-gadulka_sac  shift  fast_1p32V_m40C  output_setup  31.62400  31.62305       -0.95
-gadulka_sac  shift  fast_1p32V_m40C  output_hold   0.13034   0.13078        +0.44
-gadulka_sac  shift  fast_1p32V_m40C  recovery      17.43900  17.43926       +0.26
+gadulka_sac  func   fast_1p32V_m40C  removal       0.31924   0.31924        +0.00
+gadulka_sac  shift  slow_1p08V_125C  setup         7.15190   7.15191        +0.01
+gadulka_sac  shift  slow_1p08V_125C  hold          0.18221   0.18221        +0.00
+gadulka_sac  shift  slow_1p08V_125C  output_setup  31.10900  31.10804       -0.96
+gadulka_sac  shift  slow_1p08V_125C  output_hold   0.43227   0.43290        +0.63
+gadulka_sac  shift  slow_1p08V_125C  recovery      12.83300  12.83317       +0.17
+gadulka_sac  shift  typ_1p20V_25C    setup         7.76300   7.76302        +0.02
+gadulka_sac  shift  typ_1p20V_25C    hold          0.10957   0.10957        +0.00
+gadulka_sac  shift  typ_1p20V_25C    output_setup  31.43900  31.43903       +0.03
+gadulka_sac  shift  typ_1p20V_25C    output_hold   0.23361   0.23318        -0.43
+gadulka_sac  shift  typ_1p20V_25C    recovery      15.75800  15.75770       -0.30
+gadulka_sac  shift  fast_1p32V_m40C  setup         8.09880   8.09884        +0.04
+gadulka_sac  shift  fast_1p32V_m40C  hold          0.05276   0.05276        +0.00
+gadulka_sac  shift  fast_1p32V_m40C  output_setup  31.62300  31.62215       -0.85
+gadulka_sac  shift  fast_1p32V_m40C  output_hold   0.13051   0.13106        +0.55
+gadulka_sac  shift  fast_1p32V_m40C  recovery      17.43200  17.43183       -0.17
 ===========  =====  ===============  ============  ========  =============  ==========
 
 Constraints as each session holds them, reference pins aside.
@@ -106,24 +106,24 @@ gsac_anode   func   fast_1p32V_m40C  clk_core  u_bank_odd.g_macro[1].captured[25
 gsac_anode   shift  slow_1p08V_125C  clk_core  u_ingress.pin_time[12]$_DFF_PP0_/CLK                              same      u_bank_even.g_macro[1].captured[26]$_DFF_PP0_/CLK                 -0.298
 gsac_anode   shift  typ_1p20V_25C    clk_core  u_bank_odd.b3_data[10]$_DFF_PP0_/CLK                              same      u_bank_even.g_macro[1].captured[26]$_DFF_PP0_/CLK                 -0.037
 gsac_anode   shift  fast_1p32V_m40C  clk_core  u_bank_odd.g_macro[1].captured[25]$_DFF_PP0_/CLK                  same      u_bank_even.g_macro[1].captured[26]$_DFF_PP0_/CLK                 -0.058
-gadulka_sac  func   slow_1p08V_125C  clk_axi   u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[23]$_DFF_PP0_/CLK  -0.049
-gadulka_sac  func   slow_1p08V_125C  clk_core  u_readout.s0_even[1][19]$_DFF_PP0_/CLK                            same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.773
-gadulka_sac  func   slow_1p08V_125C  clk_host  u_stream_fifo.capture_data[4]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      -1.936
-gadulka_sac  func   typ_1p20V_25C    clk_axi   u_axil_regs.u_lock_pushes.g_lane[0].lane_value[0]$_DFF_PP1_/CLK   same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[23]$_DFF_PP0_/CLK  +0.697
-gadulka_sac  func   typ_1p20V_25C    clk_core  u_axil_regs.g_anode[3].u_event_count.count[16]$_DFF_PP0_/CLK      same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.566
-gadulka_sac  func   typ_1p20V_25C    clk_host  u_stream_fifo.capture_data[37]$_DFF_PP0_/CLK                      same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +2.549
-gadulka_sac  func   fast_1p32V_m40C  clk_axi   u_axil_regs.u_stage_a.g_lane[0].lane_value[2]$_DFF_PP0_/CLK       same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[23]$_DFF_PP0_/CLK  -0.472
-gadulka_sac  func   fast_1p32V_m40C  clk_core  u_lock_update.u_sqrt.remainder[4]$_DFF_PP0_/CLK                   same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              -0.071
-gadulka_sac  func   fast_1p32V_m40C  clk_host  u_stream_fifo.packet_count[6]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +9.993
-gadulka_sac  shift  slow_1p08V_125C  clk_axi   u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[23]$_DFF_PP0_/CLK  -0.049
-gadulka_sac  shift  slow_1p08V_125C  clk_core  u_readout.s0_even[1][19]$_DFF_PP0_/CLK                            same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.773
-gadulka_sac  shift  slow_1p08V_125C  clk_host  u_stream_fifo.capture_data[4]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      -1.936
-gadulka_sac  shift  typ_1p20V_25C    clk_axi   u_axil_regs.u_lock_pushes.g_lane[0].lane_value[0]$_DFF_PP1_/CLK   same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[23]$_DFF_PP0_/CLK  +0.697
-gadulka_sac  shift  typ_1p20V_25C    clk_core  u_axil_regs.g_anode[3].u_event_count.count[16]$_DFF_PP0_/CLK      same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.566
-gadulka_sac  shift  typ_1p20V_25C    clk_host  u_stream_fifo.capture_data[37]$_DFF_PP0_/CLK                      same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +2.549
-gadulka_sac  shift  fast_1p32V_m40C  clk_axi   u_axil_regs.u_stage_a.g_lane[0].lane_value[2]$_DFF_PP0_/CLK       same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[23]$_DFF_PP0_/CLK  -0.472
-gadulka_sac  shift  fast_1p32V_m40C  clk_core  u_lock_update.u_sqrt.remainder[4]$_DFF_PP0_/CLK                   same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              -0.071
-gadulka_sac  shift  fast_1p32V_m40C  clk_host  u_stream_fifo.packet_count[6]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +9.993
+gadulka_sac  func   slow_1p08V_125C  clk_axi   u_axil_regs.u_stage_c.g_lane[3].lane_value[29]$_DFF_PP0_/CLK      same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  -0.661
+gadulka_sac  func   slow_1p08V_125C  clk_core  u_readout.s1_even_high[19]$_DFF_PP0_/CLK                          same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +1.014
+gadulka_sac  func   slow_1p08V_125C  clk_host  u_stream_fifo.capture_data[4]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      -1.935
+gadulka_sac  func   typ_1p20V_25C    clk_axi   u_axil_regs.u_spacing_min.g_lane[3].lane_value[26]$_DFF_PP0_/CLK  same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  +0.449
+gadulka_sac  func   typ_1p20V_25C    clk_core  u_lock_tracker.mono_mass[14]$_DFF_PP0_/CLK                        same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.760
+gadulka_sac  func   typ_1p20V_25C    clk_host  u_stream_fifo.capture_data[40]$_DFF_PP0_/CLK                      same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +1.938
+gadulka_sac  func   fast_1p32V_m40C  clk_axi   u_axil_regs.u_lock_ref.g_lane[3].lane_value[24]$_DFF_PP0_/CLK     same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  -0.574
+gadulka_sac  func   fast_1p32V_m40C  clk_core  u_landing.landed_time[25]$_DFF_PP0_/CLK                           same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.022
+gadulka_sac  func   fast_1p32V_m40C  clk_host  u_stream_fifo.packet_count[6]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +9.998
+gadulka_sac  shift  slow_1p08V_125C  clk_axi   u_axil_regs.u_stage_c.g_lane[3].lane_value[29]$_DFF_PP0_/CLK      same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  -0.661
+gadulka_sac  shift  slow_1p08V_125C  clk_core  u_readout.s1_even_high[19]$_DFF_PP0_/CLK                          same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +1.014
+gadulka_sac  shift  slow_1p08V_125C  clk_host  u_stream_fifo.capture_data[4]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      -1.935
+gadulka_sac  shift  typ_1p20V_25C    clk_axi   u_axil_regs.u_spacing_min.g_lane[3].lane_value[26]$_DFF_PP0_/CLK  same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  +0.449
+gadulka_sac  shift  typ_1p20V_25C    clk_core  u_lock_tracker.mono_mass[14]$_DFF_PP0_/CLK                        same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.760
+gadulka_sac  shift  typ_1p20V_25C    clk_host  u_stream_fifo.capture_data[40]$_DFF_PP0_/CLK                      same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +1.938
+gadulka_sac  shift  fast_1p32V_m40C  clk_axi   u_axil_regs.u_lock_ref.g_lane[3].lane_value[24]$_DFF_PP0_/CLK     same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  -0.574
+gadulka_sac  shift  fast_1p32V_m40C  clk_core  u_landing.landed_time[25]$_DFF_PP0_/CLK                           same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.022
+gadulka_sac  shift  fast_1p32V_m40C  clk_host  u_stream_fifo.packet_count[6]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +9.998
 ===========  =====  ===============  ========  ================================================================  ========  ================================================================  ======
 
 Verdict: pass

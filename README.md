@@ -15,19 +15,22 @@ Release 1.2. It lets software read back the per-anode disable (`STATUS.DIS_APPLI
 the releases apart (`REVISION` at 0x038), as a metal-only ECO of release 1.1's routed top on its spare cells
 ([release notes](doc/release_notes.rst)). The RTL freeze was lifted for this change in the top's RTL alone and holds
 again from commit 2e08931. One `make signoff THREADS=6` from a fresh clone of commit 3848c7b with an empty build
-folder linked under /var/cache, start to end in CLEAN_TIME (run record [release-1.2](runs/release-1.2.rst), run
+folder linked under /var/cache, start to end in 94 min 37 s (run record [release-1.2](runs/release-1.2.rst), run
 clean-04; partition run anode-15, top run top-13), rebuilt release 1.1 from its commit 8dcf508 at 8 threads (which
 rebuilt release 1.0 from 5574fc6), found it equal to the committed layout digests, made the ECO and signed off both
 levels. No cell was added, removed, moved or resized; the base layers are unchanged and the masks that change are
 Metal1 to Metal5 and Via1 to Via4.
 
-The installed sign-off command says SIGNOFF OPEN at both levels, not PASS. The partition of release 1.2 is release
-1.1's, unchanged, and the sign-off refuses its `[frozen]` comparison because the start equals the final layout
-("frozen.start is the final layout itself"); that row stands in `signoff/pending` with a 'tool:' reason, and the
-layout digests stand in for it (`make check-partition-copy`). Every other check of the partition passes (30). The
-top passes 32 checks, `frozen` 5 of 5 (base layers, pins, pin order, outline, clock tree) and `equiv` against the new
-netlist among them; its `levels` check is open because the partition's run is. RELEASE_VERDICTS The kit's extra DRC
-rules pass on the top's ECO GDS and every own check passes.
+The installed sign-off command says SIGNOFF OPEN at both levels, not PASS, and `signoff run --release` says SIGNOFF
+FAIL at both, since the release bars leave nothing open. The partition of release 1.2 is release 1.1's, unchanged,
+and the sign-off refuses its `[frozen]` comparison because the start equals the final layout ("frozen.start is the
+final layout itself"); that row stands in `signoff/pending` with a 'tool:' reason, and the layout digests stand in
+for it (`make check-partition-copy`). Every other check of the partition passes (30 in the run, 31 with `record` at
+the release). The top passes 31 checks in the run (32 with `record`), `frozen` 5 of 5 (base layers, pins, pin order,
+outline, clock tree) and `equiv` against the new netlist among them; its `levels` check is open, and fails at the
+release, because the partition's run is open. The kit's extra DRC rules pass on the top's ECO GDS and every own
+check passes; the last, the hand-off, first stopped on the dates of the partition's copies and passed after commit
+0a64d58 on the same build.
 
 What is open, as the runs report it:
 
@@ -88,7 +91,7 @@ check, the scan shift and four-state reset simulations, and the self-tests of th
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks above, about 14 minutes through `.ci/run` on 8 threads in a fresh clone, beside a layout run |
-| `make signoff` | release 1.1 rebuilt from its own commit (and release 1.0 from its), checked against its digests, the metal-only ECO of the top to GDS and views, the sign-off command on each level, the top's extra DRC rules, the project's own checks and the hand-off, CLEAN_TIME on 6 threads (the rebuild at 8) |
+| `make signoff` | release 1.1 rebuilt from its own commit (and release 1.0 from its), checked against its digests, the metal-only ECO of the top to GDS and views, the sign-off command on each level, the top's extra DRC rules, the project's own checks and the hand-off, 94 min 37 s on 6 threads (the rebuild at 8) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels and the kit script in `build/handoff/`, with its manifest |
 | `make help` | every stage target |
 

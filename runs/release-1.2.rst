@@ -6,7 +6,7 @@ with ``build/`` an empty folder linked under /var/cache, start to end in 94 min 
 1.1 from its commit 8dcf508 at 8 threads, whose make rebuilt release 1.0 from 5574fc6 and repeated release 1.1's ECO,
 and found both levels equal to the committed digests (``flow/release-1.1.digests.tsv``) before the ECO. It then copied
 release 1.1's partition, made the top's metal-only ECO, built its GDS and views, signed off each level (partition run
-anode-15, top run top-13), ran the top's extra DRC rules and every own check, and collected the hand-off. Then
+anode-15, top run top-13), ran the top's extra DRC rules and every own check, the last of which, the hand-off, stopped (below). Then
 ``signoff run signoff/NAME.toml --release`` ran at both levels on the same build.
 
 A rehearsal from a fresh clone of 5de9904 (run clean-03) reached the top's sign-off in 52 minutes and failed there:

@@ -7,13 +7,14 @@ def = "build/gsac_anode/final.def"
 gds = "build/gsac_anode/final.gds"
 
 # Release 1.2's partition is release 1.1's, which make rebuilds from that release's sources and copies
-# here. Every metal and via layer is compared with that start as well.
+# here. It is judged as release 1.1 judged it, against release 1.0's routed partition from the same
+# nested rebuild: a start equal to the final layout would show nothing. That the partition is release
+# 1.1's byte for byte is the own check make check-partition-copy (DEF and every GDS layer against
+# release 1.1's committed digests).
 [frozen]
-start = "build/release-1.1/build/gsac_anode/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "netlist"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
-    "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.2 changes the top alone: the partition is release 1.1's, so any change to its cells, connections or wires fails"
+start = "build/release-1.1/build/release-1.0/build/gsac_anode/final.def"
+keep = ["pins", "pin_order", "outline", "placement"]
+reason = "release 1.1 adds spare cells and decap to release 1.0's routed partition, in free sites only"
 
 # The memory release as the kit set-up installs it, without the withdrawn shape
 [[macro]]

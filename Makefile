@@ -20,7 +20,8 @@ help:
 	@echo "integration-figures (ANODE_RUN=... TOP_RUN=...), test-integration-figures,"
 	@echo "release-1.1, test-eco-faults, decap-capacitance, test-decap-capacitance, eco-figures (ECO_RUN=...), test-eco-tables,"
 	@echo "check-eco-patch, test-check-eco-patch, check-masks-top, check-partition-copy, test-layout-digest,"
-	@echo "check-lef-top, test-check-lef-top, test-eco-splice, picture-patch-top, release-digests"
+	@echo "check-lef-top, test-check-lef-top, test-eco-splice, picture-patch-top, release-digests,"
+	@echo "hand-mutants, test-hand-mutants"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -70,7 +71,7 @@ ci: MEASURE_ANODE_PLACED = build/gsac_anode/place.odb
 ci: kit test-model test-checks signoff-sources-gsac_anode signoff-sources-gadulka_sac \
     ci-flow-anode equivalence-anode early-anode check-floorplan-anode \
     check-scan-anode test-check-scan-anode check-xreset-top check-xreset-anode test-check-xreset \
-    test-flat-timing test-measure early-top
+    test-flat-timing test-measure early-top hand-mutants test-hand-mutants
 	@echo "ci: every step passed"
 
 .PHONY: test-model ci
@@ -130,7 +131,7 @@ test-handoff:
 # Own checks of both levels after sign-off, in order, up to the first failure
 OWN_CHECKS := check-scan-anode check-scan-top check-eco-patch test-check-eco-patch test-eco-splice check-masks-top check-partition-copy \
     test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
-    measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare check-handoff-sdc \
+    measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures test-check-lef-top handoff
 
 own-checks:

@@ -16,3 +16,27 @@ bench-run:
 	@echo "bench-run: pass"
 
 .PHONY: bench-run
+
+# Hand mutation campaigns of releases 1.1 and 1.2 (tests/cases/hand_mutants.toml): every run of the top's bench
+# on each mutant. Fails when a mutant survives that has no written reason why no port or register read can
+# see it, or when a run ends without a verdict.
+HAND_MUTANT_JOBS ?= 4
+HAND_MUTANTS := build/checks/hand_mutants
+
+hand-mutants:
+	@mkdir -p $(HAND_MUTANTS)
+	python3 scripts/hand_mutants.py --jobs $(HAND_MUTANT_JOBS) --threads 2 --out $(HAND_MUTANTS)/runs \
+	    --table $(HAND_MUTANTS)/verdicts.tsv 2>&1 | tee $(HAND_MUTANTS)/campaign.log
+
+# The campaign seen to fail: the mutant that makes REVISION core-side, with the run that catches it
+# (the one holding revision_reg) left out
+test-hand-mutants:
+	@mkdir -p $(HAND_MUTANTS)
+	@if python3 scripts/hand_mutants.py --jobs 1 --threads 2 --out $(HAND_MUTANTS)/bad --only revision_core_side \
+	    --leave-out-run revision_reg > $(HAND_MUTANTS)/bad.log 2>&1; then \
+	    cat $(HAND_MUTANTS)/bad.log; echo "test-hand-mutants: FAIL, the campaign passed without the catching run"; exit 1; fi
+	@grep -q "FAIL, revision_core_side survived every run" $(HAND_MUTANTS)/bad.log || { \
+	    cat $(HAND_MUTANTS)/bad.log; echo "test-hand-mutants: FAIL, the campaign failed for another reason"; exit 1; }
+	@echo "test-hand-mutants: the campaign refused a survivor: $$(grep -m1 'FAIL, revision_core_side' $(HAND_MUTANTS)/bad.log)"
+
+.PHONY: hand-mutants test-hand-mutants

@@ -62,14 +62,17 @@ views-anode: $(ANODE)/views/gsac_anode.lef
 # The GDS and views come with the layout
 $(ANODE)/final.gds $(ANODE)/views/gsac_anode.lef: $(ANODE)/final.odb
 
-# Whole sign-off, redone when the layout, the sign-off files or the design's sources change.
+# Whole sign-off, redone when the layout, the sign-off files or the design's sources change. Its frozen
+# check compares with release 1.0's partition, which the nested rebuild of release 1.1 keeps.
 # SIGNOFF_FLAGS=--record renews the figures in runs/signoff.csv.
 ANODE_SIGNOFF := build/signoff/gsac_anode
 signoff-anode: $(ANODE)/signoff.done
 
 $(ANODE)/signoff.inputs: $(ANODE)/final.gds $(ANODE)/synth/gsac_anode.v FORCE
+	@test -f $(RELEASE_1_0_BUILD)/gsac_anode/final.def || { \
+	    echo "signoff-anode: FAIL, no release 1.0 partition $(RELEASE_1_0_BUILD)/gsac_anode/final.def for frozen"; exit 1; }
 	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def $(ANODE)/final.gds $(ANODE)/synth/gsac_anode.v \
-	    signoff/gsac_anode.toml signoff/gsac_anode.limits.toml designs/gsac_anode.json $(ANODE_RTL) $(ANODE_SDC) \
+	    $(RELEASE_1_0_BUILD)/gsac_anode/final.def signoff/gsac_anode.toml signoff/gsac_anode.limits.toml designs/gsac_anode.json $(ANODE_RTL) $(ANODE_SDC) \
 	    $(wildcard signoff/pending tb/*.sv)
 
 $(ANODE)/signoff.done: $(ANODE)/signoff.inputs

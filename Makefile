@@ -21,7 +21,7 @@ help:
 	@echo "release-1.1, test-eco-faults, decap-capacitance, test-decap-capacitance, eco-figures (ECO_RUN=...), test-eco-tables,"
 	@echo "check-eco-patch, test-check-eco-patch, check-masks-top, check-partition-copy, test-layout-digest,"
 	@echo "check-lef-top, test-check-lef-top, test-eco-splice, picture-patch-top, release-digests,"
-	@echo "hand-mutants, test-hand-mutants"
+	@echo "hand-mutants, test-hand-mutants, check-release-digests"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -131,7 +131,7 @@ test-handoff:
 # Own checks of both levels after sign-off, in order, up to the first failure
 OWN_CHECKS := check-scan-anode check-scan-top check-eco-patch test-check-eco-patch test-eco-splice check-masks-top check-partition-copy \
     test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
-    measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-handoff-sdc \
+    measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-release-digests check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures test-check-lef-top handoff
 
 own-checks:

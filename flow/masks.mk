@@ -102,4 +102,13 @@ release-digests:
 	$(LAYOUT_DIGEST) digest --level gadulka_sac --def build/gadulka_sac/final.def --gds build/gadulka_sac/final.gds \
 	    --out $(RELEASE_DIGESTS)
 
-.PHONY: release-digests
+# Both levels' layouts against this release's committed digests (DEF and every GDS layer)
+check-release-digests: build/gsac_anode/final.odb build/gadulka_sac/final.odb
+	@for level in gsac_anode gadulka_sac; do \
+	    $(LAYOUT_DIGEST) check --digests $(RELEASE_DIGESTS) --level $$level \
+	        --def build/$$level/final.def --gds build/$$level/final.gds || { \
+	        echo "check-release-digests: FAIL, $$level differs from $(RELEASE_DIGESTS)"; exit 1; }; \
+	done
+	@echo "check-release-digests: both levels equal $(RELEASE_DIGESTS)"
+
+.PHONY: release-digests check-release-digests

@@ -275,7 +275,8 @@ counts miss their total refused.
 Metal-only ECO checks
 ---------------------
 
-Release 1.2 changes only the top's metal and via layers, and these checks hold it to that.
+Release 1.2 changes only the top's metal and via layers, and these checks hold it to that and repeat the hand
+mutation campaigns of its new logic.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +299,16 @@ Release 1.2 changes only the top's metal and via layers, and these checks hold i
      - every base layer of the top's GDS equal to release 1.1's digests, and the metal and via layers that change
      - ``make test-layout-digest``: the moved Activ shape, and a moved Metal1 shape listed as a changed mask
    * - ``make check-partition-copy``
-     - the partition's DEF and every GDS layer equal to release 1.1's digests, in place of its ``frozen`` check
+     - the partition's DEF and every GDS layer equal to release 1.1's digests, beside its ``frozen`` check, which
+       compares it with release 1.0's partition as release 1.1 did
      - ``make test-layout-digest``
+   * - ``make check-release-digests``
+     - both levels' DEF and every GDS layer equal to release 1.2's committed digests (``runs/release-1.2.digests.tsv``)
+     - ``make test-layout-digest``
+   * - ``make hand-mutants``
+     - the hand mutation campaigns of releases 1.1 and 1.2: every mutant in ``tests/cases/hand_mutants.toml`` caught by
+       a run of the top's bench, unless it carries a written reason why no read can see it (*Verification*)
+     - ``make test-hand-mutants``: a mutant with its catching run left out
    * - ``make check-lef-top`` (run by ``make handoff``)
      - the top's abstract equal to release 1.1's, pin by pin and shape by shape
      - ``make test-check-lef-top``: a copy with one supply shape moved by 1 um

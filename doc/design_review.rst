@@ -214,7 +214,8 @@ Release 1.2 review
 
 These rows concern the metal-only ECO of release 1.2, which carries the read-back of the disable masks and
 ``REVISION`` into release 1.1's routed top. Runs anode-15 and top-13 are release 1.2's whole sign-off runs of the
-partition and the top, and run clean-04 is its ``make signoff`` from a fresh clone.
+partition and the top in run clean-04, its first ``make signoff`` from a fresh clone. Run clean-05 is the corrected
+run after row M3's fix was found wrong (partition run anode-16, top run top-14).
 
 .. list-table::
    :header-rows: 1
@@ -244,13 +245,20 @@ partition and the top, and run clean-04 is its ``make signoff`` from a fresh clo
      - The partition's ``[frozen]`` start is release 1.0's routed partition, at a path that the nested chain no longer
        writes.
      - medium
-     - Release 1.2's partition is frozen against release 1.1's rebuilt partition, keeping ``base_layers``, ``pins``,
-       ``pin_order``, ``outline`` and ``netlist``, with every metal and via layer under ``layers``.
-     - not covered as planned: in the partition's whole run (anode-15) the sign-off refuses the comparison, because
-       the start equals the final layout, so the row is open in ``signoff/pending``; ``make check-partition-copy``
-       (the partition's DEF and every GDS layer against release 1.1's digests) stands in
+     - As first planned, release 1.2's partition was frozen against release 1.1's rebuilt partition, keeping
+       ``base_layers``, ``pins``, ``pin_order``, ``outline`` and ``netlist``, with every metal and via layer under
+       ``layers``. That fix could not be judged: the partition of release 1.2 is release 1.1's byte for byte, and the
+       sign-off refuses a start equal to the final layout ("frozen.start is the final layout itself"), since such a
+       comparison shows nothing. Run clean-04 left the partition's run and the top's ``levels`` open on it. Fix:
+       the partition is signed off with release 1.1's configuration, ``[frozen]`` against release 1.0's routed
+       partition as the nested rebuild of release 1.1 writes it (``build/release-1.1/build/release-1.0/build``,
+       which make keeps and names as a prerequisite of the partition's sign-off), keeping ``pins``, ``pin_order``,
+       ``outline`` and ``placement``; ``make check-partition-copy`` shows that the partition is release 1.1's, its
+       DEF and every GDS layer against release 1.1's committed digests.
+     - the partition's whole run in ``make signoff`` (run clean-05) with ``frozen`` passing 4 of 4, the top's
+       ``levels`` passing on it, ``signoff run --release`` at both levels, and ``make check-partition-copy``
    * - M4
      - The nested make stops with "not a git repository" when ``build/`` is a link outside the checkout.
      - medium
      - The nested makes run with the checkout's repository named in ``GIT_DIR``.
-     - ``make signoff`` from a fresh clone with ``build/`` a link under /var/cache (run clean-04)
+     - ``make signoff`` from a fresh clone with ``build/`` a link under /var/cache (runs clean-04 and clean-05)

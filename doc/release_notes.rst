@@ -20,7 +20,8 @@ before the ECO starts. The patch of 16 gates, written against release 1.1's fina
 spare cells, and 16 spare buffers repeat the eight mask wires, which run 1.1 to 1.5 mm from the landing and readout
 registers to the AXI slave (*Gadulka-SAC specification*, ECO of release 1.1). No cell is added, removed, moved or
 resized, and fill and decap stay. The partition is release 1.1's, unchanged. The figures are those of run clean-04
-(partition run anode-15, top run top-13).
+(partition run anode-15, top run top-13); run clean-05, which signed the release off, rebuilt the same layouts byte
+for byte and gave the same sign-off figures (partition run anode-16, top run top-14).
 
 .. list-table::
    :header-rows: 1
@@ -113,37 +114,51 @@ such resistors, release 1.1 has 1,480), and both releases are far inside the 1.5
 Verdicts
 ~~~~~~~~
 
+Release 1.2 is signed off at both levels by run clean-05: ``make signoff THREADS=6`` from a fresh clone of commit
+44dd32d with an empty build folder linked under /var/cache (``runs/release-1.2.rst``), then
+``signoff run --release`` at both levels on the same build.
+
 .. list-table::
    :header-rows: 1
 
    * - Run
      - ``gsac_anode``
      - ``gadulka_sac``
-   * - whole sign-off in ``make signoff`` (clean-04)
-     - SIGNOFF OPEN, 30 checks passed, ``frozen`` open (refused on an unchanged layout)
-     - SIGNOFF OPEN, 31 checks passed, ``frozen`` 5 of 5 and ``equiv`` among them, ``levels`` open
+   * - whole sign-off in ``make signoff`` (clean-05: anode-16, top-14)
+     - SIGNOFF PASS, 31 checks passed, ``frozen`` 4 of 4 against release 1.0's partition
+     - SIGNOFF PASS, 32 checks passed, ``frozen`` 5 of 5, ``equiv`` and ``levels`` among them
    * - ``signoff run --release``
-     - SIGNOFF FAIL, 31 checks passed, ``frozen`` failed
-     - SIGNOFF FAIL, 32 checks passed, ``levels`` failed
+     - SIGNOFF PASS, 32 checks passed with ``record`` (the figures equal the recorded ones), 13 min 48 s
+     - SIGNOFF PASS, 33 checks passed with ``record`` (the figures equal the recorded ones) and ``levels``, 16 min 54 s
    * - the top's extra DRC rules on the ECO GDS
      -
-     - pass, no marker (704 s)
+     - pass, no marker (743 s)
    * - own checks, in ``make signoff``
-     - every one passed but the hand-off, which stopped on the partition copies' dates and passed after commit
-       0a64d58 on the same build
+     - every one passed, the hand mutation campaigns (53 of 53 and 31 of 31 caught) and the hand-off among them
      -
+   * - earlier: whole sign-off in ``make signoff`` (clean-04: anode-15, top-13)
+     - SIGNOFF OPEN, 30 checks passed, ``frozen`` refused (below)
+     - SIGNOFF OPEN, 31 checks passed, ``levels`` open on the partition's run
+
+Run clean-04 left both levels open, and ``--release`` failed at both, on one cause. Release 1.2's partition
+configuration named release 1.1's rebuilt partition as its ``[frozen]`` start. The partition of release 1.2 is
+release 1.1's byte for byte, and the sign-off refuses a start that equals the final layout ("frozen.start is the
+final layout itself"), since such a comparison shows nothing. The top's ``levels`` check needs a partition run that
+passes, so it was open with it. Those rows stood in ``signoff/pending`` as faults of the sign-off command; they were
+not: the command was right to refuse, and the configuration was wrong. Release 1.2's partition is now signed off with
+release 1.1's configuration, ``[frozen]`` against release 1.0's routed partition from the nested rebuild, keeping
+pins, pin order, outline and placement, and ``make check-partition-copy`` shows beside it that the partition is
+release 1.1's, its DEF and every GDS layer against release 1.1's committed digests. ``signoff/pending`` is empty.
 
 Misses and open items
 ~~~~~~~~~~~~~~~~~~~~~
 
-* The partition's ``frozen`` check cannot run: the sign-off refuses a start equal to the final layout, and the
-  partition of release 1.2 is release 1.1's, unchanged. The row is open in ``signoff/pending`` with a 'tool:' reason,
-  the layout digests stand in, and the top's ``levels`` check is open with it, so neither level says SIGNOFF PASS.
 * The splice took the router's wires for 351 nets besides the patch's 86, because the router moved neighbours
   while it routed the patch, and only 193 of those conflict with the patch's own wires.
-* The sign-off's mutant draw held one mutant of the new logic (the 0x038 decode), which was caught. The new logic
-  was mutated by hand in the simulator (31 mutants, 29 caught, two that no read can see), which no sign-off run
-  repeats (*Verification*).
+* The sign-off's mutant draw held one mutant of the new logic (the 0x038 decode), which was caught. The new logic of
+  releases 1.1 and 1.2 is mutated by hand in ``make hand-mutants``, an own check beside the sign-off: in run
+  clean-05 it caught all 53 and all 31 mutants, after the bench's sweep of ``STATUS`` reads across a core reset
+  gained a 13-cycle reset, the parity in which a read can see the applied mask's reset value (*Verification*).
 * The misses of releases 1.0 and 1.1 stand: no metal or Activ fill, the two long-counter mutants, 140 compare points
   of the partition's RTL check on random cycles, the router's Metal4 markers at partition pins, spare cells at about
   10% of the cells.
@@ -264,7 +279,9 @@ Misses and open items
 * Spare cells are about 10% of each level's cells, not the plan's 4%. A grid at 4% left cells with no spare within
   100 um, and the need sets the count (*Gadulka-SAC specification*, Spare cells).
 * The sign-off's default mutant draw holds no mutant of the new logic. It was mutated by hand in the simulator
-  (53 mutants, 49 caught, four that no input can reach), which no sign-off run repeats (*Verification*).
+  (53 mutants, 49 caught on release 1.1's RTL and three of its runs, four that no input could reach there). Release
+  1.2 commits that campaign as ``make hand-mutants``, which catches all 53 on release 1.2's RTL and bench
+  (*Verification*).
 * The router rerouted 2,833 nets of the top and 656 of the partition beside the new wires (sign-off ``frozen``), more
   than the ECO touched, and the ECO report lists the start nets among them. No start cell moved.
 * The top's worst setup path is now the time stamp valid bit into the landing registers, through the two delay

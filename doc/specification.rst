@@ -458,11 +458,12 @@ Random patterns only test the patch, and the sign-off's ``equiv`` proves the who
 Sign-off of the metal-only ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each level is signed off as a whole run (anode-15 and top-13). The partition's ``[frozen]`` section names release
-1.1's rebuilt partition as the start and keeps the base layers, pins, pin order, outline and netlist, with every
-metal and via layer compared under ``layers``, so any change to its cells, connections or wires fails. The sign-off
-refuses that comparison, because the start equals the final layout, so the row stays open in ``signoff/pending``
-and the layout digests stand in: make compares the partition's DEF and every GDS layer with release 1.1's
-(``make check-partition-copy``). The top's ``levels`` check is open with it. The top's
+Each level is signed off as a whole run (anode-16 and top-14, run clean-05). The partition of release 1.2 is release
+1.1's byte for byte, so it is signed off with release 1.1's configuration: ``[frozen]`` names release 1.0's routed
+partition, as the nested rebuild of release 1.1 writes it, as the start, and keeps the pins, pin order, outline and
+placement. A start equal to the final layout would show nothing, and the sign-off refuses one ("frozen.start is the
+final layout itself"), which left run clean-04 open. That the partition is release 1.1's is the own check
+``make check-partition-copy``: make compares its DEF and every GDS layer with release 1.1's committed digests. The
+top's ``levels`` check is judged on that partition run. The top's
 section names release 1.1's rebuilt top and keeps the base layers, pins, pin order, outline and clock tree.
 ``equiv`` compares the top's final netlist with the netlist synthesized from the new RTL.

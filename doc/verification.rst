@@ -8,8 +8,9 @@ with the partition as ``dut.u_anode0``. Every run ends with ``BENCH PASS``. By t
 (``rtl_simulation_s``) the twelve runs of release 1.0 took 17.5 s in all at the top and 16.5 s at the partition level
 on an idle machine. With release 1.1's runs they took 26.3 s at the top and 20.6 s at the partition level, on a
 machine that was running other jobs, within the 40 s that it allows. The two disable runs take 4.7 s of it.
-Release 1.2 adds four tests to the two disable runs and no run, and the top's runs took 21.3 s in a run of the
-bench, coverage and mutant checks on four threads.
+Release 1.2 adds four tests to the two disable runs and no run. In its sign-off runs anode-16 and top-14 (run
+clean-05), with the 13-cycle reset added to the sweep of ``status_dis_resets``, the runs took 24.5 s at the
+partition level and 22.3 s at the top, on a machine that was running other jobs.
 
 Runs
 ----
@@ -150,28 +151,16 @@ The partition's bench keeps its twelve runs of release 1.0, with the regenerated
 RTL did not change, and the disable acts in the top's landing registers and readout, which the top's runs cover.
 
 The sign-off's mutant draw for the top (see Coverage and mutants) holds no mutant of the new logic, so the new logic
-was also mutated by hand. Each of 53 mutants was put into a copy of the RTL and run in the project's simulator on the
-two disable runs and ``axi_map``: every one-bit stuck or inverted term of the mask's clock-gate enable and of
+is also mutated by hand, in the campaign of release 1.1 in ``make hand-mutants`` (see Hand mutation campaigns
+below). Its 53 mutants are every one-bit stuck or inverted term of the mask's clock-gate enable and of
 ``push_seen``, each bit of the applied and the readout mask stuck at 0 and at 1, the landing gate and each anode's
-zeroing of even and odd words left out, the readout mask loaded at the wrong time, and ``CTRL``'s new bits misplaced,
-reserved, or reset to 1. 49 were caught. Four survive:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Why no test catches it
-   * - the applied mask without reset, or reset to all ones
-     - the mask loads ``CTRL`` on the first edge after a core reset, and the stamps landed on that edge reach the
-       partitions while they are still in reset. A readout is accepted one edge later at the earliest, when the mask
-       already holds ``CTRL``.
-   * - the readout's mask without reset
-     - it loads the applied mask whenever a readout is accepted, before the readout uses it
-   * - the readout's mask also loaded when a clear is accepted
-     - a clear sends no word, and the next readout loads the mask again
-
-A draw with another seed (``--seed 2``) took the first of these, the applied mask without reset, and it survived there
-too. That draw still met both bars, with 27 of 30 and 19 of 20.
+zeroing of even and odd words left out, the readout mask loaded at the wrong time, and ``CTRL``'s new bits
+misplaced, reserved, or reset to 1. On release 1.2's RTL and bench all 53 are caught. When release 1.1 was made,
+the same edits ran on release 1.1's RTL and on the two disable runs and ``axi_map`` alone, and four survived: the
+applied mask without reset or reset to all ones, the readout's mask without reset, and the readout's mask also
+loaded when a clear is accepted. Release 1.2's read-back makes the readout's mask readable, so a ``STATUS`` read
+catches the last two, and the 13-cycle reset of ``status_dis_resets`` catches the first two (see Status masks and
+revision).
 
 Status masks and revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +200,8 @@ because those tests leave ``CTRL.ANODE_DIS`` at 0.
        with zero data to reads and a write, after which both read 0 with ``CTRL.ANODE_DIS`` at 0. A second
        ``rst_core_n`` with ``CTRL.ANODE_DIS`` at 0011, after which ``DIS_APPLIED`` follows ``CTRL`` until the first
        push and ``DIS_READOUT`` reads 0. Last, a ``STATUS`` read started at 12 offsets across the release of a
-       12-cycle ``rst_core_n``, each of which must answer SLVERR, or OKAY with both masks at 0.
+       12-cycle and of a 13-cycle ``rst_core_n`` (both parities of the release against ``clk_axi``), each of which
+       must answer SLVERR, or OKAY with both masks at 0.
    * - ``revision_reg``
      - ``REVISION`` reading 0x0001_0002, three writes (all ones, zero, two bytes) answered SLVERR that leave it,
        0x03C and 0x838 still unmapped, reads answered OKAY during a 90-cycle ``rst_core_n`` while ``STATUS`` and
@@ -242,15 +232,62 @@ at their reads of ``REVISION``. The writes to 0x038 answer SLVERR on both releas
 themselves.
 
 The sign-off's draw for the top holds one mutant of the new logic, the decode of ``REVISION``, which the bench
-catches. The read-back was therefore also mutated by hand, and each of 31 mutants was run in the project's
-simulator on the whole bench: every bit of both fields stuck at 0 and at 1, the fields swapped, moved up one bit,
-or ``DIS_APPLIED`` taken from ``CTRL``, the readout's mask loaded also by a clear, by any ``COMMAND.READOUT`` or in
-every cycle, or kept across a core reset, ``STATUS`` answering OKAY in a core reset, and ``REVISION`` writable,
-core-side, at 0x03C or with a bit of either number flipped. The four new tests alone catch 29. Two survive, as in
-release 1.1: the applied mask without reset, and reset to all ones. The mask loads ``CTRL`` on the first edge after
-the core reset, and on both mutants no read of the sweep in ``status_dis_resets`` that answered OKAY returned the
-reset value. The two release 1.1 survivors of the readout's mask, without reset and loaded by a clear, are now
-caught.
+catches. The read-back is therefore also mutated by hand, in the campaign of release 1.2 in ``make hand-mutants``:
+every bit of both fields stuck at 0 and at 1, the fields swapped, moved up one bit, or ``DIS_APPLIED`` taken from
+``CTRL``, the readout's mask loaded also by a clear, by any ``COMMAND.READOUT`` or in every cycle, or kept across a
+core reset, the applied mask without reset or reset to all ones, ``STATUS`` answering OKAY in a core reset, and
+``REVISION`` writable, core-side, at 0x03C or with a bit of either number flipped. All 31 are caught.
+
+When release 1.2's tests were first written, two of these survived: the applied mask without reset, and reset to
+all ones. ``clk_axi`` rises on every second ``clk_core`` edge, and the core reset's synchronizer releases the
+core domain on a ``clk_core`` edge; the applied mask loads ``CTRL`` on the next edge. In that one cycle a ``STATUS``
+read answers OKAY with the mask's reset value, if a ``clk_axi`` edge falls at its end. The 12-cycle reset of the
+sweep released the core domain on the other parity, so no read of the sweep could sample that cycle. The sweep now
+also runs with a 13-cycle reset, and there the read started 9 cycles into the reset answers OKAY in that cycle: 0 on
+the RTL, and 0x9 (the mask before the reset) or 0xF on the two mutants.
+
+Hand mutation campaigns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make hand-mutants`` (``scripts/hand_mutants.py``) runs both campaigns. Each mutant is a written edit of one RTL file
+in ``tests/cases/hand_mutants.toml``. The script copies the RTL, checks that the unmutated copy passes all twelve runs
+of the top's bench, applies each edit to a fresh copy, runs all twelve runs on it in the project's simulator, and
+prints each mutant, its verdict, the first run that caught it and that run's first error. It fails when a mutant
+survives that has no written reason why no port or register read can see it (none has one), when a mutant listed
+with such a reason is caught, when an edit does not apply, and when a run ends without a verdict.
+``make test-hand-mutants`` shows it failing: the mutant that makes ``REVISION`` core-side, with its one catching run
+(the run holding ``revision_reg``) left out, survives and the campaign fails. Both run in ``make signoff`` among the
+own checks and in ``make ci``.
+
+In run clean-05 (``make hand-mutants`` among the own checks of ``make signoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - First run that catches the mutant
+     - Release 1.1 campaign
+     - Release 1.2 campaign
+   * - ``+test=workload``
+     - 12
+     - 9
+   * - ``+case=tests/cases/axi_map.scn``
+     - 3
+     - 4
+   * - ``+test=pointer_resets,domain_resets``
+     - 0
+     - 1
+   * - the first disable run (``anode_dis_legacy`` to ``status_dis_readout``)
+     - 35
+     - 14
+   * - the second disable run (``anode_dis_lock`` to ``revision_reg``)
+     - 3
+     - 3
+   * - caught, of
+     - 53 of 53
+     - 31 of 31
+
+Mutants of a mask bit stuck at 1 fail in nearly every run, since every ``STATUS`` read of a case compares the masks.
+Each mutant's verdict, its failing runs and its first error are in ``build/checks/hand_mutants/verdicts.tsv``.
 
 Extra runs
 ~~~~~~~~~~
@@ -376,14 +413,14 @@ Planted faults
 For each of the five assertions of the partition and the nine of the top, a ``[[fault]]`` in the configuration of its level
 plants one bug in a copy of the RTL and runs one bench run in the project's simulator (``make bench-run``). The
 fault is caught when the run fails and prints that assertion's file and line. *Test cases* lists the
-patches under *Planted faults*. In the whole sign-off runs anode-14 and top-12 of release 1.1 every fault was caught:
+patches under *Planted faults*. In the whole sign-off runs anode-14 and top-12 of release 1.1, and anode-16 and top-14 of release 1.2, every fault was caught:
 5 of 5 at the partition and 9 of 9 at the top.
 
 Coverage and mutants
 --------------------
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic at each level. The
-figures come from the whole sign-off runs anode-14 and top-12 of release 1.1, the extra runs included.
+figures come from the whole sign-off runs anode-16 and top-14 of release 1.2 (run clean-05), the extra runs included.
 
 .. list-table::
    :header-rows: 1
@@ -399,15 +436,16 @@ figures come from the whole sign-off runs anode-14 and top-12 of release 1.1, th
      - 27 of 30
      - 20 of 20
    * - ``gadulka_sac``
-     - 99.4% (1,051 of 1,057)
-     - 98.9% (364 of 368)
-     - 26 of 30
+     - 99.4% (1,054 of 1,060)
+     - 98.9% (365 of 369)
+     - 27 of 30
      - 19 of 20
 
-A run of the top's bench, coverage and mutant checks alone on release 1.2's RTL and bench, which is no sign-off,
-gave 99.4% of lines (1,054 of 1,060) and 98.9% of branches (365 of 369), or 99.1% and 98.4% by the main runs alone,
-and 27 of 30 and 19 of 20 mutants. Its survivors are the lock tracker's overflow, the drop counter's saturation,
-bit 15 of the mass sum and bit 9 of the readout's count in flight, all listed below.
+The top's survivors are the lock tracker's overflow, the drop counter's saturation, bit 15 of the mass sum and bit 9
+of the readout's count in flight, all listed below; the partition's are the even bank's address bit 4, the
+conversion's push flag without reset and FIFO entry 4 clocked on the falling edge, also listed below. Release 1.1's runs
+anode-14 and top-12 gave 27 of 30 and 20 of 20 at the partition, and 26 of 30 and 19 of 20 at the top, with 1,051
+of 1,057 lines and 364 of 368 branches.
 
 Release 1.0's runs anode-12 and top-10 gave the same mutant figures, with the top at 99.4% of 1,041 lines and 98.9%
 of 362 branches. The top's draw holds the same five survivors as in release 1.0 and no mutant of the new logic (see
@@ -454,7 +492,8 @@ Gate simulation
 The sign-off runs every main run on the synthesized and the final netlist of each level, from three random starts
 and from all ones. No netlist holds an assertion. The RTL that runs beside a netlist (the top at the partition level,
 the partitions at the top) keeps its assertions, which the bench holds off until every domain has been reset once.
-In runs anode-14 and top-12 gate simulation passed every run at both levels, on the ECO netlists.
+In runs anode-14 and top-12 (release 1.1) and anode-16 and top-14 (release 1.2) gate simulation passed every run at
+both levels from three random starts and from all ones, on the ECO netlists.
 
 What is not covered
 -------------------
@@ -466,11 +505,10 @@ What is not covered
 * The ingress's property that a push always finds an entry no longer holds and is not checked in its new form (no
   write into a full FIFO, no push lost while fewer than 15 wait).
 * No netlist holds an assertion, so gate simulation checks each netlist at its ports alone.
-* The sign-off's default mutant draw holds no mutant of the per-anode disable. Its logic was mutated by hand in the
-  project's simulator (see Per-anode disable), which no sign-off run repeats.
+* The sign-off's default mutant draw holds no mutant of the per-anode disable and one of the read-back. Both were
+  mutated by hand in the project's simulator (``make hand-mutants``, see Hand mutation campaigns), an own check
+  beside the sign-off, not one of its checks.
 * The partition's bench does not run the disable tests, since they exercise the top's logic alone.
-* The applied mask's reset value cannot be read. The mask loads ``CTRL`` on the first edge after a core reset, while
-  ``STATUS`` still answers SLVERR, so two hand mutants of its reset survive (see Status masks and revision).
 * *Gadulka-SAC interface* names the ``clk_axi`` edge on which ``s_axil_rvalid`` rises as the one whose masks a
   ``STATUS`` read shows, but the bench holds the design only to a switch between the first edge that sees
   ``s_axil_arvalid`` and that edge, so a read taken one edge early would still pass.

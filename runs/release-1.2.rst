@@ -1,6 +1,10 @@
 Release 1.2 run
 ===============
 
+Release 1.2 is signed off by run clean-05 (see Cause, and the corrected run clean-05): SIGNOFF PASS at both levels
+(anode-16, top-14). Run clean-04, recorded first below as it was seen, left both levels open on a wrong partition
+configuration.
+
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record SIGNOFF_TOP_ARGS=--record`` ran from a fresh clone of commit 3848c7b,
 with ``build/`` an empty folder linked under /var/cache, start to end in 94 min 37 s (run clean-04). It rebuilt release
 1.1 from its commit 8dcf508 at 8 threads, whose make rebuilt release 1.0 from 5574fc6 and repeated release 1.1's ECO,
@@ -48,9 +52,140 @@ rebuild of release 1.1 gave the same refusal, since it is identical as well. Rel
 own start, with the same keep list and layers, runs and fails on release 1.1's own ECO (1,568 cells added, 21,638
 changes of fill and decap on the base layers, 26 to 656 changed nets on each metal and via layer), so it cannot show
 that release 1.2 leaves the partition alone. The row
-stands in ``signoff/pending`` with a 'tool:' reason, and ``make check-partition-copy`` compares the partition's DEF
+stood in ``signoff/pending`` with a 'tool:' reason, and ``make check-partition-copy`` compared the partition's DEF
 and every layer of its GDS with release 1.1's committed digests instead. The top's ``levels`` check needs a partition
-run that says PASS, so it is open with it.
+run that says PASS, so it was open with it. That reason was wrong; the next section gives the cause.
+
+Cause, and the corrected run clean-05
+-------------------------------------
+
+The rows of clean-04 were not faults of the sign-off command. A ``[frozen]`` comparison of a layout with itself
+shows nothing, and the command refuses one; release 1.2's partition configuration asked for exactly that, because the
+plan's fix of its row M3 (*Design review*) named release 1.1's partition as the start. Commit ff8317f takes release
+1.1's configuration back for the partition: ``[frozen]`` with release 1.0's routed partition from the nested rebuild
+(``build/release-1.1/build/release-1.0/build/gsac_anode/final.def``) as the start, keeping ``pins``, ``pin_order``,
+``outline`` and ``placement``, with release 1.1's reason, and ``signoff/pending`` empty. Release 1.0's partition had
+been tried in clean-04 only with release 1.2's keep list, whose base layers, netlist and metal layers compare what
+release 1.1's own ECO changed; release 1.1's keep list holds release 1.1's partition to release 1.0's pins, outline and
+placement, and that passes. Commit 44dd32d makes that
+DEF a prerequisite of the partition's sign-off. ``make check-partition-copy`` stays beside it as the own check that
+the partition is release 1.1's. Commits 5d412c8 and ccbc807 add the 13-cycle reset to the bench's sweep of
+``STATUS`` reads and the hand mutation campaigns (``make hand-mutants``, among the own checks).
+
+``make signoff THREADS=6 SIGNOFF_FLAGS=--record SIGNOFF_TOP_ARGS=--record`` then ran from a fresh clone of commit
+44dd32d with ``build/`` an empty folder linked under /var/cache, start to end in 1 h 44 min 30 s (run clean-05),
+and ``signoff run NAME.toml --release`` ran at both levels on the same build. A first start from ff8317f was stopped
+after 12 minutes, within the nested rebuild, when the bench changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - rebuilt release 1.1 against the committed digests (DEF and every GDS layer of both levels)
+     - equal, at 8 threads from a caller at 6
+   * - ``signoff run signoff/gsac_anode.toml`` (anode-16)
+     - SIGNOFF PASS, 31 checks passed, ``frozen`` 4 of 4 (0 changes of pins, pin order, outline and placement
+       against release 1.0's partition); ``levels``, ``rebuilt`` and ``record`` N/A, 17 figures written
+   * - ``signoff run signoff/gadulka_sac.toml`` (top-14)
+     - SIGNOFF PASS, 32 checks passed, ``frozen`` 5 of 5, ``equiv`` and ``rtl`` against the new RTL, ``levels`` on
+       anode-16; ``rebuilt`` and ``record`` N/A, 17 figures written
+   * - ``make drc-extra-top`` on the ECO GDS
+     - pass, the kit's extra rules with no marker, 743 s
+   * - own checks
+     - every one passed, the hand-off among them (23 files); ``make hand-mutants`` caught 53 of 53 and 31 of 31
+       mutants in 414 s, and ``make test-hand-mutants`` saw the campaign fail on ``revision_core_side`` with its
+       catching run left out
+   * - ``signoff run signoff/gsac_anode.toml --release``
+     - SIGNOFF PASS, 32 checks passed with ``record`` (the figures equal the recorded ones), 13 min 48 s
+   * - ``signoff run signoff/gadulka_sac.toml --release``
+     - SIGNOFF PASS, 33 checks passed with ``record`` (the figures equal the recorded ones) and ``levels``, 16 min 54 s
+   * - both levels against ``runs/release-1.2.digests.tsv`` (``scripts/layout_digest.py check``, run by hand on
+       the build, since ``make check-release-digests`` came after 44dd32d)
+     - equal, 36 items of the partition and 41 of the top (the DEF, the top cell and every GDS layer); the routed
+       DEFs' SHA-256 are clean-04's (7c94054d... and 78d0168b...)
+
+Excerpt of the two ``--release`` runs of clean-05, every verdict line as the sign-off printed it:
+
+.. code-block:: text
+
+    signoff 1.6d: gsac_anode (block, ihp-sg13g2); logs in /var/cache/gadulka-clean05/signoff/gsac_anode.release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 3 s
+    PASS  structure    6 of 6 items passed, 15 s
+    PASS  grid         7 of 7 items passed, 44 s
+    PASS  placement    3 of 3 items passed, 50 s
+    PASS  antenna      1 of 1 items passed, 63 s
+    PASS  frozen       4 of 4 items passed, 68 s
+    PASS  crossings    4 of 4 items passed, 161 s
+    PASS  parasitics   3 of 3 items passed, 185 s
+    PASS  corners      12 of 12 items passed, 186 s
+    PASS  electrical   19 of 19 items passed, 186 s
+    PASS  slack        39 of 39 items passed, 186 s
+    PASS  equiv        6 of 6 items passed, 320 s
+    PASS  macros       7 of 7 items passed, 340 s
+    PASS  routing      6 of 6 items passed, 391 s
+    PASS  bench        15 of 15 items passed, 392 s
+    PASS  power        3 of 3 items passed, 411 s
+    PASS  exceptions   3 of 3 items passed, 452 s
+    PASS  clocks       10 of 10 items passed, 452 s
+    PASS  constrained  19 of 19 items passed, 452 s
+    PASS  sdc          20 of 20 items passed, 453 s
+    PASS  drc          3 of 3 items passed, 462 s
+    PASS  coverage     3 of 3 items passed, 502 s
+    PASS  lvs          10 of 10 items passed, 530 s
+    PASS  rtl          7 of 7 items passed, 533 s
+    PASS  ir           2 of 2 items passed, 540 s
+    PASS  gatesim      24 of 24 items passed, 627 s
+    PASS  mutants      2 of 2 items passed, 804 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 20 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gsac_anode: 32 passed; not applicable: rebuilt, levels
+    signoff 1.6d: gadulka_sac (block, ihp-sg13g2); logs in /var/cache/gadulka-clean05/signoff/gadulka_sac.release
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 4 s
+    PASS  structure    7 of 7 items passed, 52 s
+    PASS  placement    3 of 3 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 66 s
+    PASS  antenna      1 of 1 items passed, 77 s
+    PASS  frozen       5 of 5 items passed, 134 s
+    PASS  parasitics   3 of 3 items passed, 170 s
+    PASS  electrical   19 of 19 items passed, 171 s
+    PASS  corners      12 of 12 items passed, 171 s
+    PASS  slack        45 of 45 items passed, 172 s
+    PASS  crossings    6 of 6 items passed, 172 s
+    PASS  equiv        6 of 6 items passed, 260 s
+    PASS  bench        17 of 17 items passed, 269 s
+    PASS  clocks       22 of 22 items passed, 271 s
+    PASS  constrained  19 of 19 items passed, 276 s
+    PASS  exceptions   3 of 3 items passed, 324 s
+    PASS  sdc          22 of 22 items passed, 331 s
+    PASS  routing      6 of 6 items passed, 343 s
+    PASS  coverage     3 of 3 items passed, 381 s
+    PASS  macros       11 of 11 items passed, 416 s
+    PASS  rtl          6 of 6 items passed, 492 s
+    PASS  power        5 of 5 items passed, 500 s
+    PASS  drc          3 of 3 items passed, 542 s
+    PASS  ir           2 of 2 items passed, 561 s
+    PASS  lvs          11 of 11 items passed, 629 s
+    PASS  gatesim      24 of 24 items passed, 688 s
+    PASS  mutants      2 of 2 items passed, 975 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 35 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gadulka_sac: 33 passed; not applicable: rebuilt
+
+The figures written to ``runs/signoff.csv`` equal clean-04's, so the committed file did not change. Setup slack is
++0.760 ns (partition) and +0.167 ns (top), hold +0.119 and +0.053 ns, power 16.65 and 74.78 mW, static drop 0.081%
+and 0.064%, coverage 99.3/98.8% and 99.4/98.9%, mutants 27 of 30 and 20 of 20, and 27 of 30 and 19 of 20. Flat
+timing gives setup +0.277 ns and hold +0.053 ns in the functional mode.
 
 Patch and spares
 ----------------

@@ -27,3 +27,5 @@ anode-14,signoff,0.760,0.000,0.119,0,0,331308,16860
 top-12,signoff,0.172,0.000,0.043,0,0,388822,21578
 anode-15,signoff,0.760,0.000,0.119,0,0,331308,16860
 top-13,signoff,0.167,0.000,0.053,0,0,388822,21578
+anode-16,signoff,0.760,0.000,0.119,0,0,331308,16860
+top-14,signoff,0.167,0.000,0.053,0,0,388822,21578

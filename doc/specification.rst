@@ -467,3 +467,59 @@ final layout itself"), which left run clean-04 open. That the partition is relea
 top's ``levels`` check is judged on that partition run. The top's
 section names release 1.1's rebuilt top and keeps the base layers, pins, pin order, outline and clock tree.
 ``equiv`` compares the top's final netlist with the netlist synthesized from the new RTL.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new base layout of the top from the frozen RTL of commit 2e08931, without a change, and with a
+designed clock structure. Every mask of the top changes, but its pins, their order and its outline stay as released,
+so the chip's floorplan and the top's abstract do not change. The partition is release 1.1's, rebuilt by the release
+chain and signed off as in release 1.2. ``REVISION`` stays 0x0001_0002 and the testbench is held as released, so
+software reads a 1.3 die as 1.2.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+In release 1.2 the top's ``clk_core`` tree was built by the tree builder over every sink at once, the four partition
+clock pins (with their model's insertion delay) among the top's 2,415 registers. The partition pins were reached at
+2.87 to 2.93 ns at slow, and the top's own registers were delayed to the partition registers' 5.38 ns by long chains of
+buffers. Release 1.3 builds the clock in four parts, each by a script stage that finds the port, the partition clock
+pins and the sinks by query:
+
+- The ``clk_core`` trunk is built first and apart from every other tree. A port buffer drives repeaters at points
+  computed along the spine's strip below the stream macros, to a branch point midway between the two columns of
+  partition pins. Two equal legs run from there to a junction buffer between the north and south pin of each column,
+  so the four pins see the same cells and lengths of wire. The trunk is routed on Metal4 and Metal5 with the default
+  rule, and its delay is set by the repeaters' size and place.
+- The top's own ``clk_core`` registers and the stream macros' ``A_CLK`` pins take two local trees, one for each half
+  of the spine, each tapped from its leg beside the junction. The tree builder builds them with the clock gates'
+  branches. A chain of delay cells at each root brings the registers' mean arrival to the partition registers' (the
+  pin's arrival plus the insertion delay of the partition's timing view) at slow and at fast. No skew schedule is
+  used, because the partitions are frozen and were closed for hold with the top's registers clocked with theirs.
+- ``clk_axi`` keeps its own tree, and a chain at its root, of the fewest cells that reach it, aligns its registers
+  with the ``clk_core`` registers that they exchange data with. ``clk_host`` keeps its own tree.
+- Scan shift uses the same trees at 25 MHz.
+
+Clock power target
+~~~~~~~~~~~~~~~~~~
+
+Run top-14 reports 3.78 mW in the top's clock group (typical corner, functional mode). The split of that figure by
+cell role, from the sign-off's instance power, is in the generated table below. The group serves 3,140 registers of
+three clocks, so it cannot be compared with a partition's group.
+
+.. include:: generated/clock_power_split.rst
+
+Of the 169 ``clk_core`` buffers between the port and the gates and leaves that are not on the path to the partition
+pins, 131 drive a single buffer and only carry delay (0.669 mW). The other 38 branch and distribute the clock
+(0.355 mW), and local trees need them too. The new structure removes the 131 chain buffers and replaces the path to
+the partition pins (34 cells, 0.353 mW) with the trunk. The trunk is estimated at 0.28 mW (the table's port buffer and ten
+``sg13g2_buf_16`` repeaters, more than the trunk's nine buffers), and the delay chains at the roots of the two
+local trees and of ``clk_axi`` at 0.03 mW, against 0.055 mW for release 1.2's ``clk_axi`` chain. The target is
+therefore
+
+3.776 - 0.669 - 0.353 - 0.055 + 0.28 + 0.03 = 3.01 mW,
+
+and release 1.3's clock group must stay below 3.10 mW in the sign-off's power check, which leaves 0.09 mW for the
+local trees' distribution. The top's total power must not rise above release 1.2's 74.78 mW. The chain count comes
+from the layout of run top-14 (each balancing buffer's fanout), and the estimate is stated here before any layout of
+release 1.3.

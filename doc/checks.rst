@@ -315,3 +315,107 @@ mutation campaigns of its new logic.
 
 The digests follow KLayout's text form of each polygon, so a new KLayout that writes them otherwise makes the
 check fail, and the digests must then be taken again from a rebuild that is trusted.
+
+Clock and hold figures of the top
+---------------------------------
+
+Release 1.3 rebuilds the top's clock trees, and its targets are judged on figures that the project's own scripts take
+from a routed layout and the sign-off extraction of that layout, each beside release 1.2's figure from the same
+scripts. ``make clock-figures-top`` writes them, and ``make check-clock-slew-top`` holds every clock pin to its slew
+limit. Both run the router with OpenROAD commands only (``flow/checks/clock_figures_session.tcl``), one session for
+each mode and corner, up to four sessions side by side at one thread each.
+
+A session reads the corner's cell, SRAM and partition Liberty, the layout database and the corner's SPEF, and then
+the mode's SDC as sign-off does: with the trees taken as built, the clocks propagated, on-chip variation, recovery,
+removal and clock gating checks on, and the SPEF read once more after the SDC. The extraction must be of the same
+layout, so the script compares the digest of the DEF beside the database with the one that the extraction's sign-off
+report lists, and stops if they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Mode and corners
+     - How it is taken
+   * - ``clk_axi`` alignment
+     - func, slow and fast
+     - Mean rising clock arrival, midway between early and late, of the ``clk_axi`` registers that have a setup path to
+       or from a ``clk_core`` register, of those ``clk_core`` registers, their difference, and the mean of every
+       ``clk_axi`` register. Registers are counted as the SDC's port budgets count them: rising edge, no macro and no
+       clock gate. Paths into a clock gate's enable, a partition pin or an asynchronous pin do not count.
+   * - hold delay cells on the time stamp and push ports
+     - func, slow
+     - Every ``sg13g2_dlygate*`` cell on the late path from each ``ts*`` and ``push`` port to each register or clock
+       gate that it reaches first, with its late cell delay (the 1.05 derate included, as setup is timed). Buffers on
+       the path are given apart. A port's row is its path with the most delay-cell delay.
+   * - hold delay cells at the partitions' ports
+     - func, slow
+     - Every ``sg13g2_dlygate*`` cell found by walking the database net by net through buffers and delay cells only,
+       back from each partition input pin and forward from each output pin, with its cell delay on the worst late
+       path through it. Each direction counts a cell once.
+   * - clock slew
+     - func and shift, slow, typical and fast
+     - The slew at every pin of each clock's network: port, port buffers, tree buffers, clock gates, antenna diodes,
+       register, SRAM and partition clock pins.
+
+A pin's slew limit is the timer's own: the Liberty ``max_transition`` of the pin, or the default of its library where
+the pin has none, or the SDC's ``set_max_transition`` where that is tighter. At the typical corner, register and
+SRAM clock pins are held to 0.150 ns, the specification's clock pin slew limit, where that is tighter still.
+
+Running it
+~~~~~~~~~~
+
+Run make's extraction of the final layout (the ``rc`` rule of the top's flow) first, then:
+
+.. code-block:: sh
+
+   make clock-figures-top CLOCK_FIGURES_RUN=top-15
+   make check-clock-slew-top
+   make test-check-clock-slew-top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+   * - ``CLOCK_FIGURES_DB``
+     - ``build/gadulka_sac/final.odb``, with ``final.def`` beside it
+   * - ``CLOCK_FIGURES_RC``
+     - ``build/gadulka_sac/rc/parasitics``, whose parent folder holds the extraction's ``report.json``
+   * - ``CLOCK_FIGURES_RUN``
+     - none; the run record name of the layout, for the table's heading
+   * - ``CLOCK_FIGURES_RST``
+     - ``doc/generated/clock_figures.rst``
+   * - ``ANODE_VIEWS``
+     - ``build/gsac_anode/views``
+
+The tables go to ``build/checks/clock_figures/``: ``alignment.tsv``, ``port_delay_cells.tsv`` (one row a port),
+``port_paths.tsv`` (every path with its cells), ``partition_summary.tsv``, ``partition_delay_cells.tsv``,
+``clock_slew.tsv`` (pins checked, worst slew and least margin for each mode, corner and clock),
+``clock_slew_pins.tsv`` (every pin with its limit) and ``sessions.tsv`` (the time of each session). The session logs
+are in ``sessions/``. A run of all six sessions takes about 15 seconds.
+
+Both targets fail if an input is missing, if the extraction is of another layout, if a driver with a load has no
+parasitics, if a session stops or writes a line that cannot be read, if a figure finds nothing (no register on a
+clock, no path from a port, no partition pin, no pin of a clock's network) or if the timer gives a clock pin no slew
+limit. ``clock-figures-top`` lists the clock pins over their limit in its table and passes.
+``check-clock-slew-top`` names each of them and fails.
+
+``make test-check-clock-slew-top`` copies the slow SPEF with the first net that drives the clock pins of two
+registers loaded to 5 pF (``tests/cases/clock_slew_faults.py``), runs the check at func and the slow corner on it,
+and passes only if the check fails and names every register clock pin on that net.
+
+What it leaves out
+~~~~~~~~~~~~~~~~~~
+
+* The partitions' own registers are in no figure. A partition pin is a sink of the slew check, but the 0.150 ns limit
+  is not applied to it, because its tree continues inside the partition.
+* Clock arrivals come from the router's timer and can differ from sign-off's by about 1 ps. Release 1.2's mean
+  arrival of all ``clk_axi`` registers is 5.535 ns at slow against sign-off's 5.534 ns.
+
+Release 1.2's figures
+~~~~~~~~~~~~~~~~~~~~~
+
+Run on release 1.2's layout (run top-14) and the sign-off extraction of it:
+
+.. include:: generated/clock_figures_1.2.rst

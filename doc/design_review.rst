@@ -262,3 +262,57 @@ run after row M3's fix was found wrong (partition run anode-16, top run top-14).
      - medium
      - The nested makes run with the checkout's repository named in ``GIT_DIR``.
      - ``make signoff`` from a fresh clone with ``build/`` a link under /var/cache (runs clean-04 and clean-05)
+
+Release 1.3 review
+------------------
+
+These rows concern the clock insertion and power recovery of release 1.3, a new base layout of the top from the frozen
+RTL. They were found by reading the plan's section on release 1.3 against the released constraints, clock stage,
+sign-off configurations, release chain and run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A skew schedule leaves the top's registers on a short local tree (2.2 ns at slow against 3.7 ns for the
+       partition registers), so every top-to-partition input is about 0.5 ns early at fast. The frozen partitions
+       were closed for hold with minimum budgets of 0.1 ns in and 0 ns out, so about 690 inputs would need hold delay
+       cells beside four pin regions (run top-05 ended so, with 2,758 hold cells and detailed routing stopped).
+     - high
+     - No skew schedule. The top's ``clk_core`` registers are balanced to the partition registers at slow and at
+       fast, within the boundary paths' hold slack. The top's sign-off judges the partitions' budgets in both
+       directions through the timing model, and hold delay cells on partition ports are counted.
+     - the top's whole sign-off (hold at fast on every partition port), ``make flat-timing`` in both modes, and
+       ``make clock-figures-top``'s count of hold delay cells on partition ports against release 1.2's
+   * - C2
+     - The trunk is given a double-width, double-spacing rule, and timing repair and global routing then run on it.
+       Repair after a tree with non-default rules is known to stop, and global routing has failed on such a clock net
+       during repair, while the wider rule gains a few picoseconds on segments of about 440 um.
+     - medium
+     - The trunk is routed on Metal4 and Metal5 with the default rule, and its delay is set by the repeaters' size
+       and place. A wider rule comes, if at all, only after the last timing repair and after a trial on a copy.
+     - the top's clock stage and repairs completing in the clean ``make signoff``, and the trunk's delay to each
+       partition pin from the sign-off's extraction (``make clock-figures-top``)
+   * - C3
+     - Release 1.3 is made at one thread count and records its digests, and a later metal-only ECO rebuilds it at
+       another count, gets another placement and route, and stops at the digest check.
+     - medium
+     - The top's layout stages run at 8 threads, pinned in make whatever ``THREADS`` the caller gives, and the run
+       record gives that count with the digests. Release 1.0 is checked through release 1.1's digests.
+     - a rebuild of release 1.3 at another ``THREADS`` that matches ``runs/release-1.3.digests.tsv``
+   * - C4
+     - A clock power target of 2.5 mW compared the top's 3.78 mW with a partition's 3.63 mW. The top's group serves
+       3,140 registers of three clocks (1.20 uW each against the partition's 1.28 uW), so that target had no basis
+       and its check could fail a sound release.
+     - medium
+     - The specification splits run top-14's clock group by cell role from the sign-off's instance power and states
+       the target, release 1.2's figure less the balancing share that the new structure removes plus the trunk's
+       estimate, before any layout of release 1.3. The top's total power must not rise.
+     - ``make clock-power-split`` and the section *Release 1.3* of the specification (committed before the first
+       layout), and the sign-off's power check of release 1.3 against it

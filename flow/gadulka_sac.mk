@@ -8,6 +8,10 @@ TOP_SDC := $(filter-out $(TOP_VIEWS_SDC),$(sort $(wildcard constraints/gadulka_s
 TOP_FLOW := flow/lib.tcl flow/gadulka_sac/settings.tcl flow/gadulka_sac/top_lib.tcl
 TOP_PLACED := $(TOP)/scan_stitch
 
+# The top's layout repeats exactly only at the thread count that made it, so its synthesis and layout
+# stages run at the count of release 1.3's record whatever THREADS the caller gives
+override TOP_LAYOUT_THREADS := 8
+
 # Views of the hardened partition, as its flow writes them
 ANODE_VIEWS ?= build/gsac_anode/views
 export ANODE_VIEWS
@@ -30,7 +34,7 @@ $(TOP)/synth.inputs: build/kit/manifest.tsv FORCE
 
 $(TOP)/synth/gadulka_sac.v: $(TOP)/synth.inputs
 	mkdir -p $(TOP)/synth
-	$(SYNTHESIZE_TOP) gadulka_sac $(TOP)/synth constraints/gadulka_sac/flow.sdc $(THREADS) "$(TOP_BLOCKS)" $(TOP_RTL) \
+	$(SYNTHESIZE_TOP) gadulka_sac $(TOP)/synth constraints/gadulka_sac/flow.sdc $(TOP_LAYOUT_THREADS) "$(TOP_BLOCKS)" $(TOP_RTL) \
 	    2>&1 | tee $(TOP)/synth.log
 	python3 scripts/check_withdrawn.py $@
 
@@ -40,7 +44,7 @@ $(TOP)/$(1).inputs: $(2) FORCE
 	python3 scripts/stage_inputs.py $$@ $(2) $(TOP_FLOW) flow/gadulka_sac/$(1).tcl $(TOP_SDC) $(ANODE_LEF) $(ANODE_LIB)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
-	$(LAYOUT) -log $(TOP)/$(1).log flow/gadulka_sac/$(1).tcl
+	$(TOP_LAYOUT) -log $(TOP)/$(1).log flow/gadulka_sac/$(1).tcl
 endef
 
 $(eval $(call top_stage,setup,$(TOP)/synth/gadulka_sac.v))
@@ -84,7 +88,8 @@ doc/gadulka_sac_placed.png: $(TOP_PLACED).odb flow/gadulka_sac/picture.tcl
 # Clock tree, repair, routing and fill, each timed at the corners of the partition's views
 ANODE_FAST_LIB ?= $(ANODE_VIEWS)/gsac_anode_fast_1p32V_m40C.lib
 ANODE_GDS ?= build/gsac_anode/final.gds
-TOP_LATE_FLOW := $(TOP_FLOW) flow/gadulka_sac/late_lib.tcl $(sort $(wildcard tools/hooks/*.tcl))
+TOP_LATE_FLOW := $(TOP_FLOW) flow/gadulka_sac/late_lib.tcl flow/gadulka_sac/clock_lib.tcl flow/eco_lib.tcl \
+    $(sort $(wildcard tools/hooks/*.tcl))
 TOP_FINAL := $(TOP)/final
 
 cts-top: $(TOP)/repair.odb
@@ -97,43 +102,13 @@ $(TOP)/$(1).inputs: $(2) FORCE
 	    $(ANODE_LEF) $(ANODE_LIB) $(ANODE_FAST_LIB)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
-	$(LAYOUT) -log $(TOP)/$(1).log flow/gadulka_sac/$(1).tcl
+	$(TOP_LAYOUT) -log $(TOP)/$(1).log flow/gadulka_sac/$(1).tcl
 endef
 
 $(eval $(call top_late_stage,clock,$(TOP_PLACED).odb))
 $(eval $(call top_late_stage,repair,$(TOP)/clock.odb))
 $(eval $(call top_late_stage,route,$(TOP)/repair.odb))
-
-# Final layout: release 1.1's routed top with the patch on its spare cells, by a metal-only ECO. The ECO
-# routes the touched nets in the start's database; the splice then keeps every other net's wires from the
-# start, taking the router's wires only for nets in conflict with the new ones, round by round until
-# the routing check finds nothing.
-TOP_START := $(RELEASE_BUILD)/gadulka_sac/final
-TOP_PATCH := flow/gadulka_sac/eco_metal_patch.tcl
-TOP_ECO_FLOW := $(TOP_LATE_FLOW) flow/gadulka_sac/eco_metal.tcl flow/gadulka_sac/eco_metal_check.tcl \
-    flow/gadulka_sac/eco_metal_final.tcl scripts/def_splice.py
-ECO_SPLICE_ROUNDS := 10
-
-$(TOP)/final.inputs: release-1.1 FORCE
-	python3 scripts/stage_inputs.py $@ $(TOP_START).def $(TOP_PATCH) $(TOP_ECO_FLOW) $(TOP_SDC) \
-	    $(ANODE_LEF) $(ANODE_LIB) $(ANODE_FAST_LIB)
-
-$(TOP)/final.odb: $(TOP)/final.inputs
-	ECO_START=$(TOP_START).odb ECO_PATCH=$(TOP_PATCH) $(LAYOUT) -log $(TOP)/eco_metal.log flow/gadulka_sac/eco_metal.tcl
-	cp $(TOP)/eco_metal.nets.txt $(TOP)/eco_metal.routed_nets.txt
-	for round in $$(seq 1 $(ECO_SPLICE_ROUNDS)); do \
-	    python3 scripts/def_splice.py splice --patched $(TOP)/eco_metal.patched.def --routed $(TOP)/eco_metal.routed.def \
-	        --nets $(TOP)/eco_metal.routed_nets.txt --out $(TOP)/eco_metal.spliced.def; \
-	    ECO_DEF=$(TOP)/eco_metal.spliced.def ECO_DRC=$(TOP)/eco_metal.splice_drc.rpt $(LAYOUT) \
-	        -log $(TOP)/eco_metal_check.log flow/gadulka_sac/eco_metal_check.tcl > /dev/null; \
-	    status=0; python3 scripts/def_splice.py conflicts --report $(TOP)/eco_metal.splice_drc.rpt \
-	        --nets $(TOP)/eco_metal.routed_nets.txt || status=$$?; \
-	    test $$status = 0 && break; test $$status = 1 || exit 1; \
-	    test $$round -lt $(ECO_SPLICE_ROUNDS) || { echo "eco: FAIL, conflicts left after $$round rounds"; exit 1; }; \
-	done
-	$(LAYOUT) -log $(TOP)/eco_metal_final.log flow/gadulka_sac/eco_metal_final.tcl
-	python3 scripts/def_splice.py compare --start $(TOP_START).def --final $(TOP)/final.def \
-	    --list $(TOP)/eco_metal.nets_changed.txt --allowed $(TOP)/eco_metal.routed_nets.txt
+$(eval $(call top_late_stage,final,$(TOP)/route.odb))
 
 # GDS: the routed DEF with the kit's cells, the stream macros and the four partitions
 TOP_GDS_CELLS = build/kit/gds/sg13g2_stdcell.gds build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
@@ -223,12 +198,4 @@ picture-routed-top: doc/gadulka_sac_routed.png
 doc/gadulka_sac_routed.png: $(TOP_FINAL).odb flow/gadulka_sac/picture.tcl
 	DEF=$(TOP_FINAL).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gadulka_sac/picture.tcl
 
-# Picture of the metal-only patch beside the AXI slave, with the spares it uses and its new nets marked
-picture-patch-top: doc/gadulka_sac_patch.png
-
-doc/gadulka_sac_patch.png: $(TOP_FINAL).odb flow/gadulka_sac/patch_picture.tcl
-	DEF=$(TOP_FINAL).def IMAGE=$(TOP)/patch.png SPARES=$(TOP)/eco_metal.spares.txt AREA="1780 1180 2157 1420" \
-	    QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gadulka_sac/patch_picture.tcl
-	convert $(TOP)/patch.png -resize 1000x -colors 64 $@
-
-.PHONY: cts-top route-top gds-top test-check-gds-top signoff-top picture-routed-top picture-patch-top
+.PHONY: cts-top route-top gds-top test-check-gds-top signoff-top picture-routed-top

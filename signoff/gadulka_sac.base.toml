@@ -15,13 +15,12 @@ synth = "build/gadulka_sac/synth/gadulka_sac.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# The final layout is a metal-only ECO of release 1.1's routed top, which make rebuilds from that
-# release's sources: spare cells take the patch on the metal and via layers, and no cell, fill or decap
-# changes, so the clock tree stays as it was.
+# Release 1.3 is a new base layout of the top from the frozen RTL, with a designed clk_core trunk.
+# The chip's floorplan and the top's abstract hold it to release 1.1's pins, their order and its outline.
 [frozen]
 start = "build/release-1.1/build/gadulka_sac/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.2 rewires release 1.1's spare cells on the metal and via layers only"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.3 places and routes the top anew with designed clock trees, inside release 1.1's outline and pins"
 
 # Feed points of the rails. The chip's supply ring runs round the block and meets both ends of every
 # TopMetal2 strap at the west and east die edges. The straps run the full width of the die, VDD at

@@ -1,12 +1,14 @@
-# Top-level clock tree
+# Top-level clock trees
 
 source flow/lib.tcl
 source flow/gadulka_sac/settings.tcl
 source flow/gadulka_sac/top_lib.tcl
 source flow/gadulka_sac/late_lib.tcl
+source flow/gadulka_sac/clock_lib.tcl
 stage_begin clock
-load_top_corners scan_stitch slow
+load_top_corners scan_stitch $repair_corners
 run_hook parasitics
+set block [ord::get_db_block]
 
 # Buffer the ports. test_mode is held by case analysis, which port buffering skips, so its buffer
 # goes in by hand.
@@ -18,149 +20,197 @@ run_hook repair
 repair_design -case_ports
 detailed_placement
 
-# Take the stream macros' clock pins off their clocks. The builder would put them on the partitions'
-# tree, so they are hung on the register tree once it stands.
-set sram_clocks {}
-foreach macro [instances_of $sram_master] {
-    foreach {pin clock} $sram_clock_pins {
-        set iterm [$macro findITerm $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getName] ne $clock} {
-            error "[$macro getName]/$pin is not on $clock"
-        }
-        $iterm disconnect
-        lappend sram_clocks [list $macro $pin $clock]
+# Sinks of clk_core: the four partition clock pins and everything else
+set port [$block findBTerm clk_core]
+set port_net [$port getNet]
+set partition_pins {}
+set core_sinks {}
+foreach iterm [$port_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $anode_master} {
+        lappend partition_pins $iterm
+    } else {
+        lappend core_sinks $iterm
     }
 }
-
-# Build the trees of clk_core, clk_axi and clk_host. clk_core enters on the west edge and runs along
-# the spine. The partitions' clock pins are balanced by the insertion delay of their timing views.
-set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
-
-# Delay the root of the clk_axi tree until its registers are clocked with those of clk_core. Both
-# clocks come from one source outside and are timed together, and the partitions' insertion delay
-# makes the clk_core tree over 2 ns longer than the clk_axi tree would be alone. Left so, every path
-# between the two domains needs that much hold delay, and the delay cells crowd the spine.
-estimate_parasitics -placement
-set core_pins [register_clock_pins clk_core $clock_sample]
-set axi_pins [register_clock_pins clk_axi $clock_sample]
-set target [lindex [clock_arrivals $core_pins clk_core slow] 0]
-set delays 0
-while {1} {
-    set axi_arrival [lindex [clock_arrivals $axi_pins clk_axi slow] 0]
-    if {$target - $axi_arrival < $axi_delay_step / 2 || $delays >= $axi_delay_limit} break
-    set port [[ord::get_db_block] findBTerm clk_axi]
-    set box [$port getBBox]
-    insert_buffer -net [[$port getNet] getName] -buffer_cell $axi_delay_cell \
-        -location [list [um [expr {[$box xMin] - [dbu $axi_delay_inset]}]] [um [$box yMin]]] \
-        -buffer_name clk_axi_delay_[incr delays] -net_name clk_axi_delay_net_$delays
-    estimate_parasitics -placement
+if {[llength $partition_pins] != 4} {
+    error "clk_core reaches [llength $partition_pins] partition clock pins, not 4"
 }
-puts [format "== clk_axi delayed by %d cells: registers at %.3f ns, clk_core's at %.3f ns" $delays $axi_arrival $target]
-if {$target - $axi_arrival >= $axi_delay_step} {
-    error "clk_axi stays [format %.3f [expr {$target - $axi_arrival}]] ns ahead of clk_core after $delays cells"
+puts "== clk_core: [llength $partition_pins] partition clock pins, [llength $core_sinks] other sinks"
+
+# Pair the partition pins west and east; each pair shares one column, north and south of the spine
+set pairs {}
+foreach iterm $partition_pins {
+    lassign [pin_center $iterm] x y
+    dict lappend pairs $x $iterm
+}
+if {[dict size $pairs] != 2} {
+    error "the partition clock pins stand in [dict size $pairs] columns, not 2"
+}
+lassign [lsort -integer [dict keys $pairs]] west_x east_x
+set junctions {}
+foreach x [list $west_x $east_x] side {west east} {
+    set ys [lmap iterm [dict get $pairs $x] {lindex [pin_center $iterm] 1}]
+    dict set junctions $side [list $x [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# The trunk runs along the spine's strip below the stream macros, from the port to a branch point
+# midway between the pin columns. Equal legs from there reach a junction between the pins of each
+# pair, so all four pins see the same cells and lengths of wire.
+lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
+set macro_bottom $spine_y1
+foreach macro [instances_of $sram_master] {
+    set macro_bottom [expr {min($macro_bottom, [[$macro getBBox] yMin] - [dbu $sram_halo_pins])}]
+}
+set trunk_y [expr {($spine_y0 + $macro_bottom) / 2}]
+set branch_x [expr {($west_x + $east_x) / 2}]
+lassign [pin_center $port] port_x port_y
+set start [list [expr {$spine_x0 + [dbu $trunk_port_inset]}] $port_y]
+set main_path [list $start [list [lindex $start 0] $trunk_y] [list $branch_x $trunk_y]]
+puts [format "== trunk: along y %.1f um, branch point at x %.1f um, pin columns at %.1f and %.1f um" \
+    [um $trunk_y] [um $branch_x] [um $west_x] [um $east_x]]
+
+# Cut clk_core from its sinks, then build the trunk: the port buffer, repeaters along the main
+# path, the branch buffer, a leg to each junction, and the junction buffers that drive the pins
+foreach iterm [concat $partition_pins $core_sinks] {
+    $iterm disconnect
+}
+set net $port_net
+set points [concat [list $start] [path_points $main_path [dbu $trunk_segment]]]
+set index 0
+foreach point $points {
+    incr index
+    if {$index == 1} {
+        set name clk_core_trunk_port
+    } elseif {$index == [llength $points]} {
+        set name clk_core_trunk_branch
+    } else {
+        set name clk_core_trunk_main_[expr {$index - 1}]
+    }
+    set net [add_repeater $name $trunk_buffer $net $point]
+}
+set branch_net $net
+set tap_nets {}
+foreach side {west east} {
+    lassign [dict get $junctions $side] junction_x junction_y
+    set leg [list [list $branch_x $trunk_y] [list $junction_x $trunk_y] [list $junction_x $junction_y]]
+    set net $branch_net
+    set points [path_points $leg [dbu $trunk_segment]]
+    set index 0
+    foreach point $points {
+        incr index
+        if {$index == [llength $points]} {
+            dict set tap_nets $side $net
+            set net [add_repeater clk_core_trunk_${side}_junction $trunk_buffer $net $point]
+        } else {
+            set net [add_repeater clk_core_trunk_${side}_leg_$index $trunk_buffer $net $point]
+        }
+    }
+    foreach iterm [dict get $pairs [expr {$side eq "west" ? $west_x : $east_x}]] {
+        $iterm connect $net
+    }
+}
+puts "== trunk: [llength $::trunk_cells] cells, [llength $::trunk_nets] nets"
+
+# Tap each half of the top's clk_core sinks from its leg, beside the junction. The halves divide at
+# the branch point.
+set roots {}
+foreach side {west east} {
+    lassign [dict get $junctions $side] junction_x junction_y
+    set root [add_repeater clk_core_tap_${side} $tap_buffer [dict get $tap_nets $side] \
+        [list [expr {$junction_x + [dbu $tap_offset]}] $junction_y] 0]
+    dict set roots $side $root
+}
+foreach iterm $core_sinks {
+    lassign [pin_center $iterm] x y
+    $iterm connect [dict get $roots [expr {$x < $branch_x ? "west" : "east"}]]
+}
+foreach side {west east} {
+    puts "== local tree $side: [llength [[dict get $roots $side] getITerms]] pins on [[dict get $roots $side] getName]"
 }
 detailed_placement
+set_dont_touch [concat $::trunk_cells $::trunk_nets]
+source_hook trunk
 
-# Nets of a clock's own tree, through buffers only, with the input pins on each
-proc tree_nets {clock} {
-    set nets {}
-    set pending [list [[[ord::get_db_block] findBTerm $clock] getNet]]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            lappend loads $iterm
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in $::cts_buffers} {
-                lappend pending [[$inst findITerm X] getNet]
-            }
+# Move each clock gate to the middle of the registers that it clocks. Placed by its enable's logic,
+# the capture gate of clk_host stood 1,000 um from half its registers, and its branch took 2 ns, which
+# the builder then added to every other branch of clk_host.
+set moved 0
+foreach gate [instances_of $clock_gate_master] {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend points [pin_center $iterm]
         }
-        lappend nets [list $net $loads]
     }
-    return $nets
+    if {[llength $points] < 2} continue
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+    incr moved
 }
+detailed_placement
+puts "== $moved clock gates moved to their registers"
 
-# Hang each stream macro clock pin on a net of its clock's own tree that drives buffers and registers
-# alone and has room under the fanout limit. The net is the one whose arrival, with the wire to the
-# pin, comes nearest the mean arrival at the registers around that port. The wire's delay is only
-# guessed from its length, so the best few by that guess, near and anywhere, are tried and timed, and
-# each um of wire counts against a net as a little time.
+# Build the local trees and those of clk_axi and clk_host. The nets behind the clock gates go first,
+# so that the roots' trees are balanced against the gated branches as built. Built in one run, the
+# roots are balanced against bare gated nets, and the registers' arrivals spread over 1.3 ns. No tree
+# is made to wait for another's, because the chains below align the roots.
+#
+# The builder sizes every cell of a tree, the gated ones built before included, to the strongest
+# buffer that it may use, whatever the lists say: with sg13g2_buf_16 free it put 680 of them in the
+# trees, and the clock group took 4.58 mW at sign-off (run dev1) against release 1.2's 3.78 mW. The
+# larger buffers are barred while the trees are built, and the leaves drive eight pins at most.
+set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance
+set gated_nets {}
+foreach gate [instances_of $clock_gate_master] {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+        lappend gated_nets [$output getName]
+    }
+}
+set_dont_use $cts_tree_dont_use
+clock_tree_synthesis -buf_list $cts_gated_buffers -root_buf $cts_small_buffer -max_skew $cts_max_skew \
+    -clk_nets $gated_nets
+clock_tree_synthesis -buf_list $cts_local_buffers -root_buf $cts_local_root_buffer -max_skew $cts_max_skew \
+    -no_tree_balance -clk_nets [concat [lmap side {west east} {[dict get $roots $side] getName}] clk_axi clk_host]
+unset_dont_use $cts_tree_dont_use
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-foreach entry $sram_clocks {
-    lassign $entry macro pin clock
-    set iterm [$macro findITerm $pin]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lassign [registers_around $macro [dict get $sram_port_inputs $pin] [dict get $sram_port_outputs $pin]] \
-        feeding capturing
-    set target [lindex [clock_arrivals [concat $feeding $capturing] $clock slow] 0]
-    set candidates {}
-    foreach entry [tree_nets $clock] {
-        lassign $entry net sinks
-        if {![llength $sinks] || [llength $sinks] >= $cts_cluster_size} continue
-        set plain 1
-        foreach sink $sinks {
-            set master [[$sink getInst] getMaster]
-            set register [expr {[[$sink getMTerm] getName] eq "CLK" && ![$master isBlock] \
-                && [$master getName] ne $clock_gate_master}]
-            if {!$register && [$master getName] ni $cts_buffers} {
-                set plain 0
-            }
-        }
-        if {!$plain || [$net getFirstOutput] eq "NULL"} continue
-        set driver [[$net getFirstOutput] getBBox]
-        set distance [um [expr {abs([$driver xMin] - $pin_x) + abs([$driver yMin] - $pin_y)}]]
-        set sink [lindex $sinks 0]
-        set sink_pin [string map {\\ {}} [[$sink getInst] getName]]/[[$sink getMTerm] getName]
-        set at [lindex [clock_arrivals [get_pins $sink_pin] $clock slow] 0]
-        if {$at eq "-"} continue
-        lappend candidates [list [expr {abs($at + $sram_clock_wire_delay * $distance - $target)}] $net $distance]
-    }
-    if {![llength $candidates]} {
-        error "no net of $clock has room for [$macro getName]/$pin"
-    }
-    set candidates [lsort -real -index 0 $candidates]
-    set near [lmap candidate $candidates {
-        if {[lindex $candidate 2] > $sram_clock_reach} continue
-        set candidate
-    }]
-    set trials [lsort -unique [concat [lrange $near 0 $sram_clock_trials-1] [lrange $candidates 0 $sram_clock_trials-1]]]
-    set best ""
-    set sta_pin [get_pins [$macro getName]/$pin]
-    foreach candidate $trials {
-        lassign $candidate - net distance
-        $iterm connect $net
-        estimate_parasitics -placement
-        set at [lindex [clock_arrivals $sta_pin $clock slow] 0]
-        set slew [get_property $sta_pin slew_max]
-        $iterm disconnect
-        if {$at eq "-" || $slew > $sram_clock_max_slew} continue
-        set score [expr {abs($at - $target) + $sram_clock_wire_penalty * $distance}]
-        if {$best eq "" || $score < $best_score} {
-            set best $net
-            set best_score $score
-            set best_offset [expr {abs($at - $target)}]
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "no net of $clock reaches [$macro getName]/$pin within [format %.2f $sram_clock_max_slew] ns of slew"
-    }
-    $iterm connect $best
-    puts [format "== %s/%s on %s, %.1f um from its driver, %.3f ns off the registers' %.3f ns" \
-        [$macro getName] $pin [$best getName] $best_distance $best_offset $target]
+report_trunk $repair_corners
+
+# Delay each local tree at its root until its registers are clocked with the partition registers,
+# the partition pins' arrival plus the insertion delay of the partition's timing view, at slow and
+# at fast
+set partition_target {}
+foreach corner $repair_corners {
+    dict set partition_target $corner [partition_register_arrival $partition_pins $corner]
 }
+foreach side {west east} {
+    set sinks [tree_register_pins [dict get $roots $side] $clock_sample]
+    align_root clk_core_tap_${side} clk_core $sinks $partition_target $local_delay_cells
+}
+set_dont_touch {clk_core_tap_west clk_core_tap_east}
+
+# Delay the root of clk_axi until its registers are clocked with the clk_core registers that they
+# exchange data with, by the fewest cells that reach them
+set axi_pins [register_clock_pins clk_axi]
+set partners [exchange_partners $axi_pins clk_core]
+set axi_target {}
+foreach corner $repair_corners {
+    dict set axi_target $corner [lindex [clock_arrivals $partners clk_core $corner] 0]
+}
+align_root clk_axi clk_axi $axi_pins $axi_target $axi_delay_cells
+detailed_placement
 
 # Give a tree to every gated clock the builder left bare, because sign-off refuses a clock net
 # without a buffer. A gate that clocks ten registers or fewer drives them straight.
 set bare 0
 foreach gate [instances_of $clock_gate_master] {
     set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
     set buffered 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $cts_buffers} {
@@ -178,12 +228,12 @@ detailed_placement
 check_placement
 
 # Time the trees with propagated clocks
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 3
 report_clock_latency -digits 3
-report_sram_clocks slow
-report_partition_clocks slow
+report_trunk $repair_corners
+report_clock_means {clk_core clk_axi clk_host} $repair_corners
+report_sram_clocks $repair_corners
 report_utilization
 report_spine_utilization
 report_stage_timing

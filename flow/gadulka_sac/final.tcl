@@ -4,13 +4,26 @@ source flow/lib.tcl
 source flow/gadulka_sac/settings.tcl
 source flow/gadulka_sac/top_lib.tcl
 source flow/gadulka_sac/late_lib.tcl
+source flow/eco_lib.tcl
 stage_begin final
 set ::clock_tree_built 1
 load_top_corners route $repair_corners
 run_hook parasitics
 set_propagated_clock [all_clocks]
 
-# Fill the rows with plain fill cells. Decap cells break the Metal1 spacing rule M1.b.
+# Decap in the free sites that stand clear of Metal1 and Via1 wiring, then plain fill cells in the
+# rest. Decap by filler placement would break the Metal1 spacing rule M1.b next to the wiring.
+eco::map_free_sites $fill_cells
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set eco::spare_names([$inst getName]) 1
+    if {[string match *_tie* [$inst getName]]} {
+        lappend eco::ties $inst
+    } else {
+        lappend eco::spares $inst
+    }
+}
+eco::add_decap {sg13g2_decap_8 sg13g2_decap_4}
 filler_placement $fill_cells
 global_connect
 check_placement
@@ -30,6 +43,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 if {$open} {
     error "$open supply pins are open"
 }
+
+# Spares within reach of the function cells, and decap
+eco::report [stage_file final report.rpt] $spare_radius
 
 # Save before extraction, which drops the router's patches
 report_utilization

@@ -10,11 +10,16 @@ load_top_corners repair $repair_corners
 run_hook parasitics
 set_propagated_clock [all_clocks]
 add_sram_hold_margin
+source_hook trunk
 
-# Place a diode near a point, outside a partition's halo; detailed placement legalizes it
+# Place a diode near a point, outside a partition's halo; detailed placement legalizes it. The
+# trunk's nets into the partition clock pins are dont_touch, and take their diodes too.
 proc add_diode {net name x y} {
     set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $::antenna_diode] $name]
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     [$diode findITerm A] connect $net
+    $net setDoNotTouch $kept
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
 }

@@ -88,31 +88,36 @@ set tie_fanout 8
 set port_buffer sg13g2_buf_2
 set clock_gate_master sg13g2_slgcp_1
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
 set cts_small_buffer sg13g2_buf_2
+set cts_gated_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set cts_local_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set cts_local_root_buffer sg13g2_buf_4
+set cts_tree_dont_use {sg13g2_buf_16 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 120
 set cts_buffer_distance 151.2
 set cts_max_skew 0.15
-# Delay at the root of clk_axi: cell, its delay at the slow corner (ns), most cells, distance from the
-# port (um), and every nth register timed for the trees' mean arrival
-set axi_delay_cell sg13g2_buf_2
-set axi_delay_step 0.1
-set axi_delay_limit 60
-set axi_delay_inset 20.0
+# clk_core trunk: buffers at most this far apart along the spine (um), the port buffer's place
+# inside the core's edge (um), and the tap of each local tree beside its junction (um)
+set trunk_buffer sg13g2_buf_16
+set trunk_segment 400.0
+set trunk_port_inset 5.0
+set tap_buffer sg13g2_buf_8
+set tap_offset 15.0
+# Delay cells at the roots of the local trees and of clk_axi; roots aligned
+# within the tolerance (ns) at slow and fast, with at most so many cells, trying sets of up to three
+# cells at a time, and failed past the miss
+set local_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1}
+set axi_delay_cells $local_delay_cells
+set clock_align_tolerance 0.02
+set clock_align_limit 30
+set clock_align_options 3
+set clock_align_limit_miss 0.1
+# Every nth register timed for a tree's mean arrival
 set clock_sample 5
 set sram_clock_pins {A_CLK clk_core B_CLK clk_host}
 set sram_port_inputs {A_CLK {A_DIN* A_ADDR* A_MEN A_WEN} B_CLK {B_ADDR* B_MEN B_REN}}
 set sram_port_outputs {A_CLK {} B_CLK {B_DOUT*}}
-# Tree nets for a macro clock pin: the reach of a near one (um), a rough delay of the wire to the pin
-# and the time that each um of wire counts against a net (ns per um), and how many are tried of each kind
-set sram_clock_reach 300.0
-set sram_clock_wire_delay 0.0005
-set sram_clock_wire_penalty 0.0001
-set sram_clock_trials 6
-# Slew at a stream macro's clock pin at the slow corner, as estimated after the tree. The pins' limit
-# is 0.6 ns, and a net estimated at 0.5 ns read 0.58 ns once routed.
-set sram_clock_max_slew 0.42
 
 # Timing repair after the tree, at the slow and fast corners. The SRAM inputs hold 0.85 to 1.03 ns
 # at the slow corner, so every path into them needs delay cells, and they keep 0.1 ns of hold margin
@@ -125,9 +130,26 @@ set setup_margin 0.1
 # carries about 12% more capacitance than the flow's, and a scan net that the repairs left read 2.66 ns
 # there against its 2.51 ns limit.
 set slew_margin 15
+# The same for capacitance: four repair buffers read 310 to 313 fF at sign-off against their 300 fF limit
+set cap_margin 15
 set hold_margin 0.03
 set hold_uncertainty 0.05
 set sram_hold_margin 0.1
+
+# Spare clusters after repair, and their reach (um)
+set spare_cluster {
+    flop sg13g2_sdfrbp_1 1
+    clock_gate sg13g2_slgcp_1 1
+    nand sg13g2_nand2_1 1
+    nor sg13g2_nor2_1 1
+    and sg13g2_and2_1 1
+    or sg13g2_or2_1 1
+    xor sg13g2_xor2_1 1
+    inverter sg13g2_inv_1 1
+    mux sg13g2_mux2_1 1
+    buffer sg13g2_buf_1 1
+}
+set spare_radius 100
 
 # Routing
 set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.3 Metal5 0.3}

@@ -16,6 +16,9 @@ SYNTHESIZE_TOP = $(GATESYN) tools/synth_top.tcl
 # One layout stage: $(LAYOUT) -log LOG SCRIPT
 LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
+# One layout stage of the top at the level's own thread count: $(TOP_LAYOUT) -log LOG SCRIPT
+TOP_LAYOUT = $(LAYPNR) -threads $(TOP_LAYOUT_THREADS) -no_splash -exit
+
 # The router's own settings, which layout scripts source by step
 export LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 

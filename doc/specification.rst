@@ -523,3 +523,54 @@ and release 1.3's clock group must stay below 3.10 mW in the sign-off's power ch
 local trees' distribution. The top's total power must not rise above release 1.2's 74.78 mW. The chain count comes
 from the layout of run top-14 (each balancing buffer's fanout), and the estimate is stated here before any layout of
 release 1.3.
+
+Targets
+~~~~~~~
+
+The targets are measured by the project's own scripts on the sign-off's extraction, at slow unless named:
+``make integration-figures`` for the insertion delays, ``make clock-figures-top`` for the ``clk_axi`` alignment, the
+hold delay cells and the clock slew, and the sign-off's power check for power. Release 1.2's figures come from the
+same scripts on run top-14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 target
+     - Release 1.2 (top-14)
+   * - ``clk_core`` port to each partition clock pin
+     - at most 1.2 ns, the four within 0.05 ns
+     - 2.869 to 2.927 ns
+   * - port to the partition registers, mean
+     - at most 3.7 ns
+     - 5.382 ns
+   * - the top's own ``clk_core`` registers, spread
+     - at most 0.4 ns
+     - 0.811 ns (4.820 to 5.631)
+   * - the top's own ``clk_core`` registers' mean against the partition registers' mean, slow and fast
+     - within 0.1 ns
+     - 5.405 against 5.382, 2.191 against 2.178
+   * - ``clk_axi`` registers against the ``clk_core`` registers that they exchange data with, slow and fast
+     - within 0.10 ns
+     - +0.149 and +0.132 ns (5.537 against 5.388)
+   * - the top's clock group power, typical, functional mode
+     - below 3.10 mW
+     - 3.78 mW
+   * - the top's total power, same check
+     - not above release 1.2's
+     - 74.78 mW
+   * - hold delay cells from each time stamp and push port to its landing register, total delay at slow
+     - at most half of release 1.2's, port by port
+     - 0.90 to 1.33 ns, 1.29 ns on ``ts0_time[0]``, two cells on each of the 93 ports
+   * - hold delay cells on partition ports
+     - counted, not above release 1.2's
+     - 0 into partition inputs, 147 from partition outputs (73.7 ns in all)
+   * - setup slack at the top
+     - not below +0.167 ns
+     - +0.167 ns
+
+Hold at fast, flat timing in both modes, the port budgets, scan shift, static drop, TopMetal2 spacing, DRC, LVS and
+the extra DRC rules hold as before. The clock slew at every pin of every tree, at each corner and mode, stays within
+its Liberty limit, and at register and macro clock pins within 150 ps at typical (``make check-clock-slew-top``).
+The top's layout stages, its synthesis included, run at 8 threads whatever ``THREADS`` is given, because a placement
+and route repeats exactly only at the thread count that made it.

@@ -198,4 +198,11 @@ picture-routed-top: doc/gadulka_sac_routed.png
 doc/gadulka_sac_routed.png: $(TOP_FINAL).odb flow/gadulka_sac/picture.tcl
 	DEF=$(TOP_FINAL).def IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gadulka_sac/picture.tcl
 
-.PHONY: cts-top route-top gds-top test-check-gds-top signoff-top picture-routed-top
+# Picture of the clock trees over the spine, the clk_core trunk marked
+picture-clock-top: doc/gadulka_sac_clock.png
+
+doc/gadulka_sac_clock.png: $(TOP_FINAL).odb flow/gadulka_sac/clock_picture.tcl
+	DEF=$(TOP_FINAL).def IMAGE=$(TOP)/clock.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gadulka_sac/clock_picture.tcl
+	convert $(TOP)/clock.png -resize 1600x -colors 128 $@
+
+.PHONY: cts-top route-top gds-top test-check-gds-top signoff-top picture-routed-top picture-clock-top

@@ -107,12 +107,14 @@ run_hook routed
 
 # Repair the antennas that detailed routing left. Its own repair is skipped while a route does not
 # close, and at a few partition pins the wire's last jog lands beside the pin, against the abstract's
-# obstruction there.
+# obstruction there. The last round takes the smaller margin at which the repair can bridge a wire
+# into a partition where no row near the wire has room for a diode (one net in run dev2).
 for {set round 1} {[check_antennas] > 0} {incr round} {
     if {$round > $antenna_rounds} {
+        check_antennas -report_file $build/route.antenna.rpt
         error "antenna violations are left after $antenna_rounds rounds of repair"
     }
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    repair_antennas $antenna_diode -ratio_margin [expr {$round < $antenna_rounds ? $antenna_margin : $antenna_block_margin}]
     global_connect
     detailed_placement
     check_placement

@@ -5,9 +5,11 @@ set build build/gadulka_sac
 set netlist $build/synth/gadulka_sac.v
 set sdc constraints/gadulka_sac/flow.sdc
 
-# Cells that layout must not add: a gate without a test enable, latches, three-state drivers, a keeper
+# Cells that layout must not add: a gate without a test enable, latches, three-state drivers, a keeper,
+# and the longest delay cell. Hold repair took that cell (0.7 ns at slow) for misses of about 0.05 ns
+# at fast on the time stamp inputs (run dev2); the clock stage's root chains name their cells.
 set layout_dont_use {sg13g2_lgcp_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
-    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold}
+    sg13g2_ebufn_* sg13g2_einvn_* sg13g2_sighold sg13g2_dlygate4sd3_1}
 
 # Hardened partition views, from the partition's own flow
 set anode_master gsac_anode
@@ -155,6 +157,7 @@ set spare_radius 100
 set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.3 Metal5 0.3}
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
+set antenna_block_margin 15
 set antenna_rounds 3
 set route_hold_margin 0.03
 set route_setup_limit -0.1

@@ -1,0 +1,36 @@
+# Top-level clock tree picture
+
+source flow/lib.tcl
+source flow/gadulka_sac/settings.tcl
+
+# Read the views and the layout
+read_lef $kit/lef/sg13g2_tech.lef
+read_lef $kit/lef/sg13g2_stdcell.lef
+read_lef $kit/lef/$sram_master.lef
+read_lef $anode_lef
+read_def $::env(DEF)
+
+# Show the clock nets over the macros and partitions, without signal nets, supplies or cells
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Layers/TopMetal1" visible false
+gui::set_display_controls "Layers/TopMetal2" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Clock" visible true
+gui::set_display_controls "Instances/StdCells/*" visible false
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Scale bar" visible true
+
+# Mark the clk_core trunk, its nets and its buffers
+select -type Net -name clk_core_trunk_* -highlight 0
+select -type Inst -name clk_core_trunk_* -highlight 0
+select -type Inst -name clk_core_tap_* -highlight 1
+
+# Draw the spine and the partitions' pin edges. An offscreen view has no size of its own and writes
+# nothing without an area.
+set die [[ord::get_db_block] getDieArea]
+set core [[ord::get_db_block] getCoreArea]
+set area [list [um [$die xMin]] [expr {[um [$core yMin]] - 60}] [um [$die xMax]] [expr {[um [$core yMax]] + 60}]]
+save_image -area $area -resolution 2.0 $::env(IMAGE)
+puts "== picture: $::env(IMAGE)"

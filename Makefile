@@ -97,15 +97,16 @@ HANDOFF_LEVELS = --level gsac_anode $(ANODE) $(ANODE_VIEWS) $(ANODE_SIGNOFF) con
 handoff: check-lef-top
 	python3 scripts/handoff.py --out $(HANDOFF) --kit kit/install_kit.py $(HANDOFF_LEVELS)
 
-# The top's pins are frozen, so its abstract must equal release 1.1's, pin by pin and shape by shape
+# The top's pins are frozen, so its abstract must equal release 1.1's (which release 1.2 kept), pin by pin
+# and shape by shape. Release 1.3 wires every port anew, so the pins' antenna figures are counted, not compared.
 check-lef-top: $(TOP_VIEWS)/gadulka_sac.lef
-	python3 scripts/compare_lef.py $(RELEASE_BUILD)/gadulka_sac/views/gadulka_sac.lef $(TOP_VIEWS)/gadulka_sac.lef
+	python3 scripts/compare_lef.py --antenna-changes $(RELEASE_BUILD)/gadulka_sac/views/gadulka_sac.lef $(TOP_VIEWS)/gadulka_sac.lef
 
 # An abstract with one supply shape moved by 1 um must be refused
 test-check-lef-top: $(TOP_VIEWS)/gadulka_sac.lef
 	@mkdir -p build/checks/lef_tests
 	@awk '!done && /^ *RECT / {$$3 += 1; $$5 += 1; done = 1} {print}' $(TOP_VIEWS)/gadulka_sac.lef > build/checks/lef_tests/moved.lef
-	@if python3 scripts/compare_lef.py $(RELEASE_BUILD)/gadulka_sac/views/gadulka_sac.lef build/checks/lef_tests/moved.lef \
+	@if python3 scripts/compare_lef.py --antenna-changes $(RELEASE_BUILD)/gadulka_sac/views/gadulka_sac.lef build/checks/lef_tests/moved.lef \
 	    > build/checks/lef_tests/moved.out 2>&1; then \
 	    echo "test-check-lef-top: FAIL, the moved shape passed"; exit 1; fi
 	@grep -q "shapes removed, 1 added" build/checks/lef_tests/moved.out || { \

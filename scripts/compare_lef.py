@@ -2,7 +2,8 @@
 """LEF abstract comparison: the macros of two LEF files, pin by pin and shape by shape.
 
 Pins and shapes may come in any order. A macro's class, size, origin and foreign name, each pin's direction, use
-and shapes on each layer, and the obstructions must be equal.
+and shapes on each layer, and the obstructions must be equal. With --antenna-changes, a pin's antenna figures, which
+follow the wiring at its port, may differ and are counted instead.
 """
 
 import argparse
@@ -66,10 +67,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("old")
     parser.add_argument("new")
+    parser.add_argument("--antenna-changes", action="store_true",
+                        help="count pins whose antenna figures differ instead of failing on them")
     args = parser.parse_args()
     old = read_lef(args.old)
     new = read_lef(args.new)
     differences = []
+    antenna_changes = 0
     for name in sorted(set(old) | set(new)):
         if name not in old or name not in new:
             differences.append("macro %s is in one file only" % name)
@@ -83,8 +87,12 @@ def main():
             if pin not in before["pins"] or pin not in after["pins"]:
                 differences.append("macro %s: pin %s is in one file only" % (name, pin))
                 continue
-            if before["pins"][pin]["properties"] != after["pins"][pin]["properties"]:
+            plain = [{key: value for key, value in side["pins"][pin]["properties"].items()
+                      if not (args.antenna_changes and key.startswith("ANTENNA"))} for side in (before, after)]
+            if plain[0] != plain[1]:
                 differences.append("macro %s: pin %s properties differ" % (name, pin))
+            elif before["pins"][pin]["properties"] != after["pins"][pin]["properties"]:
+                antenna_changes += 1
             removed = before["pins"][pin]["shapes"] - after["pins"][pin]["shapes"]
             added = after["pins"][pin]["shapes"] - before["pins"][pin]["shapes"]
             if removed or added:
@@ -97,11 +105,16 @@ def main():
         shapes = sum(len(pin["shapes"]) for pin in after["pins"].values())
         print("compare_lef: macro %s: %d pins, %d pin shapes, %d obstructions compared" % (
             name, pins, shapes, len(after["obs"])))
+    if args.antenna_changes:
+        print("compare_lef: %d pins with other antenna figures" % antenna_changes)
     for difference in differences:
         print("compare_lef: FAIL, %s" % difference)
     if differences:
         return 1
-    print("compare_lef: pass, %s equals %s" % (args.new, args.old))
+    if antenna_changes:
+        print("compare_lef: pass, %s keeps every pin, pin shape and obstruction of %s" % (args.new, args.old))
+    else:
+        print("compare_lef: pass, %s equals %s" % (args.new, args.old))
     return 0
 
 

@@ -195,12 +195,14 @@ foreach side {west east} {
 set_dont_touch {clk_core_tap_west clk_core_tap_east}
 
 # Delay the root of clk_axi until its registers are clocked with the clk_core registers that they
-# exchange data with, by the fewest cells that reach them
+# exchange data with, by the fewest cells that reach them. The estimate here puts clk_axi's registers
+# later against those registers than the sign-off's extraction does, so the target carries that offset.
 set axi_pins [register_clock_pins clk_axi]
 set partners [exchange_partners $axi_pins clk_core]
 set axi_target {}
 foreach corner $repair_corners {
-    dict set axi_target $corner [lindex [clock_arrivals $partners clk_core $corner] 0]
+    dict set axi_target $corner [expr {[lindex [clock_arrivals $partners clk_core $corner] 0] \
+        + [dict get $axi_align_offset $corner]}]
 }
 align_root clk_axi clk_axi $axi_pins $axi_target $axi_delay_cells
 detailed_placement

@@ -172,6 +172,29 @@ if {$pin_count != [llength [all_inputs]] + [llength [all_outputs]]} {
 }
 place_pins -hor_layers $pin_layers_side -ver_layers $pin_layers_south -corner_avoidance $pin_edge_margin
 
+# Put every signal pin where release 1.1's top has it. The chip's floorplan and the top's abstract keep
+# those pins, and the pin placer follows the netlist, which the later RTL changed (117 pins moved in run
+# dev3).
+set handle [open $frozen_pins_def]
+set text [read $handle]
+close $handle
+regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text
+set copied 0
+foreach {- name layer x0 y0 x1 y1 x y orient} [regexp -all -inline -- \
+    {- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) (\w+) ;} $pins_text] {
+    if {$orient ne "N"} {
+        error "pin $name of the frozen top stands in orientation $orient"
+    }
+    place_pin -pin_name [string map {\\ {}} $name] -layer $layer \
+        -location [list [um [expr {$x + ($x0 + $x1) / 2}]] [um [expr {$y + ($y0 + $y1) / 2}]]] \
+        -pin_size [list [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+    incr copied
+}
+if {$copied != $pin_count} {
+    error "$copied pins copied from $frozen_pins_def, the design has $pin_count"
+}
+puts "== pins: $copied placed as in $frozen_pins_def"
+
 # Keep the landing registers within reach of the west pins: a region at the west end of the spine,
 # below any macro there
 set landing_box [list $core_x [expr {$spine_bottom + $partition_halo}] [expr {$landing_reach}] \

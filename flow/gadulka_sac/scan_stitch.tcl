@@ -113,9 +113,11 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
-# Share the tie cells of the stream macros' constant pins, eight pins (the fanout limit) to a cell
+# Share the tie cells of the stream macros' constant pins, a few pins to a cell. A tie net runs on
+# Metal2 along the macro's pin edge inside its halo, where no diode fits, and one of eight BIST pins
+# stood at an antenna ratio of 217 against 200 there (run dev4).
 foreach macro [instances_of $sram_master] {
-    lassign [share_macro_ties $macro $tie_fanout $sram_halo_pins] kept removed
+    lassign [share_macro_ties $macro $sram_tie_share $sram_halo_pins] kept removed
     puts "== [$macro getName]: $kept tie cells for its constant pins, $removed removed"
 }
 detailed_placement

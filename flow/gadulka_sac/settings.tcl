@@ -42,6 +42,8 @@ set partition_halo 10.0
 set channel_halo 16.0
 set sram_halo_pins 10.0
 set sram_halo_side 10.0
+# Constant pins of a stream macro that share one tie cell
+set sram_tie_share 4
 
 # Floorplan: landing registers within 150 um of the west pins
 set landing_pattern {u_landing.*}
@@ -51,6 +53,8 @@ set landing_reach 150.0
 set pin_layers_side {Metal3 Metal5}
 set pin_layers_south {Metal2 Metal4}
 set pin_edge_margin 10.0
+# Release 1.1's routed top, whose pins every later release keeps
+set frozen_pins_def build/release-1.1/build/gadulka_sac/final.def
 
 # Power grid
 set rail_width 0.44
@@ -111,6 +115,9 @@ set tap_offset 15.0
 # cells at a time, and failed past the miss
 set local_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1}
 set axi_delay_cells $local_delay_cells
+# clk_axi's registers against their clk_core partners, extracted less estimated at this stage (ns):
+# -0.115, -0.058, -0.070 and -0.148 at slow, -0.059, -0.052, -0.062 and -0.082 at fast (runs dev1 to dev5)
+set axi_align_offset {slow 0.10 fast 0.06}
 set clock_align_tolerance 0.02
 set clock_align_limit 30
 set clock_align_options 3

@@ -132,7 +132,7 @@ test-handoff:
 # Own checks of both levels after sign-off, in order, up to the first failure
 OWN_CHECKS := check-scan-anode check-scan-top check-partition-copy \
     test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
-    measure-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-release-digests check-handoff-sdc \
+    measure-top check-clock-slew-top test-check-clock-slew-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-release-digests check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures test-check-lef-top handoff
 
 own-checks:

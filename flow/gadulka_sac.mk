@@ -5,7 +5,7 @@ TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 # The views' constraints are read after layout alone, so a change to them reruns no layout stage
 TOP_VIEWS_SDC := constraints/gadulka_sac/views.sdc
 TOP_SDC := $(filter-out $(TOP_VIEWS_SDC),$(sort $(wildcard constraints/gadulka_sac/*.sdc)))
-TOP_FLOW := flow/lib.tcl flow/gadulka_sac/settings.tcl flow/gadulka_sac/top_lib.tcl
+TOP_FLOW := flow/lib.tcl flow/gadulka_sac/settings.tcl flow/gadulka_sac/top_lib.tcl $(RELEASE_BUILD)/gadulka_sac/final.def
 TOP_PLACED := $(TOP)/scan_stitch
 
 # The top's layout repeats exactly only at the thread count that made it, so its synthesis and layout

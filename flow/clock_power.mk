@@ -5,6 +5,8 @@ CLOCK_SPLIT_DEF ?= $(basename $(CLOCK_SPLIT_LAYOUT)).def
 CLOCK_SPLIT_SIGNOFF ?= build/signoff/gadulka_sac
 CLOCK_SPLIT_SPEF ?= $(CLOCK_SPLIT_SIGNOFF)/parasitics/typ_1p20V_25C.spef
 CLOCK_SPLIT_RUN ?= top-14
+# --no-trunk-estimate for a layout whose trunk is built
+CLOCK_SPLIT_ARGS ?=
 CLOCK_SPLIT_WORK ?= build/checks/clock_power_split
 CLOCK_SPLIT_TABLE ?= doc/generated/clock_power_split.rst
 CLOCK_SPLIT_LIBERTY = build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -13,7 +15,7 @@ CLOCK_SPLIT_LIBERTY = build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 # A session reads one level, so four threads are plenty
 clock-power-split test-clock-power-split cell-classes-top test-cell-classes-top: THREADS = 4
 
-CLOCK_SPLIT = python3 scripts/clock_power_split.py --layout "$(LAYOUT)" --design $(CLOCK_SPLIT_LAYOUT) \
+CLOCK_SPLIT = python3 scripts/clock_power_split.py $(CLOCK_SPLIT_ARGS) --layout "$(LAYOUT)" --design $(CLOCK_SPLIT_LAYOUT) \
     --def $(CLOCK_SPLIT_DEF) --spef $(CLOCK_SPLIT_SPEF) --liberty $(CLOCK_SPLIT_LIBERTY) --run $(CLOCK_SPLIT_RUN)
 
 clock-power-split: build/kit/manifest.tsv

@@ -324,6 +324,8 @@ def main():
     parser.add_argument("--repeater", nargs="+", default=["sg13g2_buf_8", "sg13g2_buf_16"])
     parser.add_argument("--repeaters", nargs="+", type=int, default=[8, 9, 10])
     parser.add_argument("--trunk-length", type=float, default=2200.0)
+    parser.add_argument("--no-trunk-estimate", action="store_true",
+                        help="a layout with a built trunk: split its power by role and estimate no trunk")
     parser.add_argument("--reference-wire", type=float, default=100.0,
                         help="shortest net, in um, whose wire capacitance counts towards the trunk's")
     parser.add_argument("--work", required=True, type=Path)
@@ -412,7 +414,7 @@ def main():
         say(f"balancing buffers: {chain['single'][0]} drive a single cell ({chain['single'][1]:.4f} mW), "
             f"{chain['branching'][0]} branch ({chain['branching'][1]:.4f} mW)")
 
-        trunk = estimate_trunk(cells, loads, roles, inputs, member_set, power, args)
+        trunk = None if args.no_trunk_estimate else estimate_trunk(cells, loads, roles, inputs, member_set, power, args)
         path_cells = [name for name in members if roles[name][0] == "path"]
         path_wire = sum(cells[name]["wire_um"] for name in path_cells)
         path_depth = max(cells[name]["depth"] for name in path_cells)
@@ -441,7 +443,8 @@ def main():
                      ["report", "all", len(members), "", "", "", "", f"{figure:.6f}", "", ""]])
         write_tsv(out_dir / "balancing_depths.tsv", ["depth", "cells", "total_mw"],
                   [[depth, depths[depth][0], f"{depths[depth][1]:.6f}"] for depth in sorted(depths)])
-        write_tsv(out_dir / "trunk.tsv",
+        if trunk is not None:
+            write_tsv(out_dir / "trunk.tsv",
                   ["port_buffer", "repeaters", "repeater", "segment_um", "load_low_pf", "load_high_pf", "total_mw",
                    "beyond_reference_loads"],
                   [[args.port_buffer, entry["repeaters"], entry["cell"], f"{entry['segment_um']:.1f}",
@@ -504,31 +507,32 @@ def write_document(args, figure, period, members, summary, keys, split_total, ot
               f"({chain['single'][1]:.3f} mW), and {chain['branching'][0]} branch to two or more "
               f"({chain['branching'][1]:.3f} mW).", ""]
 
-    period_mhz = 1e3 / period
-    path_power = summary[("path", core)]["total"]
-    lines += ["Designed trunk", "^^^^^^^^^^^^^^", "",
-              f"A trunk would carry ``{core}`` from a port buffer (``{args.port_buffer}``) through a row of "
-              f"repeaters over about {args.trunk_length:.0f} um of Metal4 and Metal5 to the four partition clock "
-              f"pins, which lie {min(reach):.0f} to {max(reach):.0f} um (Manhattan) from the port. Today that path "
-              f"holds {len(path_cells)} cells, {path_wire:.0f} um of routed wire and {path_power:.3f} mW.", "",
-              "The estimate splits the wire into equal segments, one for each driver. A driver's load is its "
-              "segment's wire, the next repeater's input and, on each of the last four drivers, one partition clock "
-              f"pin with its antenna diode ({trunk['partition_load'] * 1e3:.1f} fF). The wire takes "
-              f"{trunk['wire_per_um'] * 1e3:.3f} fF/um, the extracted wire capacitance per um of the "
-              f"{trunk['nets']} ungated ``{core}`` tree nets of {args.reference_wire:.0f} um or more in this run. "
-              "A driver's power is read off a straight line of total power against load, fitted to the sign-off's "
-              f"own ungated ``{core}`` buffers of the same cell. They run at the same {period:.3f} ns period "
-              f"({period_mhz:.0f} MHz), so no scaling is needed.", ""]
-    lines += list_table(f"Reference buffers, typical corner, run {args.run}",
-                        ["Cell", "Buffers", "Load range pF", "Power at no load mW", "Slope mW/pF"],
-                        [[f"``{master}``", line["count"], f"{line['low']:.4f} to {line['high']:.4f}",
-                          f"{line['offset']:.4f}", f"{line['slope']:.3f}"]
-                         for master, line in trunk["lines"].items()])
-    lines += list_table(f"Estimated trunk power in mW, ``{args.port_buffer}`` at the port",
-                        ["Repeaters", "Cell", "Segment um", "Driver load pF", "Total mW", "Within reference loads"],
-                        [[entry["repeaters"], f"``{entry['cell']}``", f"{entry['segment_um']:.0f}",
-                          f"{entry['load_low_pf']:.4f} to {entry['load_high_pf']:.4f}", f"{entry['total_mw']:.3f}",
-                          "no" if entry["outside"] else "yes"] for entry in trunk["estimates"]])
+    if trunk is not None:
+        period_mhz = 1e3 / period
+        path_power = summary[("path", core)]["total"]
+        lines += ["Designed trunk", "^^^^^^^^^^^^^^", "",
+                  f"A trunk would carry ``{core}`` from a port buffer (``{args.port_buffer}``) through a row of "
+                  f"repeaters over about {args.trunk_length:.0f} um of Metal4 and Metal5 to the four partition clock "
+                  f"pins, which lie {min(reach):.0f} to {max(reach):.0f} um (Manhattan) from the port. Today that path "
+                  f"holds {len(path_cells)} cells, {path_wire:.0f} um of routed wire and {path_power:.3f} mW.", "",
+                  "The estimate splits the wire into equal segments, one for each driver. A driver's load is its "
+                  "segment's wire, the next repeater's input and, on each of the last four drivers, one partition clock "
+                  f"pin with its antenna diode ({trunk['partition_load'] * 1e3:.1f} fF). The wire takes "
+                  f"{trunk['wire_per_um'] * 1e3:.3f} fF/um, the extracted wire capacitance per um of the "
+                  f"{trunk['nets']} ungated ``{core}`` tree nets of {args.reference_wire:.0f} um or more in this run. "
+                  "A driver's power is read off a straight line of total power against load, fitted to the sign-off's "
+                  f"own ungated ``{core}`` buffers of the same cell. They run at the same {period:.3f} ns period "
+                  f"({period_mhz:.0f} MHz), so no scaling is needed.", ""]
+        lines += list_table(f"Reference buffers, typical corner, run {args.run}",
+                            ["Cell", "Buffers", "Load range pF", "Power at no load mW", "Slope mW/pF"],
+                            [[f"``{master}``", line["count"], f"{line['low']:.4f} to {line['high']:.4f}",
+                              f"{line['offset']:.4f}", f"{line['slope']:.3f}"]
+                             for master, line in trunk["lines"].items()])
+        lines += list_table(f"Estimated trunk power in mW, ``{args.port_buffer}`` at the port",
+                            ["Repeaters", "Cell", "Segment um", "Driver load pF", "Total mW", "Within reference loads"],
+                            [[entry["repeaters"], f"``{entry['cell']}``", f"{entry['segment_um']:.0f}",
+                              f"{entry['load_low_pf']:.4f} to {entry['load_high_pf']:.4f}", f"{entry['total_mw']:.3f}",
+                              "no" if entry["outside"] else "yes"] for entry in trunk["estimates"]])
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines).rstrip() + "\n")
 

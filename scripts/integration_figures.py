@@ -639,9 +639,10 @@ def main():
     staging.mkdir(parents=True)
     for name, table in tables.items():
         (staging / f"{name}.rst").write_text(heading + table)
-    if out.exists():
-        shutil.rmtree(out)
-    staging.rename(out)
+    out.mkdir(parents=True, exist_ok=True)
+    for name in tables:
+        (staging / f"{name}.rst").replace(out / f"{name}.rst")
+    staging.rmdir()
     for name in tables:
         progress(f"wrote {out / name}.rst")
     progress("pass")

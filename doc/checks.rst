@@ -419,3 +419,13 @@ Release 1.2's figures
 Run on release 1.2's layout (run top-14) and the sign-off extraction of it:
 
 .. include:: generated/clock_figures_1.2.rst
+
+Release 1.3's figures
+~~~~~~~~~~~~~~~~~~~~~
+
+Run on release 1.3's layout (run top-15, clean-06) and the sign-off extraction of it. Release 1.2's
+``u_stream_fifo.u_lane1/u_macro/B_CLK`` had 0.227 ns of slew at typical, over the clock-pin limit, where the sign-off's
+clock check judges register pins alone; in release 1.3 the stream macros' clock pins are sinks of their trees, and no
+pin is over its limit.
+
+.. include:: generated/clock_figures.rst

@@ -288,8 +288,9 @@ sign-off configurations, release chain and run records.
      - No skew schedule. The top's ``clk_core`` registers are balanced to the partition registers at slow and at
        fast, within the boundary paths' hold slack. The top's sign-off judges the partitions' budgets in both
        directions through the timing model, and hold delay cells on partition ports are counted.
-     - the top's whole sign-off (hold at fast on every partition port), ``make flat-timing`` in both modes, and
-       ``make clock-figures-top``'s count of hold delay cells on partition ports against release 1.2's
+     - the top's whole sign-off in run clean-06 (top-15, hold at fast on every partition port, +0.054 ns),
+       ``make flat-timing`` in both modes, and ``make clock-figures-top``'s count of hold delay cells on partition
+       ports: 0 against release 1.2's 147
    * - C2
      - The trunk is given a double-width, double-spacing rule, and timing repair and global routing then run on it.
        Repair after a tree with non-default rules is known to stop, and global routing has failed on such a clock net
@@ -297,15 +298,17 @@ sign-off configurations, release chain and run records.
      - medium
      - The trunk is routed on Metal4 and Metal5 with the default rule, and its delay is set by the repeaters' size
        and place. A wider rule comes, if at all, only after the last timing repair and after a trial on a copy.
-     - the top's clock stage and repairs completing in the clean ``make signoff``, and the trunk's delay to each
-       partition pin from the sign-off's extraction (``make clock-figures-top``)
+     - the top's clock stage and repairs completing in the clean ``make signoff`` (run clean-06, no wider rule
+       tried), and the trunk's delay to each partition pin from the sign-off's extraction: 1.151 to 1.166 ns at slow
+       (``make integration-figures``)
    * - C3
      - Release 1.3 is made at one thread count and records its digests, and a later metal-only ECO rebuilds it at
        another count, gets another placement and route, and stops at the digest check.
      - medium
      - The top's layout stages run at 8 threads, pinned in make whatever ``THREADS`` the caller gives, and the run
        record gives that count with the digests. Release 1.0 is checked through release 1.1's digests.
-     - a rebuild of release 1.3 at another ``THREADS`` that matches ``runs/release-1.3.digests.tsv``
+     - run clean-06, a caller at 6 threads, rebuilt the layouts that run dev7 made with a caller at 8, equal to
+       ``runs/release-1.3.digests.tsv`` (``make check-release-digests``)
    * - C4
      - A clock power target of 2.5 mW compared the top's 3.78 mW with a partition's 3.63 mW. The top's group serves
        3,140 registers of three clocks (1.20 uW each against the partition's 1.28 uW), so that target had no basis
@@ -314,5 +317,6 @@ sign-off configurations, release chain and run records.
      - The specification splits run top-14's clock group by cell role from the sign-off's instance power and states
        the target, release 1.2's figure less the balancing share that the new structure removes plus the trunk's
        estimate, before any layout of release 1.3. The top's total power must not rise.
-     - ``make clock-power-split`` and the section *Release 1.3* of the specification (committed before the first
-       layout), and the sign-off's power check of release 1.3 against it
+     - ``make clock-power-split`` and the section *Release 1.3* of the specification (commit fb6b15b, before the
+       first layout), and the sign-off's power check of release 1.3 against it: 3.21 mW in top-15, so the target is
+       missed, with its cause in *Runs*, release 1.3

@@ -194,9 +194,11 @@ from the mean arrival at those registers, which is the mean in the table for the
 
 The table gives the rising arrival at every sink from the edge at the port, with the sign-off's extracted parasitics of
 each corner and without the on-chip variation derate (the midpoint of the early and late arrivals). Each partition
-has its own tree behind its ``clk_core`` pin. The top's tree reaches those pins early and is balanced against the
-partitions' insertion delay, so the row *partition registers* is the arrival at the partition's pin plus the spread of
-the partition's own tree at the same corner. The last column is the mean register arrival that the sign-off run
+has its own tree behind its ``clk_core`` pin. From release 1.3 a trunk of nine buffers reaches the four partition pins
+within 15 ps of each other, and the top's own registers hang on local trees tapped from it and balanced against the
+partitions' insertion delay, so the row *partition registers* is the arrival at the partition's pin plus the spread
+of the partition's own tree at the same corner. Release 1.3 lowered every insertion delay of the top by about 1.8 ns
+at slow, so rebalance a chip tree that was built to release 1.2's figures. The last column is the mean register arrival that the sign-off run
 reports, as a check on the session.
 
 .. include:: generated/clock_insertion.rst

@@ -1,6 +1,113 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Gadulka-SAC 1.3 is a new base layout of the top with a designed clock structure. The function, the register map and
+the RTL are those of release 1.2 (freeze commit 2e08931), and ``REVISION`` still reads 0x0001_0002, so software reads
+a 1.3 die as 1.2. The top's pins, their order and its outline are release 1.1's, so the chip's floorplan and the top's
+abstract do not change, apart from the pins' antenna figures. The partition is release 1.1's, unchanged. Every mask
+of the top changes.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk_core`` enters on the west edge and reaches the four partition clock pins through a trunk of nine
+``sg13g2_buf_16`` cells built before any other tree: a port buffer, three repeaters along the spine's strip below the
+stream macros, a branch buffer midway between the two pin columns, and a leg repeater and a junction buffer on each
+side, the junction midway between the north and the south pin. The trunk is routed on Metal4 and Metal5 with the
+default rule. The top's own registers and the stream macros' ``A_CLK`` pins hang on two local trees, tapped from the
+legs beside the junctions and split at the branch point, and one or two cells at each tap bring their mean arrival to
+that of the partition registers at slow and at fast. ``clk_axi`` is aligned with the ``clk_core`` registers
+that it exchanges data with by three delay cells at its port, and ``clk_host`` has its own tree. The trees below the
+taps are built with ``sg13g2_buf_2`` and ``sg13g2_buf_4`` alone, and the gated branches first, so that the roots are
+balanced against them (*Gadulka-SAC specification*, Release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow unless named)
+     - Release 1.2 (top-14)
+     - Release 1.3 (top-15)
+   * - ``clk_core`` port to the partition clock pins
+     - 2.869 to 2.927 ns
+     - 1.151 to 1.166 ns
+   * - port to the partition registers, mean
+     - 5.382 ns
+     - 3.642 ns
+   * - the top's own ``clk_core`` registers
+     - 4.820 to 5.631 ns, mean 5.405
+     - 3.525 to 3.728 ns, mean 3.615
+   * - the same at fast, against the partition registers
+     - 2.191 against 2.178 ns
+     - 1.493 against 1.539 ns
+   * - ``clk_axi`` registers against their ``clk_core`` partners, slow and fast
+     - +0.149, +0.132 ns
+     - -0.015, -0.030 ns
+   * - clock group power, typical (target below 3.10 mW)
+     - 3.78 mW
+     - 3.21 mW, target missed
+   * - total power of the top
+     - 74.78 mW
+     - 74.15 mW
+   * - hold delay on the time stamp and push ports' paths
+     - 0.90 to 1.33 ns a port
+     - 0 to 0.444 ns, every port within half of release 1.2's
+   * - hold delay cells on partition ports
+     - 147
+     - 0
+   * - setup slack, hold slack at fast
+     - +0.167, +0.053 ns
+     - +0.645, +0.054 ns
+   * - placed cells besides fill, decap and blocks
+     - 21,578
+     - 21,617
+
+The clock group misses its target by 0.11 mW. The target assumed that the new structure removes every buffer that
+only carries delay, but the tree builder still builds 108 of them (0.458 mW) inside the local trees, where it balances
+the free registers against the gated branches (*Runs*, release 1.3). The trunk (0.299 mW against an estimate of 0.28)
+and the root chains came out as planned.
+
+Integration
+~~~~~~~~~~~
+
+The top's insertion delay from ``clk_core`` is 3.62 ns at slow, 2.25 ns at typical and 1.49 ns at fast for its own
+registers, about 1.8 ns less than release 1.2's, and ``clk_axi`` and ``clk_host`` follow it (*Integration notes*,
+Clock insertion delay). Balance your trees to these figures. The hand-off's Liberty model, SDC and LEF are rebuilt
+from the new layout; the LEF keeps every pin, pin shape and obstruction of release 1.2's abstract, and only the pins'
+antenna figures change (``make check-lef-top``).
+
+Verdicts
+~~~~~~~~
+
+Release 1.3 is signed off at both levels by run clean-06: ``make signoff THREADS=6`` from a fresh clone of commit
+944061a, then ``signoff run --release`` at both levels on the same build (*Runs*, release 1.3). ``signoff/pending`` is
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``gsac_anode``
+     - ``gadulka_sac``
+   * - whole sign-off in ``make signoff`` (clean-06: anode-17, top-15)
+     - SIGNOFF PASS, 30 checks passed, ``frozen`` 4 of 4 against release 1.0's partition
+     - SIGNOFF PASS, 31 checks passed, ``frozen`` 3 of 3 (pins, pin order, outline), ``equiv`` and ``levels``
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 checks passed with ``record`` (19 of 19, the figures equal the recorded ones), 7 min 24 s
+     - SIGNOFF PASS, 32 checks passed with ``record`` (19 of 19) and ``levels``, 9 min 37 s
+   * - the top's extra DRC rules
+     -
+     - pass, the kit's extra rules with no marker (795 s)
+   * - own checks, in ``make signoff``
+     - every one passed, the hand mutation campaigns (53 of 53 and 31 of 31 caught), the release 1.3 digests and the hand-off among them; the clock slew check and its failing case ran afterwards and passed
+     -
+
+The layouts' digests are in ``runs/release-1.3.digests.tsv``, made at the pinned 8 threads. Rebuild release 1.3 at 8
+threads before any metal-only change of it. Release 1.2 stays buildable from its own commit (``make release-1.2``),
+and its rebuild equals its committed digests.
+
 Release 1.2
 -----------
 

@@ -191,9 +191,10 @@ Clocks
 ``clk_core`` runs acquisition, calibration, readout and the stream's write side. ``clk_axi`` is ``clk_core`` divided by
 two outside the block with a fixed phase and enters on its own port, so paths between the two are timed as one
 ``clk_core`` period and need no synchronizer. ``clk_host`` is asynchronous, and only the stream FIFO crosses into it,
-through Gray pointers and the reset synchronizers. Each partition has its own tree. The top's tree runs along the
-spine from ``clk_core`` at the west edge and is balanced against the partitions' insertion delay from their timing
-models.
+through Gray pointers and the reset synchronizers. Each partition has its own tree. From release 1.3 a trunk carries
+``clk_core`` from the west edge along the spine to the four partition clock pins, and the top's own registers hang on
+local trees tapped from it and balanced against the partitions' insertion delay from their timing models (Release
+1.3).
 
 The core and AXI domains assert and release their resets on their own clock edges. Registers of the core domain that
 the AXI slave reads, and registers of the AXI domain that feed the core, therefore change only on clock edges, and

@@ -10,7 +10,10 @@ on an idle machine. With release 1.1's runs they took 26.3 s at the top and 20.6
 machine that was running other jobs, within the 40 s that it allows. The two disable runs take 4.7 s of it.
 Release 1.2 adds four tests to the two disable runs and no run. In its sign-off runs anode-16 and top-14 (run
 clean-05), with the 13-cycle reset added to the sweep of ``status_dis_resets``, the runs took 24.5 s at the
-partition level and 22.3 s at the top, on a machine that was running other jobs.
+partition level and 22.3 s at the top, on a machine that was running other jobs. Release 1.3 changes neither the RTL nor the
+testbench, which is locked as released with release 1.2. Its sign-off runs anode-17 and top-15 (run clean-06) run the
+same bench on the same RTL: the sign-off's draw catches 27 of 30 and 20 of 20 mutants at the partition and 27 of 30
+and 19 of 20 at the top, and gate simulation of the new top's netlist passes every run.
 
 Runs
 ----

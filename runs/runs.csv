@@ -29,3 +29,12 @@ anode-15,signoff,0.760,0.000,0.119,0,0,331308,16860
 top-13,signoff,0.167,0.000,0.053,0,0,388822,21578
 anode-16,signoff,0.760,0.000,0.119,0,0,331308,16860
 top-14,signoff,0.167,0.000,0.053,0,0,388822,21578
+dev1,signoff_part,0.512,0.000,0.047,,,,
+dev2,signoff_part,0.825,0.000,0.051,,,,
+dev3,signoff_part,0.925,0.000,0.040,,,,
+dev4,route,,,,,,,
+dev5,signoff_part,,,,,,,
+dev6,signoff_part,0.677,0.000,0.058,,,,
+dev7,signoff_part,0.645,0.000,0.054,,,,
+anode-17,signoff,0.760,0.000,0.119,0,0,331308,16860
+top-15,signoff,0.645,0.000,0.054,0,0,379378,21617

@@ -3,19 +3,19 @@ gadulka_sac,bench_events_per_cycle,4
 gadulka_sac,bench_lock_update_cycles,141
 gadulka_sac,bench_rmw_latency_cycles,4
 gadulka_sac,bench_stream_words_per_host_cycle,1
-gadulka_sac,cell_area_um2,388822
+gadulka_sac,cell_area_um2,379378
 gadulka_sac,core_area_um2,807771
 gadulka_sac,die_area_um2,5.70774e+06
-gadulka_sac,excepted_endpoints,6476
+gadulka_sac,excepted_endpoints,6480
 gadulka_sac,exceptions,18
-gadulka_sac,hold_slack_ns,0.052729
+gadulka_sac,hold_slack_ns,0.054159
 gadulka_sac,max_delays_ns,38.0425
 gadulka_sac,period_ns,8.695
-gadulka_sac,power_mw,74.7786
-gadulka_sac,setup_slack_ns,0.166938
+gadulka_sac,power_mw,74.1531
+gadulka_sac,setup_slack_ns,0.644986
 gadulka_sac,synth_cells,13182
-gadulka_sac,timed_endpoints,20903
-gadulka_sac,wire_length_um,2.0717e+06
+gadulka_sac,timed_endpoints,20905
+gadulka_sac,wire_length_um,1.93428e+06
 gsac_anode,bench_events_per_cycle,4
 gsac_anode,bench_lock_update_cycles,141
 gsac_anode,bench_rmw_latency_cycles,4

@@ -22,6 +22,7 @@ help:
 	@echo "check-partition-copy, test-layout-digest, check-lef-top, test-check-lef-top, release-digests,"
 	@echo "hand-mutants, test-hand-mutants, check-release-digests, release-1.2, test-release-1.2-digests"
 	@echo "clock-figures-top (CLOCK_FIGURES_RUN=...), check-clock-slew-top, test-check-clock-slew-top"
+	@echo "clock-power-split, test-clock-power-split, cell-classes-top, test-cell-classes-top, picture-clock-top"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv

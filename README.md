@@ -48,7 +48,8 @@ What is open, as the runs report it:
 
 - The clock group power target is missed by 0.11 mW (3.21 mW). The tree builder keeps 108 delay-only buffers
   (0.458 mW) inside the local trees to balance the free registers against the gated branches; the target assumed
-  none. Three layouts (dev1, dev2, dev7) and two trials at placement did not bring it below 3.109 mW.
+  none. Three layouts (dev1, dev2, dev7) and two trials at placement did not bring it below 3.10 mW; the best was
+  3.109 mW (dev2).
 - The pins of the top's abstract keep their shapes, but their antenna figures follow the new wiring (290 of 300 pins
   changed); `make check-lef-top` counts them instead of comparing them.
 - The kit's density rules fail at the top, because neither level carries metal or Activ fill; fill is left to the

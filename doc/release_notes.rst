@@ -83,7 +83,8 @@ Verdicts
 
 Release 1.3 is signed off at both levels by run clean-06: ``make signoff THREADS=6`` from a fresh clone of commit
 944061a, then ``signoff run --release`` at both levels on the same build (*Runs*, release 1.3). ``signoff/pending`` is
-empty.
+empty. Run clean-07 repeated both on another machine from commit 9204a91, with the same verdicts and layouts equal to
+``runs/release-1.3.digests.tsv``.
 
 .. list-table::
    :header-rows: 1

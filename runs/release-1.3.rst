@@ -227,6 +227,44 @@ tree for the west end of the spine (clock power estimate 4.04 mW against 3.57 mW
 18 levels to match the gated branches), and ``sg13g2_buf_8`` allowed in the gated branches alone (4.09 mW, the builder
 kept them).
 
+Repeated on another machine (run clean-07)
+------------------------------------------
+
+The same ``make signoff THREADS=6 SIGNOFF_FLAGS=--record SIGNOFF_TOP_ARGS=--record`` ran on another machine from a
+fresh clone of commit 9204a91, with ``build/`` an empty folder linked under /var/cache, from 22:49:27 to 00:41:41
+(1 h 52 min 14 s). The commits after 944061a change documents, the tools' notes, ``make help`` and the list of own
+checks (the clock slew check and its failing case now run in it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - rebuilt release 1.1 against its committed digests
+     - equal, at 8 threads from a caller at 6
+   * - the top from synthesis to GDS, 8 threads pinned
+     - both levels' DEF and every GDS layer equal ``runs/release-1.3.digests.tsv`` (36 and 41 items)
+   * - ``signoff run signoff/gsac_anode.toml``, ``signoff run signoff/gadulka_sac.toml``
+     - SIGNOFF PASS, 30 and 31 checks passed; ``frozen`` 4 of 4 and 3 of 3
+   * - ``make drc-extra-top``
+     - pass, no marker (847 s)
+   * - own checks
+     - every one passed: flat timing setup +0.644 ns and hold +0.054 ns (functional mode), the clock slew check
+       (36,006 clock pins over six sessions, worst 0.174 ns at slow) and its failing case, the hand mutation
+       campaigns (53 of 53 and 31 of 31 caught, 425 s) and their failing case, and the hand-off (23 files)
+   * - ``signoff run ... --release`` at 8 threads, partition then top
+     - SIGNOFF PASS at both: 31 checks with ``record`` 19 of 19 (12 min 21 s), 32 checks with ``record`` 19 of 19 and
+       ``levels`` (15 min 52 s)
+
+.. code-block:: text
+
+   SIGNOFF PASS gsac_anode: 30 passed; not applicable: lock, rebuilt, levels, record
+   SIGNOFF PASS gadulka_sac: 31 passed; not applicable: lock, rebuilt, record
+   SIGNOFF PASS gsac_anode: 31 passed; not applicable: lock, rebuilt, levels            (--release)
+   SIGNOFF PASS gadulka_sac: 32 passed; not applicable: lock, rebuilt                   (--release)
+
+``.ci/run`` in a fresh clone of the same commit passed beside it in 23 min 20 s.
+
 Release 1.2 rebuilt
 -------------------
 

@@ -29,7 +29,11 @@ commit 8dcf508 at 8 threads (which rebuilt release 1.0 from 5574fc6), found it e
 laid out the top at the pinned 8 threads, signed off both levels and ran every own check. The sign-off command says
 **SIGNOFF PASS** at both levels (30 checks at the partition, 31 at the top), and `signoff run --release` says
 SIGNOFF PASS at both levels (31 and 32 checks, `record` among them). `signoff/pending` is empty. Both levels' DEF and every GDS layer equal `runs/release-1.3.digests.tsv`,
-written from run dev7 with a caller at 8 threads.
+written from run dev7 with a caller at 8 threads. Run clean-07 repeated the same `make signoff THREADS=6` on
+another machine from a fresh clone of commit 9204a91 (later commits than 944061a touch docs, tools' notes and the own
+checks' list only), start to end in 1 h 52 min 14 s: SIGNOFF PASS at both levels (30 and 31 checks), every own check
+passed, both levels equal `runs/release-1.3.digests.tsv`, and `signoff run --release` PASS at both levels (31 and 32
+checks, 12 min 21 s and 15 min 52 s at 8 threads).
 
 | Release 1.3 target (specification, Release 1.3) | Target | Release 1.2 (top-14) | Release 1.3 (top-15) |
 |---|---|---|---|
@@ -104,7 +108,7 @@ and the hand mutation campaigns of releases 1.1 and 1.2 with their failing case.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks above, 22 minutes through `.ci/run` on 8 threads in a fresh clone of c60af72, beside a sign-off run |
+| `make ci` | the landing checks above, 23 minutes through `.ci/run` on 8 threads in a fresh clone of 9204a91, beside a sign-off run |
 | `make signoff` | release 1.1 rebuilt from its own commit (and release 1.0 from its), checked against its digests, the top synthesized and laid out at its pinned 8 threads to GDS and views, the sign-off command on each level, the top's extra DRC rules, the project's own checks (the hand mutation campaigns and the release digests among them) and the hand-off, 1 h 43 min 16 s on 6 threads, run clean-06 |
 | `make release-1.2` | release 1.2 rebuilt from its commit 44dd32d and checked against `runs/release-1.2.digests.tsv`, 24 minutes |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and stand-alone SDC of both levels and the kit script in `build/handoff/`, with its manifest |

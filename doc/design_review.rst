@@ -308,7 +308,8 @@ sign-off configurations, release chain and run records.
      - The top's layout stages run at 8 threads, pinned in make whatever ``THREADS`` the caller gives, and the run
        record gives that count with the digests. Release 1.0 is checked through release 1.1's digests.
      - run clean-06, a caller at 6 threads, rebuilt the layouts that run dev7 made with a caller at 8, equal to
-       ``runs/release-1.3.digests.tsv`` (``make check-release-digests``)
+       ``runs/release-1.3.digests.tsv`` (``make check-release-digests``); run clean-07, a caller at 6 on another
+       machine, built them equal again
    * - C4
      - A clock power target of 2.5 mW compared the top's 3.78 mW with a partition's 3.63 mW. The top's group serves
        3,140 registers of three clocks (1.20 uW each against the partition's 1.28 uW), so that target had no basis

@@ -95,16 +95,22 @@ def commit_of(repository):
 # Sessions
 
 class Session:
+    level = TOP
+    lines = LINES
+
     def __init__(self, mode, corner, parts, args):
         self.mode, self.corner, self.parts = mode, corner, parts
-        self.liberty = [Path(args.cells) / f"sg13g2_stdcell_{corner}.lib",
-                        Path(args.kit) / "lib" / f"{SRAM}_{CORNERS[corner]}.lib",
-                        Path(args.anode_views) / f"{ANODE}_{corner}.lib"]
+        self.liberty = self.views(args)
         self.parasitics = Path(args.rc) / f"{corner}.spef"
         self.sdc = Path(args.constraints) / f"{mode}.sdc"
         self.log = Path(args.work) / "sessions" / f"{mode}.{corner}.log"
         self.found = None
         self.seconds = None
+
+    def views(self, args):
+        return [Path(args.cells) / f"sg13g2_stdcell_{self.corner}.lib",
+                Path(args.kit) / "lib" / f"{SRAM}_{CORNERS[self.corner]}.lib",
+                Path(args.anode_views) / f"{ANODE}_{self.corner}.lib"]
 
     @property
     def name(self):
@@ -115,6 +121,7 @@ class Session:
 
     def environment(self, database):
         return {
+            "CLOCK_FIGURES_LEVEL": self.level,
             "CLOCK_FIGURES_MODE": self.mode,
             "CLOCK_FIGURES_CORNER": self.corner,
             "CLOCK_FIGURES_ROLE": ROLES[self.corner],
@@ -132,13 +139,13 @@ class Session:
                                 stderr=subprocess.STDOUT, text=True)
         self.seconds = time.monotonic() - start
         self.log.with_suffix(".out").write_text(result.stdout)
-        found = {kind: [] for kind in LINES}
+        found = {kind: [] for kind in self.lines}
         for line in result.stdout.splitlines():
             if not line.startswith("clock_figures: "):
                 continue
             text = line[len("clock_figures: "):]
             kind = text.split(" ", 1)[0].rstrip(",")
-            match = LINES[kind].match(text) if kind in LINES else None
+            match = self.lines[kind].match(text) if kind in self.lines else None
             if not match:
                 raise Refused(f"unparsed line in {self.log.with_suffix('.out')}: {line}")
             found[kind].append(match.groups())
@@ -154,14 +161,14 @@ class Session:
         return self
 
 
-def check_extraction(database, rc):
+def check_extraction(database, rc, level=TOP):
     """The extraction must be the sign-off's of this very layout, which its report names by the DEF."""
     report_path = need_file(Path(rc).parent / "report.json")
     try:
         inputs = json.loads(report_path.read_text())["inputs"]
     except (json.JSONDecodeError, KeyError, TypeError):
         raise Refused(f"{report_path} is no sign-off report with inputs")
-    layout = f"build/{TOP}/final.def"
+    layout = f"build/{level}/final.def"
     if layout not in inputs:
         raise Refused(f"{report_path} does not list {layout} among its inputs")
     beside = need_file(Path(database).with_suffix(".def"))

@@ -1,4 +1,4 @@
-# Clock figures of the top, one mode and corner
+# Clock figures of a level, one mode and corner
 
 set mode $::env(CLOCK_FIGURES_MODE)
 set corner $::env(CLOCK_FIGURES_CORNER)
@@ -298,6 +298,11 @@ if {"partitions" in $parts} {
             puts "clock_figures: partition_pin [string tolower [$iterm getIoType]] $pin_name"
         }
     }
+}
+
+# The partition's own figures
+if {$::env(CLOCK_FIGURES_LEVEL) eq "gsac_anode"} {
+    source [file join [file dirname [info script]] clock_figures_anode.tcl]
 }
 
 # Slew at every pin of every clock network, with the timer's own limit: the Liberty one of the pin,

@@ -1,4 +1,4 @@
-# Clock network of the top, cell by cell
+# Clock network, cell by cell
 
 foreach file $::env(CLOCK_ROLES_LIBERTY) {
     read_liberty $file

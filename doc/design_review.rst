@@ -321,3 +321,49 @@ sign-off configurations, release chain and run records.
      - ``make clock-power-split`` and the section *Release 1.3* of the specification (commit fb6b15b, before the
        first layout), and the sign-off's power check of release 1.3 against it: 3.21 mW in top-15, so the target is
        missed, with its cause in *Runs*, release 1.3
+
+Release 1.4 review
+------------------
+
+These rows concern release 1.4, a new base layout of the partition with a designed clock tree and of the top on it.
+They were found by reading the plan's section on release 1.4 against release 1.3's clock power split, the boundary's
+hold slack and the equivalence set-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The plan kept the top's clock structure and expected its clock group to fall below 3.10 mW because the local
+       trees need about 0.8 ns less delay. Release 1.3's miss comes from delay-only buffers that balance free
+       registers against gated branches 0.7 to 0.9 ns behind their gates, an offset that does not depend on the
+       insertion delay, so the group would land near 3.18 mW and miss again.
+     - high
+     - The top's local trees use the partition's tapping rule, and the top's target is stated in the specification
+       from a split of top-15's clock group before the first routed layout, below 3.10 mW in any case.
+     - the split tables of anode-17 and top-15 and both targets in the section *Release 1.4* of the specification;
+       the sign-off's power check of both levels against them; the delay-only buffers counted at both levels in the
+       run record
+   * - D2
+     - The boundary's hold slack at fast is about 0.1 ns. The plan gave all of it to the top's mean offset while
+       letting the partition's spread grow to 0.15 ns, so a partition output register clocked early and a top
+       register clocked late could see about 0.2 ns of skew, and partition ports may take no hold delay cells.
+     - high
+     - The 0.1 ns is shared out: the top's mean at fast from 0.05 ns early to 0 ns late against the partition
+       registers' mean, and the partition's port registers within 0.03 ns of its register mean at fast.
+     - the top's sign-off hold at fast on every partition port through the new model, the count of hold delay
+       cells on partition ports, and ``make clock-figures-anode`` reporting the partition's port registers apart
+   * - D3
+     - The plan said that ``equiv`` proves a cloned clock gate's scan behavior. Equivalence runs with ``test_mode``
+       and ``scan_en`` at their functional values, so a clone with its test enable tied off or on the wrong net
+       passes, and in scan shift its registers get no clock.
+     - low
+     - ``equiv`` is credited with the functional enable alone. The test enable of every gate and clone is proved by
+       the scan shift simulation of the final netlist through every chain.
+     - ``equiv`` of the partition's sign-off, and ``make check-scan-anode`` on the final netlist, every chain
+       shifting exactly

@@ -575,3 +575,147 @@ the extra DRC rules hold as before. The clock slew at every pin of every tree, a
 its Liberty limit, and at register and macro clock pins within 150 ps at typical (``make check-clock-slew-top``).
 The top's layout stages, its synthesis included, run at 8 threads whatever ``THREADS`` is given, because a placement
 and route repeats exactly only at the thread count that made it.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new base layout of the partition and, on it, of the top, both from the frozen RTL of commit 2e08931
+without a change. The partition keeps release 1.0's pins, their order, its outline, its macro placement and its power
+grid, so the top's floorplan and the chip's view of the partition abstract do not change. Every other mask of both
+levels changes. ``REVISION`` stays 0x0001_0002 and the testbench is held as released with release 1.2, so software
+reads a 1.4 die as 1.2.
+
+Clock structure of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's partition tree is release 1.0's, made by the tree builder over all 2,844 registers and 8 SRAM clock pins
+at once: 753 buffers, every register at level 17, 2.484 ns at slow. The builder balances the free registers against
+the gated branches, which sit 0.6 to 0.9 ns behind their gates, with buffers that only carry delay. Release 1.4 builds
+the tree by script stages that find the clock pin, the clock gates, the SRAM clock pins and the free registers by
+query:
+
+- A clock gate whose registers lie in more than one region (the column east of the macros, and each band between the
+  macro rows) is cloned, one clone for each further region with four registers or more. A clone takes the gate's
+  functional enable and test enable. Each gate is placed at its registers' centroid, and its own tree is built, with
+  the root buffer that only repeats the gate taken out.
+- The 565 free registers take a tree of their own under a root at their centroid. A second tree carries
+  ``clk_core`` from the port to the gates, the SRAM clock pins and that root.
+- Balance comes from where each branch is tapped and from its drivers' sizes. The free root is tapped where its
+  registers meet the gated registers' mean. Each gate and SRAM clock pin is then moved between the nets of the tree
+  until its registers meet the free registers at slow and at fast, and the cells that a gate drives are sized to
+  close the rest. No buffer is added to balance a branch, so the gated branches, whose gate stands in for the levels
+  that the free tree has, are tapped nearer the root.
+- The SRAM clock pins are aimed 0.07 ns (slow) and 0.035 ns (fast) ahead of the registers, as release 1.0 kept them
+  for hold at the SRAM inputs and for the setup of the read data.
+- Scan shift uses the same tree at 25 MHz.
+
+The top is laid out again by release 1.3's flow on the new partition's timing model, with the trunk, the two local
+trees balanced to the partition registers, ``clk_axi`` aligned, ``clk_host`` on its own tree and no skew schedule.
+Its local trees follow the partition's tapping rule: the free registers of each half under a root of their own, the
+gates and the stream macros' ``A_CLK`` pins tapped where their registers meet them.
+
+Clock power targets
+~~~~~~~~~~~~~~~~~~~
+
+Run anode-17 reports 3.628 mW in the partition's clock group (typical corner, functional mode). Its split by cell role
+from the sign-off's instance power is in the table below, with the roles' rules.
+
+.. include:: generated/clock_power_split_anode_1.3.rst
+
+The new structure removes the 62 delay-only buffers (0.471 mW). It adds nine clone gates, about 0.021 mW at the
+mean power of release 1.3's 90 gates, and a root buffer and a second tree to the gates, estimated at 0.03 mW. The
+partition's target is therefore
+
+3.628 - 0.471 + 0.021 + 0.03 = 3.21 mW,
+
+and its clock group must stay below 3.21 mW in the sign-off's power check. Its total power must fall below release
+1.3's 16.65 mW by at least the clock group's saving.
+
+Run top-15 reports 3.212 mW in the top's clock group. The same split, with the trunk, the ``clk_axi`` chain and the
+taps of the local trees in rows of their own, is in the table below.
+
+.. include:: generated/clock_power_roles_top_1.3.rst
+
+Of its 241 delay-only buffers, the tapping rule removes the 65 ``clk_core`` buffers between the local roots and the
+gates (0.260 mW) and the 49 above free registers only (0.203 mW). The two free roots are estimated at 0.03 mW. The
+top's target is therefore
+
+3.212 - 0.260 - 0.203 + 0.03 = 2.78 mW,
+
+below release 1.3's own target of 3.10 mW. The top's total power, which includes the four partitions, must fall below
+74.15 mW by at least four times the partition's saving. Both targets were committed after the first trials of the
+partition's clock stage and two development layouts of the partition (runs dev1 and dev2, which were not judged for
+power), and before every layout of the top and the recorded layouts of release 1.4.
+
+Targets
+~~~~~~~
+
+The targets are measured by the project's own scripts on the sign-off's extraction, at slow unless named:
+``make clock-figures-anode`` for the partition's insertion delays, port registers, SRAM clock pins, tree buffers and
+hold delay cells, ``make integration-figures`` and ``make clock-figures-top`` for the top, and the sign-off's power
+check for power. Release 1.3's figures come from the same scripts on runs anode-17 and top-15.
+
+.. include:: generated/clock_figures_anode_1.3.rst
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 target
+     - Release 1.3
+   * - partition: ``clk_core`` pin to registers, mean
+     - at most 1.6 ns
+     - 2.484 ns
+   * - partition: registers' spread
+     - at most 0.15 ns
+     - 0.105 ns
+   * - partition: port registers (input landing, output launching) against the register mean, fast
+     - within 0.03 ns
+     - -0.015 and -0.021 ns
+   * - partition: SRAM clock pins ahead of their feeding and capturing registers, slow and fast
+     - 0 to 0.15 ns
+     - +0.066 to +0.102 ns slow, +0.028 to +0.051 ns fast
+   * - partition: clock tree buffers, of them delay-only
+     - counted, the delay-only ones with their reasons
+     - 753, 67 delay-only
+   * - partition: clock group power
+     - below 3.21 mW
+     - 3.628 mW
+   * - partition: total power
+     - below 16.65 mW by at least the clock group's saving
+     - 16.65 mW
+   * - top: port to each partition clock pin
+     - at most 1.2 ns, the four within 0.05 ns
+     - 1.151 to 1.166 ns
+   * - top: port to the partition registers, mean
+     - at most 2.9 ns
+     - 3.642 ns
+   * - top: own ``clk_core`` registers' mean against the partition registers' mean
+     - within 0.1 ns at slow, from 0.05 ns early to 0 ns late at fast
+     - -0.027 and -0.046 ns
+   * - top: ``clk_axi`` registers against their ``clk_core`` partners, slow and fast
+     - within 0.10 ns
+     - -0.015 and -0.030 ns
+   * - top: clock group power
+     - below 2.78 mW
+     - 3.212 mW
+   * - top: total power, the four partitions included
+     - below 74.15 mW by at least four partitions' saving
+     - 74.15 mW
+   * - setup slack at slow
+     - partition not below +0.70 ns, top not below +0.60 ns
+     - +0.760 and +0.645 ns
+   * - hold at fast
+     - met at both levels, no hold delay cells on partition ports
+     - +0.119 and +0.054 ns, 0
+   * - hold delay on each time stamp and push port's path
+     - not above release 1.3's, port by port
+     - 0 to 0.444 ns
+   * - partition: hold delay cells
+     - counted against release 1.3's
+     - 848 (151 on input ports, 28 on output ports)
+
+Flat timing in both modes, the port budgets, scan shift of every chain on both final netlists, static drop, TopMetal2
+spacing, DRC, LVS and the top's extra DRC rules hold as before. The clock slew at every pin of the partition's tree, at
+each corner and mode, stays within its limit (``make check-clock-slew-anode``). Both levels' layout stages run at 8
+threads whatever ``THREADS`` is given.

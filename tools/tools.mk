@@ -19,6 +19,9 @@ LAYOUT = $(LAYPNR) -threads $(THREADS) -no_splash -exit
 # One layout stage of the top at the level's own thread count: $(TOP_LAYOUT) -log LOG SCRIPT
 TOP_LAYOUT = $(LAYPNR) -threads $(TOP_LAYOUT_THREADS) -no_splash -exit
 
+# One layout stage of the partition at the level's own thread count: $(ANODE_LAYOUT) -log LOG SCRIPT
+ANODE_LAYOUT = $(LAYPNR) -threads $(ANODE_LAYOUT_THREADS) -no_splash -exit
+
 # The router's own settings, which layout scripts source by step
 export LAYOUT_HOOKS := $(CURDIR)/tools/hooks
 

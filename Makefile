@@ -19,10 +19,13 @@ help:
 	@echo "drc-extra-top, model-compare, test-model-compare, handoff-sdc, check-handoff-sdc, test-check-handoff-sdc,"
 	@echo "integration-figures (ANODE_RUN=... TOP_RUN=...), test-integration-figures,"
 	@echo "release-1.1, test-eco-faults, decap-capacitance, test-decap-capacitance, eco-figures (ECO_RUN=...), test-eco-tables,"
-	@echo "check-partition-copy, test-layout-digest, check-lef-top, test-check-lef-top, release-digests,"
+	@echo "check-lef-anode, test-layout-digest, check-lef-top, test-check-lef-top, release-digests,"
 	@echo "hand-mutants, test-hand-mutants, check-release-digests, release-1.2, test-release-1.2-digests"
 	@echo "clock-figures-top (CLOCK_FIGURES_RUN=...), check-clock-slew-top, test-check-clock-slew-top"
 	@echo "clock-power-split, test-clock-power-split, cell-classes-top, test-cell-classes-top, picture-clock-top"
+	@echo "clock-power-split-anode, test-clock-power-split-anode, clock-power-roles-top, test-clock-power-roles-top,"
+	@echo "clock-figures-anode (CLOCK_FIGURES_ANODE_RUN=...), check-clock-slew-anode, test-check-clock-slew-anode,"
+	@echo "release-1.3, test-release-1.3-digests"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -131,9 +134,9 @@ test-handoff:
 .PHONY: check-withdrawn-netlists handoff test-handoff check-lef-top test-check-lef-top
 
 # Own checks of both levels after sign-off, in order, up to the first failure
-OWN_CHECKS := check-scan-anode check-scan-top check-partition-copy \
+OWN_CHECKS := check-scan-anode check-scan-top check-lef-anode \
     test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
-    measure-top check-clock-slew-top test-check-clock-slew-top check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-release-digests check-handoff-sdc \
+    measure-top check-clock-slew-top test-check-clock-slew-top check-clock-slew-anode test-check-clock-slew-anode check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-release-digests check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures test-check-lef-top handoff
 
 own-checks:

@@ -3,8 +3,12 @@
 ANODE := build/gsac_anode
 ANODE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/gsac_anode.json"))["files"]))')
 ANODE_SDC := $(sort $(wildcard constraints/gsac_anode/*.sdc))
-ANODE_FLOW := flow/lib.tcl flow/gsac_anode/settings.tcl $(wildcard tools/hooks/anode_*.tcl)
+ANODE_FLOW := flow/lib.tcl flow/gsac_anode/settings.tcl flow/clock_tap.tcl flow/eco_lib.tcl $(wildcard tools/hooks/anode_*.tcl)
 ANODE_PLACED := $(ANODE)/scan_stitch
+
+# The partition's layout repeats exactly only at the thread count that made it, so its synthesis and
+# layout stages run at the count of release 1.4's record whatever THREADS the caller gives
+override ANODE_LAYOUT_THREADS := 8
 
 synth-anode: $(ANODE)/synth/gsac_anode.v
 floorplan-anode: $(ANODE)/floorplan.odb
@@ -16,7 +20,7 @@ $(ANODE)/synth.inputs: build/kit/manifest.tsv FORCE
 
 $(ANODE)/synth/gsac_anode.v: $(ANODE)/synth.inputs
 	mkdir -p $(ANODE)/synth
-	$(SYNTHESIZE) gsac_anode $(ANODE)/synth constraints/gsac_anode/flow.sdc $(THREADS) $(ANODE_RTL) 2>&1 | tee $(ANODE)/synth.log
+	$(SYNTHESIZE) gsac_anode $(ANODE)/synth constraints/gsac_anode/flow.sdc $(ANODE_LAYOUT_THREADS) $(ANODE_RTL) 2>&1 | tee $(ANODE)/synth.log
 	python3 scripts/check_withdrawn.py $@
 
 # Layout stages, each from the one before; a stage redoes only when an input's content changes
@@ -25,7 +29,7 @@ $(ANODE)/$(1).inputs: $(2) FORCE
 	@python3 scripts/stage_inputs.py $$@ $(2) $(ANODE_FLOW) flow/gsac_anode/$(1).tcl $(ANODE_SDC)
 
 $(ANODE)/$(1).odb: $(ANODE)/$(1).inputs
-	$(LAYOUT) -log $(ANODE)/$(1).log flow/gsac_anode/$(1).tcl
+	$(ANODE_LAYOUT) -log $(ANODE)/$(1).log flow/gsac_anode/$(1).tcl
 endef
 
 $(eval $(call anode_stage,setup,$(ANODE)/synth/gsac_anode.v))
@@ -38,29 +42,67 @@ $(eval $(call anode_stage,clock,$(ANODE)/scan_stitch.odb))
 $(eval $(call anode_stage,repair,$(ANODE)/clock.odb))
 $(eval $(call anode_stage,route,$(ANODE)/repair.odb))
 
-# Final layout: release 1.1's partition as it was released. The metal-only ECO of release 1.2 leaves the
-# partition alone, so its layout, GDS and views are copied from the rebuilt start.
-ANODE_START := $(RELEASE_BUILD)/gsac_anode/final
-ANODE_COPIED := final.odb final.def final.v final.gds views/gsac_anode.lef \
-    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,views/gsac_anode_$(corner).lib)
+$(eval $(call anode_stage,final,$(ANODE)/route.odb))
 
-$(ANODE)/final.inputs: release-1.1 FORCE
-	@python3 scripts/stage_inputs.py $@ $(addprefix $(RELEASE_BUILD)/gsac_anode/,$(ANODE_COPIED))
-
-# The database is copied first, so that the GDS, netlist and views are not older than it
-$(ANODE)/final.odb: $(ANODE)/final.inputs
-	mkdir -p $(ANODE)/views
-	for file in $(ANODE_COPIED); do cp $(RELEASE_BUILD)/gsac_anode/$$file $(ANODE)/$$file.part; \
-	    mv $(ANODE)/$$file.part $(ANODE)/$$file; done
-
-# Clock tree and routing of the partition's own flow, and the released layout, GDS and views
+# Clock tree and routing, the final layout, GDS and views for the top
 cts-anode: $(ANODE)/repair.odb
 route-anode: $(ANODE)/final.odb
 gds-anode: $(ANODE)/final.gds
 views-anode: $(ANODE)/views/gsac_anode.lef
 
-# The GDS and views come with the layout
-$(ANODE)/final.gds $(ANODE)/views/gsac_anode.lef: $(ANODE)/final.odb
+# GDS: the routed DEF with the kit's cell and SRAM layouts, merged by KLayout
+ANODE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+ANODE_STREAM_LEF := build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef \
+    build/kit/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+ANODE_STREAM_GDS := build/kit/gds/sg13g2_stdcell.gds build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+$(ANODE)/gds.inputs: $(ANODE)/final.odb FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def flow/stream.py $(ANODE_PLATFORM)/sg13g2.map \
+	    $(ANODE_STREAM_LEF) $(ANODE_STREAM_GDS)
+
+$(ANODE)/final.gds: $(ANODE)/gds.inputs
+	klayout -zz -r flow/stream.py -rd def=$(ANODE)/final.def -rd out=$(ANODE)/final.part.gds -rd map=$(ANODE_PLATFORM)/sg13g2.map \
+	    -rd lef="$(ANODE_STREAM_LEF)" -rd gds="$(ANODE_STREAM_GDS)" > $(ANODE)/gds.log 2>&1 || { tail -5 $(ANODE)/gds.log; exit 1; }
+	grep "^stream:" $(ANODE)/gds.log
+	mv $(ANODE)/final.part.gds $@
+
+# The sign-off's extraction of the final layout at each corner, which the views and clock figures read
+ANODE_RC := $(ANODE)/rc
+$(ANODE)/rc.inputs: $(ANODE)/final.odb FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def signoff/gsac_anode.toml signoff/gsac_anode.limits.toml
+
+$(ANODE_RC)/parasitics/slow_1p08V_125C.spef: $(ANODE)/rc.inputs
+	signoff run signoff/gsac_anode.toml -j $(THREADS) --only parasitics --out $(ANODE_RC) > $(ANODE)/rc.log 2>&1 || { \
+	    tail -5 $(ANODE)/rc.log; exit 1; }
+	grep "^PASS  parasitics" $(ANODE)/rc.log
+
+# Views, each corner in a session of its own
+$(ANODE)/views.inputs: $(ANODE)/final.odb $(ANODE_RC)/parasitics/slow_1p08V_125C.spef FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.odb $(ANODE_FLOW) flow/gsac_anode/views.tcl $(ANODE_SDC) \
+	    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(ANODE_RC)/parasitics/$(corner).spef)
+
+$(ANODE)/views.bloated.lef: $(ANODE)/views.inputs
+	for corner in fast typical slow; do \
+	    CORNER=$$corner VIEWS_PARASITICS=$(ANODE_RC)/parasitics $(LAYOUT) -log $(ANODE)/views.$$corner.log \
+	    flow/gsac_anode/views.tcl; done
+
+# Abstract: the layout's own, with its obstructions cut back to the pins against the GDS, and checked
+# before it replaces the last one
+$(ANODE)/abstract.inputs: $(ANODE)/views.bloated.lef $(ANODE)/final.gds FORCE
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/views.bloated.lef $(ANODE)/final.gds $(ABSTRACT_INPUTS)
+
+$(ANODE)/views/gsac_anode.lef: $(ANODE)/abstract.inputs
+	mkdir -p $(ANODE)/views
+	$(ABSTRACT) write $(ABSTRACT_LAYERS) --lef $(ANODE)/views.bloated.lef --gds $(ANODE)/final.gds --out $(ANODE)/views.abstract.lef
+	$(ABSTRACT) check $(ABSTRACT_LAYERS) --lef $(ANODE)/views.abstract.lef --gds $(ANODE)/final.gds
+	cp $(ANODE)/views.abstract.lef $@.part
+	mv $@.part $@
+
+# The partition's abstract against release 1.3's, which is release 1.1's: every pin shape and obstruction
+check-lef-anode: $(ANODE)/views/gsac_anode.lef
+	python3 scripts/compare_lef.py --antenna-changes $(RELEASE_BUILD)/gsac_anode/views/gsac_anode.lef $(ANODE)/views/gsac_anode.lef
+
+.PHONY: check-lef-anode
 
 # Whole sign-off, redone when the layout, the sign-off files or the design's sources change. Its frozen
 # check compares with release 1.0's partition, which the nested rebuild of release 1.1 keeps.
@@ -152,7 +194,8 @@ report-anode: $(ANODE_PLACED).odb
 .PHONY: report-anode
 
 # The ECO's report must refuse a new cell over a start Metal1 wire and a moved start cell, and the DEF
-# comparison the moved cell
+# comparison the moved cell. Both run on release 1.1's partition, which the release chain rebuilds.
+ANODE_START := $(RELEASE_BUILD)/gsac_anode/final
 ECO_FAULTS := build/checks/eco_faults
 
 test-eco-faults: $(ANODE)/final.odb

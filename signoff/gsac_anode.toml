@@ -13,8 +13,8 @@ gds = "build/gsac_anode/final.gds"
 # release 1.1's committed digests).
 [frozen]
 start = "build/release-1.1/build/release-1.0/build/gsac_anode/final.def"
-keep = ["pins", "pin_order", "outline", "placement"]
-reason = "release 1.1 adds spare cells and decap to release 1.0's routed partition, in free sites only"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.4 places and routes the partition anew with a designed clock tree, inside release 1.0's outline and pins"
 
 # The memory release as the kit set-up installs it, without the withdrawn shape
 [[macro]]

@@ -73,11 +73,60 @@ set cts_cluster_diameter 120
 set cts_buffer_distance 151.2
 set cts_max_skew 0.15
 
+# Clock tree: the free registers' tree first, then each gated branch and macro clock pin tapped
+# from it where its arrival meets the free registers. Gates whose registers lie in two regions
+# are cloned, four registers or more to a clone.
+set clock_band_height 20
+set clock_clone_min 4
+set cts_gated_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set cts_gated_skew 0.05
+set clock_gate_loads 4
+set clock_gate_reach 60
+set cts_free_root_buffer sg13g2_buf_4
+set clock_free_group 48
+set cts_free_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set cts_tree_dont_use {sg13g2_buf_16 sg13g2_buf_8}
+set cts_distribution_distance 700
+set cts_distribution_root sg13g2_buf_4
+set cts_distribution_buffer sg13g2_buf_8
+set cts_free_skew 0.05
+set sram_clock_lead {slow 0.08 fast 0.04}
+set sram_port_inputs {A_CLK {A_DIN* A_ADDR* A_MEN A_WEN A_BM*} B_CLK {B_ADDR* B_MEN B_REN}}
+set sram_port_outputs {A_CLK {} B_CLK {B_DOUT*}}
+set tap_rounds 10
+set tap_tolerance 0.03
+set tap_fanout 8
+set tap_reach 400
+set tap_wire_delay {slow 0.0001 fast 0.00004}
+set tap_reach_cost 0.00002
+set tap_report_count 5
+set tap_gain 0.01
+set tap_moves 30
+set tap_trials 24
+set cts_gated_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
 # Timing repair after the tree. The SRAM inputs hold 0.85 to 1.03 ns at the slow corner and
 # need delay cells; a hold margin of 0.1 ns leaves room for routing.
 set repair_corners {slow fast}
-set setup_margin 0.1
+set setup_margin 0.4
 set hold_margin 0.1
+
+# Spare clusters after repair, and their reach (um)
+set spare_cluster {
+    flop sg13g2_sdfrbp_1 1
+    clock_gate sg13g2_slgcp_1 1
+    nand sg13g2_nand2_1 1
+    nor sg13g2_nor2_1 1
+    and sg13g2_and2_1 1
+    or sg13g2_or2_1 1
+    xor sg13g2_xor2_1 1
+    inverter sg13g2_inv_1 1
+    mux sg13g2_mux2_1 1
+    buffer sg13g2_buf_1 1
+}
+set spare_share 0.04
+set spare_need 30
+set spare_radius 100
 
 # Routing
 set layer_adjustments {Metal1 0.65 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -604,12 +604,14 @@ proc tap_tree {prefix root_net tree clock corners} {
     }
     set distribution [lmap entry [tree_buffers $root_net] {
         expr {[dict exists $below [lindex $entry 0]] ? [continue] : [lindex $entry 0]}}]
-    foreach inst $distribution {
-        $inst swapMaster [[ord::get_db] findMaster $::cts_distribution_buffer]
+    if {$::cts_distribution_buffer ne ""} {
+        foreach inst $distribution {
+            $inst swapMaster [[ord::get_db] findMaster $::cts_distribution_buffer]
+        }
     }
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
-    puts "== $prefix: distribution tree of [llength $distribution] buffers, as $::cts_distribution_buffer"
+    puts "== $prefix: distribution tree of [llength $distribution] buffers[expr {$::cts_distribution_buffer eq "" ? "" : ", as $::cts_distribution_buffer"}]"
 
     # Tap each branch where its registers meet the mean of all registers
     set register_pins {}

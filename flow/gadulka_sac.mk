@@ -88,7 +88,7 @@ doc/gadulka_sac_placed.png: $(TOP_PLACED).odb flow/gadulka_sac/picture.tcl
 # Clock tree, repair, routing and fill, each timed at the corners of the partition's views
 ANODE_FAST_LIB ?= $(ANODE_VIEWS)/gsac_anode_fast_1p32V_m40C.lib
 ANODE_GDS ?= build/gsac_anode/final.gds
-TOP_LATE_FLOW := $(TOP_FLOW) flow/gadulka_sac/late_lib.tcl flow/gadulka_sac/clock_lib.tcl flow/eco_lib.tcl \
+TOP_LATE_FLOW := $(TOP_FLOW) flow/gadulka_sac/late_lib.tcl flow/gadulka_sac/clock_lib.tcl flow/clock_tap.tcl flow/eco_lib.tcl \
     $(sort $(wildcard tools/hooks/*.tcl))
 TOP_FINAL := $(TOP)/final
 

@@ -5,6 +5,7 @@ source flow/gadulka_sac/settings.tcl
 source flow/gadulka_sac/top_lib.tcl
 source flow/gadulka_sac/late_lib.tcl
 source flow/gadulka_sac/clock_lib.tcl
+source flow/clock_tap.tcl
 stage_begin clock
 load_top_corners scan_stitch $repair_corners
 run_hook parasitics
@@ -153,59 +154,34 @@ foreach gate [instances_of $clock_gate_master] {
 detailed_placement
 puts "== $moved clock gates moved to their registers"
 
-# Build the local trees and those of clk_axi and clk_host. The nets behind the clock gates go first,
-# so that the roots' trees are balanced against the gated branches as built. Built in one run, the
-# roots are balanced against bare gated nets, and the registers' arrivals spread over 1.3 ns. No tree
-# is made to wait for another's, because the chains below align the roots.
-#
-# The builder sizes every cell of a tree, the gated ones built before included, to the strongest
-# buffer that it may use, whatever the lists say: with sg13g2_buf_16 free it put 680 of them in the
-# trees, and the clock group took 4.58 mW at sign-off (run dev1) against release 1.2's 3.78 mW. The
-# larger buffers are barred while the trees are built, and the leaves drive eight pins at most.
+# Build the trees behind the clock gates first, and take out each root buffer that only repeats its
+# gate. The builder sizes every cell of a tree, the gated ones built before included, to the
+# strongest buffer that it may use, whatever the lists say: with sg13g2_buf_16 free it put 680 of
+# them in the trees, and the clock group took 4.58 mW at sign-off (run dev1) against release 1.2's
+# 3.78 mW. The larger buffers are barred while the trees are built, and the leaves drive eight pins
+# at most.
 set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance
-set gated_nets {}
+set gates {}
 foreach gate [instances_of $clock_gate_master] {
-    set output [[$gate findITerm GCLK] getNet]
-    if {$output ne "NULL"} {
-        lappend gated_nets [$output getName]
+    if {[[$gate findITerm GCLK] getNet] ne "NULL"} {
+        lappend gates $gate
     }
 }
 set_dont_use $cts_tree_dont_use
 clock_tree_synthesis -buf_list $cts_gated_buffers -root_buf $cts_small_buffer -max_skew $cts_max_skew \
-    -clk_nets $gated_nets
-clock_tree_synthesis -buf_list $cts_local_buffers -root_buf $cts_local_root_buffer -max_skew $cts_max_skew \
-    -no_tree_balance -clk_nets [concat [lmap side {west east} {[dict get $roots $side] getName}] clk_axi clk_host]
+    -clk_nets [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
 unset_dont_use $cts_tree_dont_use
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-report_trunk $repair_corners
-
-# Delay each local tree at its root until its registers are clocked with the partition registers,
-# the partition pins' arrival plus the insertion delay of the partition's timing view, at slow and
-# at fast
-set partition_target {}
-foreach corner $repair_corners {
-    dict set partition_target $corner [partition_register_arrival $partition_pins $corner]
+# Only the gates of the clk_core local trees lose their root buffers. clk_axi and clk_host keep the
+# builder's balance, and shorter gated branches there took 0.12 mW more of delay-only buffers (run dev2).
+set local_nets [lmap side {west east} {[dict get $roots $side] getName}]
+set collapsed 0
+foreach gate $gates {
+    if {[[[$gate findITerm CLK] getNet] getName] in $local_nets} {
+        incr collapsed [collapse_gate_root $gate $clock_gate_loads]
+    }
 }
-foreach side {west east} {
-    set sinks [tree_register_pins [dict get $roots $side] $clock_sample]
-    align_root clk_core_tap_${side} clk_core $sinks $partition_target $local_delay_cells
-}
-set_dont_touch {clk_core_tap_west clk_core_tap_east}
-
-# Delay the root of clk_axi until its registers are clocked with the clk_core registers that they
-# exchange data with, by the fewest cells that reach them. The estimate here puts clk_axi's registers
-# later against those registers than the sign-off's extraction does, so the target carries that offset.
-set axi_pins [register_clock_pins clk_axi]
-set partners [exchange_partners $axi_pins clk_core]
-set axi_target {}
-foreach corner $repair_corners {
-    dict set axi_target $corner [expr {[lindex [clock_arrivals $partners clk_core $corner] 0] \
-        + [dict get $axi_align_offset $corner]}]
-}
-align_root clk_axi clk_axi $axi_pins $axi_target $axi_delay_cells
-detailed_placement
+puts "== $collapsed gated root buffers taken out"
 
 # Give a tree to every gated clock the builder left bare, because sign-off refuses a clock net
 # without a buffer. A gate that clocks ten registers or fewer drives them straight.
@@ -226,6 +202,91 @@ foreach gate [instances_of $clock_gate_master] {
     }
 }
 puts "== $bare bare gated clocks buffered"
+
+# clk_axi and clk_host on trees of their own, as at release 1.3
+set_dont_use $cts_tree_dont_use
+set_cts_config -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance
+clock_tree_synthesis -buf_list $cts_local_buffers -root_buf $cts_local_root_buffer -max_skew $cts_max_skew \
+    -no_tree_balance -clk_nets {clk_axi clk_host}
+unset_dont_use $cts_tree_dont_use
+
+# Each local tree of clk_core by the partition's tapping rule, its free registers in groups along the
+# spine. Both trees are built before either is tapped, because the builder would size a tapped tree's
+# buffers again.
+proc region_of {iterm} {
+    return spine
+}
+set trees {}
+foreach side {west east} {
+    dict set trees $side [tapped_tree clk_core_$side [dict get $roots $side]]
+}
+foreach side {west east} {
+    tap_tree clk_core_$side [dict get $roots $side] [dict get $trees $side] clk_core $repair_corners
+}
+report_trunk $repair_corners
+
+# Delay each local tree at its root until its registers are clocked with the partition registers,
+# the partition pins' arrival plus the insertion delay of the partition's timing view, at slow and
+# at fast
+set partition_target {}
+foreach corner $repair_corners {
+    dict set partition_target $corner [partition_register_arrival $partition_pins $corner]
+}
+
+# Tap each local tree from the latest net of the trunk, on the way from the port to its junction, at
+# which its registers come no later than the partition registers at either corner. The new partition
+# takes about 1 ns less than release 1.3's, so the local trees no longer fit below the junction.
+foreach side {west east} {
+    set tap [$block findInst clk_core_tap_$side]
+    set input [$tap findITerm A]
+    set sinks [tree_register_pins [dict get $roots $side] $clock_sample]
+    set ways {}
+    for {set net [$input getNet]} {[$net getFirstOutput] ne "NULL"} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]} {
+        lappend ways $net
+    }
+    set best ""
+    foreach net $ways {
+        set previous [$input getNet]
+        $previous setDoNotTouch 0
+        $net setDoNotTouch 0
+        move_pin $input $net
+        $previous setDoNotTouch 1
+        $net setDoNotTouch 1
+        estimate_parasitics -placement
+        set fits 1
+        foreach corner $repair_corners {
+            if {[lindex [clock_arrivals $sinks clk_core $corner] 0] > [dict get $partition_target $corner]} {
+                set fits 0
+            }
+        }
+        if {$fits} {
+            set best $net
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "no net of the trunk taps the $side local tree in time"
+    }
+    puts "== local tree $side tapped from [$best getName]"
+    align_root clk_core_tap_${side} clk_core $sinks $partition_target $local_delay_cells
+}
+set_dont_touch {clk_core_tap_west clk_core_tap_east}
+
+# Delay the root of clk_axi until its registers are clocked with the clk_core registers that they
+# exchange data with, by the fewest cells that reach them. The estimate here puts clk_axi's registers
+# later against those registers than the sign-off's extraction does, so the target carries that offset.
+set axi_pins [register_clock_pins clk_axi]
+set partners [exchange_partners $axi_pins clk_core]
+set axi_target {}
+foreach corner $repair_corners {
+    dict set axi_target $corner [expr {[lindex [clock_arrivals $partners clk_core $corner] 0] \
+        + [dict get $axi_align_offset $corner]}]
+}
+align_root clk_axi clk_axi $axi_pins $axi_target $axi_delay_cells
+detailed_placement
+
 detailed_placement
 check_placement
 

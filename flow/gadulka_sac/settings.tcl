@@ -103,6 +103,30 @@ set cts_cluster_size 8
 set cts_cluster_diameter 120
 set cts_buffer_distance 151.2
 set cts_max_skew 0.15
+# Local trees of clk_core by the partition's tapping rule: the free registers in groups of up to 48
+# under roots of their own, a tree to the gates, macro pins and groups with its buffers this far apart
+# (um), then each branch moved between the nets of the tree until its registers meet the tree's mean
+set clock_gate_loads 4
+set clock_gate_reach 60
+set clock_free_group 48
+set cts_free_buffers {sg13g2_buf_2 sg13g2_buf_4}
+set cts_free_root_buffer sg13g2_buf_4
+set cts_distribution_distance 300
+set cts_distribution_root sg13g2_buf_4
+set cts_distribution_buffer ""
+set cts_free_skew 0.05
+set cts_gated_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_clock_lead {slow 0.07 fast 0.035}
+set tap_rounds 10
+set tap_tolerance 0.03
+set tap_fanout 8
+set tap_reach 400
+set tap_wire_delay {slow 0.0001 fast 0.00004}
+set tap_reach_cost 0.00002
+set tap_report_count 5
+set tap_gain 0.01
+set tap_moves 30
+set tap_trials 24
 # clk_core trunk: buffers at most this far apart along the spine (um), the port buffer's place
 # inside the core's edge (um), and the tap of each local tree beside its junction (um)
 set trunk_buffer sg13g2_buf_16
@@ -134,7 +158,9 @@ set sram_port_outputs {A_CLK {} B_CLK {B_DOUT*}}
 # pins alone, because the same margin everywhere delays clock gate enables that have little setup
 # slack to give.
 set repair_corners {slow fast}
-set setup_margin 0.1
+# Setup is repaired to 0.3 ns, because repair to 0.1 ns left +0.58 ns at sign-off on the lock
+# multiplier's product registers (run dev3), against the release's +0.60 ns
+set setup_margin 0.3
 # Slew margin of the repair on extracted wires, in percent. The sign-off's extraction at the slow corner
 # carries about 12% more capacitance than the flow's, and a scan net that the repairs left read 2.66 ns
 # there against its 2.51 ns limit.

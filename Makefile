@@ -25,7 +25,8 @@ help:
 	@echo "clock-power-split, test-clock-power-split, cell-classes-top, test-cell-classes-top, picture-clock-top"
 	@echo "clock-power-split-anode, test-clock-power-split-anode, clock-power-roles-top, test-clock-power-roles-top,"
 	@echo "clock-figures-anode (CLOCK_FIGURES_ANODE_RUN=...), check-clock-slew-anode, test-check-clock-slew-anode,"
-	@echo "release-1.3, test-release-1.3-digests"
+	@echo "release-1.3, test-release-1.3-digests, picture-clock-anode, check-lef-anode,"
+	@echo "cell-classes-anode, test-cell-classes-anode, cell-classes-compare (CELL_CLASSES_1_4_ANODE_RUN=... CELL_CLASSES_1_4_TOP_RUN=...)"
 
 # Kit: the memory release without the withdrawn macro
 kit: build/kit/manifest.tsv
@@ -136,7 +137,7 @@ test-handoff:
 # Own checks of both levels after sign-off, in order, up to the first failure
 OWN_CHECKS := check-scan-anode check-scan-top check-lef-anode \
     test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
-    measure-top check-clock-slew-top test-check-clock-slew-top check-clock-slew-anode test-check-clock-slew-anode check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-release-digests check-handoff-sdc \
+    measure-top check-clock-slew-top test-check-clock-slew-top check-clock-slew-anode test-check-clock-slew-anode test-clock-power-split-anode test-cell-classes-anode check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-release-digests check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures test-check-lef-top handoff
 
 own-checks:

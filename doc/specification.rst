@@ -598,21 +598,27 @@ query:
   macro rows) is cloned, one clone for each further region with four registers or more. A clone takes the gate's
   functional enable and test enable. Each gate is placed at its registers' centroid, and its own tree is built, with
   the root buffer that only repeats the gate taken out.
-- The 565 free registers take a tree of their own under a root at their centroid. A second tree carries
-  ``clk_core`` from the port to the gates, the SRAM clock pins and that root.
-- Balance comes from where each branch is tapped and from its drivers' sizes. The free root is tapped where its
-  registers meet the gated registers' mean. Each gate and SRAM clock pin is then moved between the nets of the tree
-  until its registers meet the free registers at slow and at fast, and the cells that a gate drives are sized to
-  close the rest. No buffer is added to balance a branch, so the gated branches, whose gate stands in for the levels
-  that the free tree has, are tapped nearer the root.
-- The SRAM clock pins are aimed 0.07 ns (slow) and 0.035 ns (fast) ahead of the registers, as release 1.0 kept them
-  for hold at the SRAM inputs and for the setup of the read data.
+- The 565 free registers are grouped by region, up to 48 registers a group (about a gated branch's size), cut
+  along each region's longer side, and each group takes a tree of its own under a root buffer at its centroid. A
+  tree from the port then carries ``clk_core`` to the gates, the SRAM clock pins and the groups' roots, balanced at
+  those pins, and its buffers are sized to ``sg13g2_buf_8``, because its long wires carry the insertion delay. The
+  tree builder may use no larger cell than ``sg13g2_buf_4`` while it builds, because it sizes every cell of its
+  trees, those built before included, to the largest that it may use.
+- Balance comes from where each branch is tapped and from its drivers' sizes. Each gate, SRAM clock pin and free
+  group is moved between the nets of the tree until its registers meet the mean of all registers at slow and at
+  fast, first by the estimate of each net's arrival and then by trying the nearest nets in place, and the cells that
+  a gate drives, or a group's root, are sized to close the rest. No buffer is added to balance a branch. A gated
+  branch, whose gate stands in for levels that a free group has, is tapped nearer the root.
+- The SRAM clock pins are aimed 0.08 ns (slow) and 0.04 ns (fast) ahead of the registers that feed the port and
+  capture its read data, as release 1.0 kept them for hold at the SRAM inputs and for the setup of the read data.
 - Scan shift uses the same tree at 25 MHz.
 
 The top is laid out again by release 1.3's flow on the new partition's timing model, with the trunk, the two local
 trees balanced to the partition registers, ``clk_axi`` aligned, ``clk_host`` on its own tree and no skew schedule.
-Its local trees follow the partition's tapping rule: the free registers of each half under a root of their own, the
-gates and the stream macros' ``A_CLK`` pins tapped where their registers meet them.
+Its local trees, and the trees of ``clk_axi`` and ``clk_host``, follow the partition's tapping rule, with their free
+registers in groups along the spine. The new partition takes about 1 ns less than release 1.3's, so each local tree
+is tapped from the latest net of the trunk, on the way from the port to its junction, at which its registers come
+no later than the partition registers, and its root's delay cells close the rest as at release 1.3.
 
 Clock power targets
 ~~~~~~~~~~~~~~~~~~~

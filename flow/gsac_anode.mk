@@ -129,7 +129,14 @@ doc/gsac_anode_routed.png: $(ANODE)/final.odb flow/gsac_anode/picture.tcl
 	DEF=$(ANODE)/final.def IMAGE=$@ WIDTH=420 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gsac_anode/picture.tcl
 	@size=$$(stat -c %s $@); if [ $$size -gt 300000 ]; then echo "picture: $@ is $$size bytes, over 300 KB"; rm $@; exit 1; fi
 
-.PHONY: cts-anode route-anode gds-anode views-anode signoff-anode picture-routed-anode
+# Picture of the partition's clock tree: the tree from the port, the gated branches and the free groups
+picture-clock-anode: doc/gsac_anode_clock.png
+
+doc/gsac_anode_clock.png: $(ANODE)/final.odb flow/gsac_anode/clock_picture.tcl
+	DEF=$(ANODE)/final.def IMAGE=$(ANODE)/clock.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -gui flow/gsac_anode/clock_picture.tcl
+	convert $(ANODE)/clock.png -resize 900x -colors 64 $@
+
+.PHONY: cts-anode route-anode gds-anode views-anode signoff-anode picture-routed-anode picture-clock-anode
 
 # CI: synthesis through placement, held to constraints, macros and supplies
 ci-flow-anode: $(ANODE)/ci_checks.ok

@@ -106,7 +106,9 @@ set tap_trials 24
 set cts_gated_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Timing repair after the tree. The SRAM inputs hold 0.85 to 1.03 ns at the slow corner and
-# need delay cells; a hold margin of 0.1 ns leaves room for routing.
+# need delay cells; a hold margin of 0.1 ns leaves room for routing. Setup is repaired to 0.4 ns
+# on the estimates, because the sign-off found +0.46 ns where repair to 0.1 ns left +0.68 ns
+# estimated (run dev5), on a long datapath between two free groups.
 set repair_corners {slow fast}
 set setup_margin 0.4
 set hold_margin 0.1

@@ -1,4 +1,4 @@
-# Clock power by cell role, and the top's cells by class
+# Clock power by cell role
 
 CLOCK_SPLIT_LAYOUT ?= build/gadulka_sac/final.odb
 CLOCK_SPLIT_DEF ?= $(basename $(CLOCK_SPLIT_LAYOUT)).def
@@ -15,7 +15,7 @@ CLOCK_SPLIT_LIBERTY = build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 
 # A session reads one level, so four threads are plenty
 clock-power-split test-clock-power-split clock-power-split-anode test-clock-power-split-anode \
-    clock-power-roles-top test-clock-power-roles-top cell-classes-top test-cell-classes-top: THREADS = 4
+    clock-power-roles-top test-clock-power-roles-top: THREADS = 4
 
 CLOCK_SPLIT = python3 scripts/clock_power_split.py $(CLOCK_SPLIT_ARGS) --layout "$(LAYOUT)" --design $(CLOCK_SPLIT_LAYOUT) \
     --def $(CLOCK_SPLIT_DEF) --spef $(CLOCK_SPLIT_SPEF) --liberty $(CLOCK_SPLIT_LIBERTY) --run $(CLOCK_SPLIT_RUN)
@@ -122,36 +122,3 @@ test-clock-power-roles-top: build/kit/manifest.tsv
 
 .PHONY: clock-power-split test-clock-power-split clock-power-split-anode test-clock-power-split-anode \
     clock-power-roles-top test-clock-power-roles-top
-
-# Placed instances of the top by class
-CELL_CLASSES_LAYOUT ?= build/gadulka_sac/final.odb
-CELL_CLASSES_REPORT ?= build/signoff/gadulka_sac/report.json
-CELL_CLASSES_RUN ?= top-14
-CELL_CLASSES_WORK ?= build/checks/cell_classes
-CELL_CLASSES_TABLE ?= doc/generated/cell_classes_1.2.rst
-
-CELL_CLASSES = python3 scripts/cell_classes.py --layout "$(LAYOUT)" \
-    --liberty build/kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib --run $(CELL_CLASSES_RUN)
-
-cell-classes-top: build/kit/manifest.tsv
-	$(CELL_CLASSES) --design $(CELL_CLASSES_LAYOUT) --report $(CELL_CLASSES_REPORT) --work $(CELL_CLASSES_WORK) \
-	    --out $(CELL_CLASSES_TABLE) --command "make cell-classes-top"
-
-# The same layout with one function cell taken off its place must be refused
-test-cell-classes-top: build/kit/manifest.tsv
-	@rm -rf $(CELL_CLASSES_WORK)/tests
-	@mkdir -p $(CELL_CLASSES_WORK)/tests
-	@echo "test-cell-classes-top: the unplaced case must be refused"
-	@if $(CELL_CLASSES) --design $(CELL_CLASSES_LAYOUT) --script tests/cases/cell_classes_unplaced.tcl \
-	    --work $(CELL_CLASSES_WORK)/tests/unplaced --out $(CELL_CLASSES_WORK)/tests/unplaced.rst \
-	    > $(CELL_CLASSES_WORK)/tests/unplaced.out 2>&1; then \
-	    cat $(CELL_CLASSES_WORK)/tests/unplaced.out; echo "test-cell-classes-top: FAIL, the unplaced case passed"; exit 1; fi
-	@grep -qF "instances are not placed" $(CELL_CLASSES_WORK)/tests/unplaced.out || { \
-	    cat $(CELL_CLASSES_WORK)/tests/unplaced.out; \
-	    echo "test-cell-classes-top: FAIL, the unplaced case did not report the unplaced instance"; exit 1; }
-	@test ! -e $(CELL_CLASSES_WORK)/tests/unplaced.rst || { \
-	    echo "test-cell-classes-top: FAIL, the unplaced case left a table"; exit 1; }
-	@echo "test-cell-classes-top: the unplaced case was refused: $$(grep -m1 'FAIL' $(CELL_CLASSES_WORK)/tests/unplaced.out)"
-	@echo "test-cell-classes-top: pass"
-
-.PHONY: cell-classes-top test-cell-classes-top

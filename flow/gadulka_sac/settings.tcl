@@ -140,8 +140,9 @@ set tap_offset 15.0
 set local_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_1}
 set axi_delay_cells $local_delay_cells
 # clk_axi's registers against their clk_core partners, extracted less estimated at this stage (ns):
-# -0.115, -0.058, -0.070 and -0.148 at slow, -0.059, -0.052, -0.062 and -0.082 at fast (runs dev1 to dev5)
-set axi_align_offset {slow 0.10 fast 0.06}
+# -0.115, -0.058, -0.070 and -0.148 at slow, -0.059, -0.052, -0.062 and -0.082 at fast (runs dev1 to dev5),
+# and on release 1.4's trees -0.037 at slow and -0.058 at fast against an offset of 0.06 (run dev4)
+set axi_align_offset {slow 0.10 fast 0.09}
 set clock_align_tolerance 0.02
 set clock_align_limit 30
 set clock_align_options 3
@@ -193,6 +194,10 @@ set antenna_margin 30
 set antenna_block_margin 15
 set antenna_rounds 3
 set route_hold_margin 0.03
+# Hold on the extracted routes is repaired to 0.06 ns, because the sign-off's extraction read about
+# 0.056 ns less than the flow's on a clk_axi to clk_core path at fast, which came to -0.001 ns at
+# sign-off with 0.03 ns here (runs dev4 and dev5)
+set routed_hold_margin 0.06
 set route_setup_limit -0.1
 
 # Fill cells, without decap

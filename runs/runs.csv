@@ -38,3 +38,17 @@ dev6,signoff_part,0.677,0.000,0.058,,,,
 dev7,signoff_part,0.645,0.000,0.054,,,,
 anode-17,signoff,0.760,0.000,0.119,0,0,331308,16860
 top-15,signoff,0.645,0.000,0.054,0,0,379378,21617
+anode-dev1,signoff_part,0.481,0.000,0.094,,,,
+anode-dev2,signoff_part,0.522,0.000,0.074,,,,
+anode-dev3,signoff_part,0.606,0.000,0.126,,,,
+anode-dev4,signoff_part,0.617,0.000,0.129,,,,
+anode-dev5,signoff_part,0.460,0.000,0.123,,,,
+anode-dev6,signoff_part,0.809,0.000,0.131,,,,
+top-dev1,signoff_part,0.642,0.000,0.072,,,,
+top-dev2,signoff_part,0.881,0.000,0.030,,,,
+top-dev3,signoff_part,0.580,0.000,0.046,,,,
+top-dev4,signoff_part,0.837,0.000,-0.001,,,,
+top-dev5,signoff_part,0.837,0.000,-0.001,,,,
+top-dev6,signoff_part,0.837,0.000,0.002,,,,
+anode-18,signoff,0.809,0.000,0.131,0,0,331651,17570
+top-16,signoff,0.837,0.000,0.002,0,0,377285,21380

@@ -429,3 +429,47 @@ clock check judges register pins alone; in release 1.3 the stream macros' clock 
 pin is over its limit.
 
 .. include:: generated/clock_figures.rst
+
+Release 1.4's figures of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run on release 1.4's top (run top-16, clean-08) and the sign-off extraction of it:
+
+.. include:: generated/clock_figures_1.4.rst
+
+Clock figures of the partition
+------------------------------
+
+Release 1.4 rebuilds the partition's clock tree, and ``make clock-figures-anode`` takes its figures from the final
+layout and the sign-off extraction of it, by the same sessions as the top's (``flow/checks/clock_figures_anode.tcl``
+beside the top's session script, ``scripts/clock_figures_anode.py``). ``make check-clock-slew-anode`` holds every pin
+of the partition's tree to its slew limit at each mode and corner, and fails naming each pin over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - How it is taken
+   * - register insertion delay
+     - mean, least and most rising arrival from ``clk_core`` at every standard-cell register clock pin, midway
+       between early and late, and the spread (most less least), at slow and fast
+   * - port registers
+     - the registers that capture paths from the input ports (``rst_core_n`` and the scan and test inputs aside) and
+       the registers whose outputs reach the output ports (``scan_out`` aside), each group's mean less the register
+       mean
+   * - SRAM clock pins
+     - for each macro clock pin, the mean arrival of the registers that feed its port (address, data, enables and bit
+       mask) and of those that capture its read data, less the pin's arrival
+   * - clock tree buffers
+     - every buffer of the tree by cell, and those that drive exactly one buffer, inverter or clock gate
+       (delay-only)
+   * - hold delay cells
+     - instances named ``hold<N>`` (inserted by hold repair) and any other ``sg13g2_dlygate*``, split by whether an
+       input port lies in their fan-in or an output port in their fan-out
+
+``make test-check-clock-slew-anode`` loads one clock net of the slow and typical extraction with 10 pF (at 5 pF the
+slow slew stays inside the partition's Liberty limit) and passes only if the check fails and names every register
+clock pin on that net. The figures of release 1.3 (run anode-17) are in the specification's section *Release 1.4*,
+and release 1.4's are below.
+
+.. include:: generated/clock_figures_anode_1.4.rst

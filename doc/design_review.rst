@@ -346,9 +346,10 @@ hold slack and the equivalence set-up.
      - high
      - The top's local trees use the partition's tapping rule, and the top's target is stated in the specification
        from a split of top-15's clock group before the first routed layout, below 3.10 mW in any case.
-     - the split tables of anode-17 and top-15 and both targets in the section *Release 1.4* of the specification;
-       the sign-off's power check of both levels against them; the delay-only buffers counted at both levels in the
-       run record
+     - the split tables of anode-17 and top-15 and both targets in the section *Release 1.4* of the specification
+       (commit 41a7b51); the sign-off's power check of both levels in run clean-08 against them (anode-18:
+       3.095 mW, met; top-16: 3.117 mW, missed, with its cause in *Runs*, release 1.4); the delay-only buffers
+       counted at both levels there
    * - D2
      - The boundary's hold slack at fast is about 0.1 ns. The plan gave all of it to the top's mean offset while
        letting the partition's spread grow to 0.15 ns, so a partition output register clocked early and a top
@@ -356,8 +357,9 @@ hold slack and the equivalence set-up.
      - high
      - The 0.1 ns is shared out: the top's mean at fast from 0.05 ns early to 0 ns late against the partition
        registers' mean, and the partition's port registers within 0.03 ns of its register mean at fast.
-     - the top's sign-off hold at fast on every partition port through the new model, the count of hold delay
-       cells on partition ports, and ``make clock-figures-anode`` reporting the partition's port registers apart
+     - top-16's sign-off hold at fast on every partition port through the new model (+0.002 ns worst at the top),
+       ``make clock-figures-top``'s count of hold delay cells on the 1,076 partition ports (0), and
+       ``make clock-figures-anode`` reporting the partition's port registers apart (-0.004 and +0.001 ns at fast)
    * - D3
      - The plan said that ``equiv`` proves a cloned clock gate's scan behavior. Equivalence runs with ``test_mode``
        and ``scan_en`` at their functional values, so a clone with its test enable tied off or on the wrong net
@@ -365,5 +367,5 @@ hold slack and the equivalence set-up.
      - low
      - ``equiv`` is credited with the functional enable alone. The test enable of every gate and clone is proved by
        the scan shift simulation of the final netlist through every chain.
-     - ``equiv`` of the partition's sign-off, and ``make check-scan-anode`` on the final netlist, every chain
-       shifting exactly
+     - ``equiv`` of anode-18, and ``make check-scan-anode`` on its final netlist: both chains of 1,422 flops, the
+       registers of the nine clones among them, shift exactly

@@ -198,7 +198,8 @@ has its own tree behind its ``clk_core`` pin. From release 1.3 a trunk of nine b
 within 15 ps of each other, and the top's own registers hang on local trees tapped from it and balanced against the
 partitions' insertion delay, so the row *partition registers* is the arrival at the partition's pin plus the spread
 of the partition's own tree at the same corner. Release 1.3 lowered every insertion delay of the top by about 1.8 ns
-at slow, so rebalance a chip tree that was built to release 1.2's figures. The last column is the mean register arrival that the sign-off run
+at slow, and release 1.4, whose partition reaches its registers in about 1.5 ns instead of 2.5 ns, by 0.75 to
+0.9 ns more, so rebalance a chip tree that was built to an earlier release's figures. The last column is the mean register arrival that the sign-off run
 reports, as a check on the session.
 
 .. include:: generated/clock_insertion.rst
@@ -349,10 +350,14 @@ Spare cells and decap
 Release 1.1 is an ECO of release 1.0's routed layouts, and both levels now carry spare cells and decap for later
 metal-only changes. Each spare cluster holds a scan flip-flop, a clock gate, a NAND2, a NOR2, an AND2, an OR2, an
 XOR2, an inverter, a MUX2 and a buffer, with a tie-high and three tie-low cells. Their inputs are tied, their
-outputs are open, and they are on no scan chain. Every placed cell finds at least 30 spares within 100 um. The top
+outputs are open, and they are on no scan chain. Every placed cell finds at least 30 spares within 100 um, but for the
+cells named below. The top
 also keeps, as spares, the released cells that the change left without a load, with their inputs tied low. The
 decap fills the free sites that are left. Release 1.2's metal-only change takes 32 of the top's spares, 16 logic
-cells and 16 buffers, and none of the partition's.
+cells and 16 buffers, and none of the partition's. From release 1.3 at the top and release 1.4 in the partition, each
+level places its spares after timing repair and its decap in its final stage, in its own flow, with the same
+clusters. In release 1.4, 4 of the partition's 16,002 function cells, hold delay cells that routing added after the
+spares, find 27 to 29 spares within 100 um.
 
 .. include:: generated/spares.rst
 

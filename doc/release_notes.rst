@@ -1,6 +1,117 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Gadulka-SAC 1.4 is a new base layout of the partition, with a clock tree built by the tapping rule, and of the top
+on it. The function, the register map and the RTL are those of release 1.2 (freeze commit 2e08931), and ``REVISION``
+still reads 0x0001_0002, so software reads a 1.4 die as 1.2. The partition keeps release 1.0's pins, their order,
+its outline, its macro placement and its power grid, and its abstract keeps every pin shape and obstruction of
+release 1.3's (``make check-lef-anode``), so the top's floorplan and the chip's view of both levels do not change.
+Every other mask of both levels changes.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+In the partition, each clock gate is placed at its registers' centroid, and the nine gates whose registers reach
+into a second region of the floorplan are cloned with both enables. The 565 free registers form 13 groups of up to
+48, each under a root buffer of its own. A tree from ``clk_core`` carries the clock to the 99 gates, the 8 SRAM clock
+pins and the 13 roots, and every one of these branches is tapped from the net of that tree at which its registers
+meet the mean of all registers, with its root or the cells behind its gate sized to close the rest. No buffer is
+added for balance. The top keeps release 1.3's trunk, and its two local ``clk_core`` trees follow the same rule. The
+partition's registers now sit 1 ns earlier, so each local tree is tapped from the trunk where its registers come no
+later than the partition registers (*Gadulka-SAC specification*, Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow unless named)
+     - Release 1.3 (anode-17, top-15)
+     - Release 1.4
+   * - partition: ``clk_core`` pin to registers, mean
+     - 2.484 ns
+     - 1.520 ns
+   * - partition: registers' spread (target at most 0.15 ns)
+     - 0.105 ns
+     - 0.273 ns, target missed
+   * - partition: clock group power, typical (target below 3.21 mW)
+     - 3.628 mW
+     - 3.095 mW
+   * - partition: total power
+     - 16.651 mW
+     - 16.148 mW
+   * - partition: clock tree buffers, of them delay-only
+     - 753, 67
+     - 756, 29
+   * - top: clock group power, typical (target below 2.78 mW, and below 3.10 mW)
+     - 3.212 mW
+     - 3.117 mW, target missed
+   * - top: total power, the four partitions included
+     - 74.153 mW
+     - 72.039 mW
+   * - setup slack, partition and top
+     - +0.760, +0.645 ns
+     - +0.809, +0.837 ns
+   * - hold slack at fast, partition and top
+     - +0.119, +0.054 ns
+     - +0.131, +0.002 ns
+
+Seven targets are missed (*Runs*, release 1.4). The partition's registers spread over 0.273 ns against 0.15 ns,
+because the tree from the port reaches the two bands west of the macros last and the rule adds no buffer to balance
+them; one SRAM clock pin is 0.174 ns ahead of its feeding registers at slow against 0.15 ns; the partition's total
+power falls by 0.503 mW, 0.030 mW less than its clock group, because its hold delay cells rose from 848 to 1,174; the
+top's clock group takes 3.117 mW, because the trees to its branches drive longer wires than the builder's did, though
+its ``clk_core`` delay-only buffers fell from 154 to 88; six time stamp ports carry one hold delay cell where release 1.3 had none; and
+at the top the partition clock pins come at up to 1.217 ns against 1.2 ns, because the west local tree is tapped from
+the trunk's main path, and the top's own registers 0.132 ns after the partition registers at slow against 0.1 ns
+(0.017 ns before them at fast, within its target). Four of the partition's 16,002 function cells see 27 to 29 spare
+cells within 100 um instead of 30. The sign-off judges none of these figures. Timing, the port budgets, DRC, LVS and every other check are met at both
+levels.
+
+Integration
+~~~~~~~~~~~
+
+The top's insertion delay from ``clk_core`` is 2.86 ns at slow, 1.77 ns at typical and 1.15 ns at fast for its own
+registers, about 0.75 ns less than release 1.3's, and ``clk_axi`` (2.83, 1.73 and 1.11 ns) and ``clk_host`` (3.34,
+2.04 and 1.33 ns) follow it (*Integration notes*, Clock insertion delay). Balance your trees to these figures. The
+partition reaches its registers in 1.52 ns at slow, 0.96 ns at typical and 0.64 ns at fast from its ``clk_core`` pin,
+against release 1.3's 2.48, 1.55 and 1.03 ns, and its Liberty timing model of each corner carries the new insertion
+delay. The hand-off's Liberty models, SDCs and LEFs of both levels are rebuilt from the new layouts. The partition's
+LEF keeps every pin, pin shape and obstruction of release 1.3's (``make check-lef-anode``) and the top's of release
+1.1's (``make check-lef-top``); only the pins' antenna figures change.
+
+Verdicts
+~~~~~~~~
+
+Release 1.4 is signed off at both levels by run clean-08: ``make signoff THREADS=6`` from a fresh clone of commit
+f0a533d, then ``signoff run --release`` at both levels on the same build (*Runs*, release 1.4). ``signoff/pending``
+is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``gsac_anode``
+     - ``gadulka_sac``
+   * - whole sign-off in ``make signoff`` (clean-08: anode-18, top-16)
+     - SIGNOFF PASS, 30 checks passed, ``frozen`` 3 of 3 against release 1.0's partition
+     - SIGNOFF PASS, 31 checks passed, ``frozen`` 3 of 3 (pins, pin order, outline), ``equiv`` and ``levels``
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 checks passed with ``record`` (19 of 19), 12 min 05 s
+     - SIGNOFF PASS, 32 checks passed with ``record`` (19 of 19) and ``levels``, 16 min 13 s
+   * - the top's extra DRC rules
+     -
+     - pass, the kit's extra rules with no marker (917 s)
+   * - own checks, in ``make signoff``
+     - every one passed, the clock slew of both levels, the hand mutation campaigns (53 of 53 and 31 of 31 caught),
+       the release 1.4 digests and the hand-off among them
+     -
+
+The layouts' digests are in ``runs/release-1.4.digests.tsv``, made at the pinned 8 threads. Rebuild release 1.4 at 8
+threads before any metal-only change of it. Release 1.3 stays buildable from its own commit (``make release-1.3``),
+and its rebuild equals its committed digests.
+
 Release 1.3
 -----------
 

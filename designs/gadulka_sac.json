@@ -27,13 +27,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 8.0,
+      "target_ns": 8.0
     },
     {
       "port": "clk_axi",
-      "period_ns": 17.39,
-      "target_ns": 17.39
+      "period_ns": 16.0,
+      "target_ns": 16.0
     },
     {
       "port": "clk_host",

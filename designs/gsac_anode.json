@@ -14,8 +14,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.695,
-      "target_ns": 8.695
+      "period_ns": 8.0,
+      "target_ns": 8.0
     }
   ],
   "reset": {

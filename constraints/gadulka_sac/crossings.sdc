@@ -4,7 +4,7 @@
 # Each path is bounded to one core period, the shorter of the two, so that the bits of a Gray pointer
 # arrive within one sampling edge of each other. The synchronizer samples afresh at every edge,
 # so the hold checks of these paths are cut.
-set crossing_bound 8.695
+set crossing_bound [get_property [get_clocks clk_core] period]
 
 # Write pointer, Gray coded, from the core side
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] \

@@ -19,4 +19,4 @@ source constraints/gadulka_sac/crossings.sdc
 
 # Bound scan_en into the host domain like its paths into the core domain. Its input delay counts from
 # clk_core, which is asynchronous to clk_host, and both sign-off modes hold it constant.
-set_max_delay 8.695 -from [get_ports scan_en] -to [get_clocks clk_host]
+set_max_delay [get_property [get_clocks clk_core] period] -from [get_ports scan_en] -to [get_clocks clk_host]

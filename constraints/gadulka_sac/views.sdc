@@ -18,4 +18,4 @@ source constraints/gadulka_sac/test.sdc
 source constraints/gadulka_sac/resets.sdc
 source constraints/gadulka_sac/crossings.sdc
 
-set_max_delay 8.695 -from [get_ports scan_en] -to [get_clocks clk_host]
+set_max_delay [get_property [get_clocks clk_core] period] -from [get_ports scan_en] -to [get_clocks clk_host]

@@ -53,6 +53,6 @@ set_output_delay {*}[at_mean_arrival clk_core] -max $top_share [get_ports {scan_
 set_output_delay {*}[at_mean_arrival clk_core] -min $top_least_out [get_ports {scan_out[*]}]
 
 # The raw reset is asynchronous to clk_core and released through the partition's own synchronizer,
-# so its wire is bounded and removal is left to the synchronizer.
-set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_core_n]
+# so its wire is bounded to half a core period and removal is left to the synchronizer.
+set_max_delay [expr {[get_property [get_clocks clk_core] period] / 2}] -ignore_clock_latency -from [get_ports rst_core_n]
 set_false_path -hold -from [get_ports rst_core_n]

@@ -69,7 +69,7 @@ $(ANODE)/final.gds: $(ANODE)/gds.inputs
 # The sign-off's extraction of the final layout at each corner, which the views and clock figures read
 ANODE_RC := $(ANODE)/rc
 $(ANODE)/rc.inputs: $(ANODE)/final.odb FORCE
-	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def signoff/gsac_anode.toml signoff/gsac_anode.limits.toml
+	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def signoff/gsac_anode.toml signoff/gsac_anode.base.toml signoff/gsac_anode.limits.toml
 
 $(ANODE_RC)/parasitics/slow_1p08V_125C.spef: $(ANODE)/rc.inputs
 	signoff run signoff/gsac_anode.toml -j $(THREADS) --only parasitics --out $(ANODE_RC) > $(ANODE)/rc.log 2>&1 || { \
@@ -114,7 +114,7 @@ $(ANODE)/signoff.inputs: $(ANODE)/final.gds $(ANODE)/synth/gsac_anode.v FORCE
 	@test -f $(RELEASE_1_0_BUILD)/gsac_anode/final.def || { \
 	    echo "signoff-anode: FAIL, no release 1.0 partition $(RELEASE_1_0_BUILD)/gsac_anode/final.def for frozen"; exit 1; }
 	@python3 scripts/stage_inputs.py $@ $(ANODE)/final.def $(ANODE)/final.gds $(ANODE)/synth/gsac_anode.v \
-	    $(RELEASE_1_0_BUILD)/gsac_anode/final.def signoff/gsac_anode.toml signoff/gsac_anode.limits.toml designs/gsac_anode.json $(ANODE_RTL) $(ANODE_SDC) \
+	    $(RELEASE_1_0_BUILD)/gsac_anode/final.def signoff/gsac_anode.toml signoff/gsac_anode.base.toml signoff/gsac_anode.limits.toml designs/gsac_anode.json $(ANODE_RTL) $(ANODE_SDC) \
 	    $(wildcard signoff/pending tb/*.sv)
 
 $(ANODE)/signoff.done: $(ANODE)/signoff.inputs

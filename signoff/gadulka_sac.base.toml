@@ -1,6 +1,6 @@
-# Gadulka-SAC top: the sign-off configuration that the whole run and the run of the extra DRC
-# rules share. signoff/gadulka_sac.toml and signoff/gadulka_sac_drc.toml include it.
-design = "designs/gadulka_sac.json"
+# Gadulka-SAC top: the sign-off configuration that the whole run, the runs of the extra DRC and density
+# rules and the timing run at the 115 MHz grade share. signoff/gadulka_sac.toml, gadulka_sac_drc.toml,
+# gadulka_sac_density.toml and gadulka_sac_115.toml include it, each with its design file and modes.
 
 # clk_axi is clk_core divided by two outside the block, with a fixed phase
 related_clocks = [["clk_core", "clk_axi"]]
@@ -134,14 +134,6 @@ name = ["m_axis_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/gadulka_sac/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/gadulka_sac/shift.sdc"]
 
 # AXI4-Lite responses are OKAY or SLVERR, which differ in bit 1 alone
 [[allow]]

@@ -1,6 +1,17 @@
 # The top's DRC with the kit's extra rules, on the final GDS (make drc-extra-top)
 include = ["signoff/gadulka_sac.limits.toml", "signoff/gadulka_sac.base.toml"]
 name = "gadulka_sac"
+design = "designs/gadulka_sac.json"
+
+# The 125 MHz grade: clk_core at 8.000 ns and clk_axi at 16.000 ns, the periods that
+# constraints/gadulka_sac/clocks_func.sdc sets
+[[mode]]
+name = "func"
+sdc = ["constraints/gadulka_sac/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gadulka_sac/shift.sdc"]
 
 [decks]
 extra_rules = true

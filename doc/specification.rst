@@ -725,3 +725,130 @@ Flat timing in both modes, the port budgets, scan shift of every chain on both f
 spacing, DRC, LVS and the top's extra DRC rules hold as before. The clock slew at every pin of the partition's tree, at
 each corner and mode, stays within its limit (``make check-clock-slew-anode``). Both levels' layout stages run at 8
 threads whatever ``THREADS`` is given.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 125 MHz speed grade: new base layouts of the partition and of the top that sign off with
+``clk_core`` at 8.000 ns. The acquisition chip's front end samples at 4.0 GS/s, and the block's core clock stays 1/32
+of it. Release 1.4 stays the 115 MHz grade and the released design until release 2.0 signs off, and make rebuilds it
+from its commit (``make release-1.4``) and checks both levels against its digests.
+
+Clocks of the grade
+~~~~~~~~~~~~~~~~~~~
+
+- ``clk_core`` 125 MHz (8.000 ns).
+- ``clk_axi`` 62.5 MHz (16.000 ns), divided by two from ``clk_core`` outside the block as before, so a path between
+  the two is still timed as one core period.
+- ``clk_host`` 100 MHz (10.0 ns), unchanged and asynchronous.
+- Scan shift at 25 MHz (40 ns) on every clock.
+- Setup uncertainty 0.26 ns and hold 0.05 ns, 5% on-chip variation early and late on cells and nets, the same three
+  corners.
+
+Each level sets the core period in one place of its SDC (``clock_func.sdc`` of the partition, ``clocks_func.sdc`` of
+the top), and every bound of one core period or a share of it is derived from that clock's period: the stream FIFO's
+crossing bound, the ``scan_en`` bound into ``clk_host``, and the raw reset bounds (half a period of their clock). A mode
+may give the period before the SDC is read, and the 115 MHz check below does so.
+
+What stays
+~~~~~~~~~~
+
+- The port budgets in nanoseconds, since the front end's encoder, the AXI interconnect and the host link are not made
+  faster by the core clock: time stamps 5.65 ns, push strobe 4.3 ns, AXI4-Lite 7.8 ns in and out, host stream 4.0 ns
+  in and out.
+- The function, the register map and ``REVISION`` (0x0001_0002), and the testbench as released with release 1.2.
+  Throughput (four events a cycle, now 500 million a second), the read-modify-write latency (4 cycles, back-to-back
+  hits at full rate) and the lock update (within 256 cycles) are measured by the same bench.
+- Both levels' pins, their order and their outlines; the partition's macro placement and power grid.
+- The clock structure of releases 1.3 and 1.4: the ``clk_core`` trunk, the partition's tree and the top's local trees
+  by the tapping rule, ``clk_axi`` aligned to its ``clk_core`` partners, ``clk_host`` on its own tree, no skew
+  schedule.
+- Spares and decap as in release 1.1.
+
+What gets tighter
+~~~~~~~~~~~~~~~~~
+
+At the slow corner with 5% on-chip variation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 115 MHz (8.695 ns)
+     - 125 MHz (8.000 ns)
+   * - time stamp pin to landing register (period - 5.65 - 0.26)
+     - 2.79 ns
+     - 2.09 ns
+   * - push pin to landing register (period - 4.30 - 0.26)
+     - 4.14 ns
+     - 3.44 ns
+   * - SRAM read data to its register (period - 0.26 - 6.95, plus the SRAM clock pin's lead, less setup)
+     - 1.49 ns
+     - 0.79 ns
+   * - ``clk_axi`` to ``clk_core`` and back
+     - one core period, 8.695 ns
+     - one core period, 8.000 ns
+   * - stream FIFO crossing bound
+     - one core period, 8.695 ns
+     - one core period, 8.000 ns
+   * - partition boundary paths, shared by the top and the partition (period - 0.26)
+     - 8.435 ns: 5.2 top, 3.235 partition
+     - 7.74 ns: 4.8 top, 2.94 partition (below)
+
+The SRAM macro's clock-to-output sets the ceiling of any grade: 6.62 ns at slow with a typical load, 6.95 ns with the
+5% derate. At about 7.4 ns (135 MHz) no time is left for the read data, which is why the grade is 125 MHz and not more.
+The macro's datasheet and Liberty give no minimum cycle time, only a minimum clock pulse width of 0.4 ns, so the grade
+rests on the Liberty's clock-to-output, setup and hold.
+
+Partition port budget split
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 8.000 ns, 7.74 ns remain after uncertainty for each path across the partition's boundary. The top keeps 4.8 ns and
+the partition 2.94 ns. The split comes from the boundary paths of release 1.4's layouts (runs anode-18 and top-16,
+slow corner, by ``flow/checks/path_groups.tcl`` on the sign-off's extraction; the partition's needs are its port
+budget of 3.235 ns less the slack at each port group, the top's are 8.435 ns less the slack through the partition's
+timing model, less the partition's need):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Partition's need
+     - Top's need
+     - At the split (4.8 / 2.94 ns)
+   * - ``scan_en`` (flow mode, to about 2,850 scan muxes), ``test_mode``
+     - 2.31, 2.30 ns
+     - static in both sign-off modes
+     - partition keeps 0.63 ns
+   * - read data out (``rdata_*``)
+     - 2.05 ns
+     - 2.79 ns
+     - 0.89 and 2.01 ns
+   * - time stamps in (``ts_*``)
+     - 1.35 ns
+     - 3.56 ns
+     - 1.59 and 1.24 ns
+   * - calibration in (``coef_*``, ``lock_lo``, ``lock_hi``, ``cal_valid``, ``coef_commit``)
+     - 0.94 ns
+     - 4.19 ns
+     - 2.00 and 0.61 ns
+   * - acquisition and readout control in (``acq_enable``, ``rd_valid``, ``rd_word``)
+     - 0.83 ns
+     - 3.96 ns
+     - 2.11 and 0.84 ns
+   * - status and counter pulses out
+     - 1.38 ns
+     - 3.41 ns
+     - 1.56 and 1.39 ns
+   * - lock events out (``lock_valid``, ``lock_mass``, ``lock_push``)
+     - 1.01 ns
+     - 5.99 ns
+     - 1.93 ns, and 1.19 ns over the top's share
+
+Each side keeps about 0.6 ns on its longest need. The lock events are the one group whose top side needs more than
+its share: the lock tracker compares each mass in the cycle that receives it, and the partition's lock outputs need
+only 1.01 ns of their 2.94 ns, so the whole path needs 7.0 ns of 7.74 ns. The top times every boundary path whole,
+through the partition's timing model, so the share binds only the partition's sign-off. The partition's
+``interface.sdc`` sets the top's share (``top_share``, 4.8 ns) as every input and output delay, and the partition's
+sign-off configuration holds every port to at least that budget; the two changed together, the one configuration
+change of release 2.0 besides the clocks (design review G1).

@@ -22,11 +22,12 @@ gds = "build/kit/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
 lib = { slow = "build/kit/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/kit/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 model = ["tb/sram_2p_model.sv"]
 
-# Port budgets: every port faces a register of the top, which keeps 5.2 ns of the cycle
+# Port budgets: every port faces a register of the top, which keeps 4.8 ns of the 7.74 ns that the
+# 125 MHz grade leaves after uncertainty; the split is the specification's (section Release 2.0)
 [[timing.port]]
 name = ["*"]
-input_ns = [0.1, 5.2]
-output_ns = [0.0, 5.2]
+input_ns = [0.1, 4.8]
+output_ns = [0.0, 4.8]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 

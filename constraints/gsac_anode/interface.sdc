@@ -5,13 +5,19 @@ set_load 0.020 [all_outputs]
 
 # Port budgets. Every port faces a register of the top: its landing and control registers
 # launch the inputs and capture the outputs, up to about 2.2 mm of buffered wire away.
-# Of the 8.435 ns that remain of a cycle after 0.26 ns of uncertainty, the top keeps 5.2 ns
-# (clock to output or setup of its register, and the wire to the partition's pin edge) and the
-# partition keeps 3.235 ns (its port buffer, up to 1.2 mm of wire inside, and the setup or
-# clock to output of its own port register). The least delays are the top's fastest clock to
-# output at the fast corner (0.1 ns) for inputs, and no hold need of the top for outputs.
+# Of the 7.74 ns that remain of a cycle of the 125 MHz grade after 0.26 ns of uncertainty, the top
+# keeps 4.8 ns (clock to output or setup of its register, and the wire to the partition's pin edge)
+# and the partition keeps 2.94 ns (its port buffer, up to 1.2 mm of wire inside, and the setup or
+# clock to output of its own port register). The split follows the boundary paths measured on
+# release 1.4's layouts (specification, section Release 2.0): inside the partition the longest need
+# is scan_en's 2.31 ns to its 2,850 scan muxes, and the read data's 2.05 ns; outside, the top's
+# longest is 4.19 ns to the calibration inputs. Each side keeps about 0.6 ns. The lock events take
+# longer outside (6.0 ns) and far less inside (1.0 ns), and the top times them whole through the
+# partition's model. The top's share is a time outside the partition and does not move with the
+# period. The least delays are the top's fastest clock to output at the fast corner (0.1 ns) for
+# inputs, and no hold need of the top for outputs.
 source /opt/signoff/sdc.tcl
-set top_share 5.2
+set top_share 4.8
 set top_least_in 0.1
 set top_least_out 0.0
 

@@ -852,3 +852,195 @@ through the partition's timing model, so the share binds only the partition's si
 ``interface.sdc`` sets the top's share (``top_share``, 4.8 ns) as every input and output delay, and the partition's
 sign-off configuration holds every port to at least that budget; the two changed together, the one configuration
 change of release 2.0 besides the clocks (design review G1).
+
+Trial at 8.000 ns
+~~~~~~~~~~~~~~~~~
+
+Both levels were synthesized from the frozen RTL of commit 2e08931 with the SDC at 8.000 ns and laid out through
+placement, the clock stage and repair by release 1.4's flow, unchanged but for the clocks and the split (trial runs
+anode-trial and top-trial, the repair stages of partition run anode-dev1 and of a top built on that partition's timing
+views). Synthesis reports the partition's clock met by its estimate with 0.16 ns to spare and the top's with 0.03 ns.
+The worst setup path of each group at slow after repair, on the flow's own estimate (``make path-groups-anode`` and
+``make path-groups-top`` on the repair stage), beside release 1.4's signed-off layouts at 8.695 ns (runs anode-18 and
+top-16, the sign-off's extraction, release 1.4's own constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Trial at 8.000 ns
+     - Release 1.4 at 8.695 ns
+   * - partition, worst of all
+     - +0.361 ns, SRAM read data (``u_bank_even.g_macro[1]`` ``B_DOUT[15]`` to ``captured[15]``)
+     - +0.809 ns, the conversion's multiply
+   * - partition: the conversion's multiplies
+     - +0.388 ns (``slope_time[14]`` to ``pt_high[43]``)
+     - +0.809 ns (``out_time[2]`` to ``ct_low[42]``)
+   * - partition: SRAM read data
+     - +0.361 ns
+     - +1.065 ns
+   * - partition: the bank's B2 select and add
+     - +0.761 ns (``select_macro[1]`` to ``b3_data[2]``)
+     - +1.485 ns
+   * - partition: time stamp and push pins
+     - +1.813 and +1.907 ns (against the 2.94 ns share)
+     - +1.886 and +2.497 ns (against 3.235 ns)
+   * - partition: reset synchronizer to the resets (recovery)
+     - +5.088 ns
+     - +5.954 ns
+   * - top, worst of all
+     - +0.622 ns, a time stamp pin (``ts0_time[19]`` to its landing register)
+     - +0.843 ns, the core reset synchronizer into ``u_anode1``
+   * - top: time stamp pins, push pin
+     - +0.622 and +2.225 ns
+     - +1.422 and +2.735 ns
+   * - top: AXI4-Lite in and out
+     - +6.287 and +6.898 ns
+     - +7.550 and +8.292 ns
+   * - top: ``clk_axi`` to ``clk_core``, ``clk_core`` to ``clk_axi``
+     - +1.004 and +2.383 ns
+     - +1.147 and +1.804 ns
+   * - top: host stream in and out
+     - +0.977 and +3.830 ns
+     - +1.688 and +4.297 ns
+   * - top: FIFO crossings, core to host and host to core (bound: one core period)
+     - +6.618 and +7.168 ns
+     - +6.988 and +7.887 ns
+   * - top: into and out of the partitions
+     - +1.224 and +1.470 ns
+     - +0.843 and +1.433 ns
+   * - top: core reset synchronizer, raw reset pins
+     - +1.224 and +3.146 ns
+     - +0.843 and +2.184 ns
+
+Every group meets 8.000 ns after synthesis and placement aimed at it, with at least 0.36 ns on the estimate, so the
+RTL is not changed (design review G4 has no change to cover).
+
+Repair margins. At release 1.4 the flow's estimate after repair read 0.064 ns above the sign-off at the partition
+(+0.873 against +0.809 ns) and 0.121 ns above at the top (+0.958 against +0.837 ns). For at least +0.05 ns at
+sign-off the setup margins must be at least 0.114 and 0.171 ns; release 1.4's margins, 0.4 ns at the partition (set
+where a long datapath read 0.22 ns apart, partition run dev5 of release 1.4) and 0.3 ns at the top, are kept.
+
+Power targets of the totals. Dynamic power scales with the clock on the same netlist, so the starting points are
+release 1.4's totals times 125/115: 16.148 to 17.552 mW at the partition and 72.039 to 78.303 mW at the top. To them
+comes the power of the cells that synthesis and repair aimed at 8.000 ns add against release 1.4's repaired netlist,
+each priced at its master's mean power in release 1.4's sign-off power report times 125/115 (``make trial-cost-anode``,
+``make trial-cost-top``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Partition: cells, trial against 1.4
+     - Partition: power
+     - Top: cells, trial against 1.4
+     - Top: power
+   * - buffers and inverters
+     - 4,383 against 4,367
+     - +0.144 mW
+     - 5,679 against 5,540
+     - +0.249 mW
+   * - registers and clock gates
+     - 3,169 against 3,167
+     - +0.050 mW
+     - 3,500 against 3,490
+     - +0.002 mW
+   * - hold delay cells
+     - 148 against 187
+     - -0.011 mW
+     - 516 against 326
+     - +0.011 mW
+   * - logic
+     - 8,374 against 8,383
+     - -0.001 mW
+     - 9,242 against 9,094
+     - +0.002 mW
+   * - all
+     - 16,651 against 16,685
+     - +0.182 mW
+     - 19,569 against 19,062
+     - +0.263 mW
+
+The repair stage alone (its cells less those before it) adds less at 8.000 ns than at 8.695 ns at the partition, since
+synthesis at 8.000 ns leaves it less to mend; the comparison of the whole repaired netlists is the one taken. The
+targets are therefore 17.552 + 0.182 = 17.73 mW for the partition, and 78.303 + 0.263 + 4 x 0.182 = 79.29 mW for the
+top with its four partitions. The clock groups keep release 1.4's figures times 125/115 (3.364 and 3.388 mW), since the
+trees do not change with the period, and the hold delay cells stay at most release 1.4's counts (1,174 and 387).
+
+The top's trial has 516 hold delay cells at its repair stage against release 1.4's 326 at the same stage. 138 of them
+hold time stamp pins at their landing registers (6 at release 1.4): the free group that holds those registers was
+tapped on a net that clocks them 1.31 ns from the port at fast, against the registers' mean of 1.20 ns and release
+1.4's 1.13 ns, so the pins' hold, timed from the mean, needs delay. The layouts address that in the top's clock stage.
+
+Targets
+~~~~~~~
+
+Measured by the project's own scripts on the sign-off's extraction at slow unless named, each beside release 1.4's
+figure from the same script (runs anode-18 and top-16):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 target
+     - Release 1.4
+   * - ``clk_core`` / ``clk_axi`` period, functional mode
+     - 8.000 / 16.000 ns, SIGNOFF PASS at both levels
+     - 8.695 / 17.39 ns
+   * - setup slack at slow: partition, top, flat across both
+     - at least +0.05 ns each
+     - +0.809, +0.837, +0.809 ns
+   * - hold slack at fast: partition, top, flat
+     - at least +0.02 ns each; no hold delay cell on a partition port
+     - +0.131, +0.002, +0.003 ns; none
+   * - worst time stamp, push, SRAM read data, bank B2, AXI4-Lite, host stream and crossing paths
+     - each named with its slack at slow
+     - by the same script, above
+   * - partition: ``clk_core`` pin to registers, mean
+     - at most 1.6 ns
+     - 1.520 ns
+   * - partition: port registers against the register mean, fast
+     - within 0.03 ns
+     - -0.004, +0.001 ns
+   * - partition: SRAM clock pins ahead of their feeding and capturing registers, slow and fast
+     - 0 to 0.15 ns
+     - +0.006 to +0.174 ns
+   * - top: port to the partition registers, mean
+     - at most 2.9 ns
+     - 2.729 ns
+   * - top: own ``clk_core`` registers' mean against the partition registers' mean, fast
+     - from 0.05 ns early to 0 ns late
+     - -0.017 ns
+   * - top: ``clk_axi`` registers against their ``clk_core`` partners, slow and fast
+     - within 0.10 ns
+     - -0.091, -0.081 ns
+   * - clock slew, own check, both levels
+     - every clock pin within its limit at each corner and mode
+     - met
+   * - partition / top clock group power, typical
+     - at most 3.364 / 3.388 mW
+     - 3.095 / 3.117 mW
+   * - partition / top total power, typical
+     - at most 17.73 / 79.29 mW (above)
+     - 16.148 / 72.039 mW
+   * - hold delay cells: partition, top
+     - at most 1,174 and 387
+     - 1,174 and 387
+   * - static drop per level
+     - within 1.5%
+     - 0.065%, 0.105%
+   * - throughput, read-modify-write latency, lock update (bench)
+     - 4 events a cycle (500 million a second), 4 cycles, within 256 cycles
+     - 4, 4, 141
+
+The port budgets, scan shift of every chain on both final netlists, TopMetal2 spacing, DRC, LVS, the top's extra DRC
+rules, the withdrawn macro in no netlist, the outline goals and 30 spares within 100 um hold as before. Cells are
+counted by class at both levels against release 1.4, with the function cells' growth from resizing stated.
+
+115 MHz check
+~~~~~~~~~~~~~
+
+Release 2.0 changes no port budget, uncertainty or derate, so it meets every timing target of the 115 MHz grade as
+well. ``make timing-115-anode`` and ``make timing-115-top`` time the release 2.0 layouts at 8.695 and 17.39 ns under
+configurations of their own (``signoff/gsac_anode_115.toml`` and ``signoff/gadulka_sac_115.toml``, with design files
+at those periods), each with its own output folder. The check runs once, and the run record names it.

@@ -130,6 +130,7 @@ proc tap_candidates {net clock corners} {
     set candidates {}
     foreach entry [tree_buffers $net] {
         lassign $entry inst output
+        if {[info exists ::tap_closed_nets] && [dict exists $::tap_closed_nets [$output getName]]} continue
         set pin [timer_pin [$inst findITerm X]]
         set arrivals {}
         foreach corner $corners {
@@ -604,6 +605,15 @@ proc tap_tree {prefix root_net tree clock corners} {
     }
     set distribution [lmap entry [tree_buffers $root_net] {
         expr {[dict exists $below [lindex $entry 0]] ? [continue] : [lindex $entry 0]}}]
+
+    # Where the level sets tap_inside_groups to 0, no branch is tapped inside a free group's tree,
+    # because sizing that group's root afterwards would move every branch hung below it unseen
+    set ::tap_closed_nets {}
+    if {[info exists ::tap_inside_groups] && !$::tap_inside_groups} {
+        foreach inst [dict keys $below] {
+            dict set ::tap_closed_nets [[[$inst findITerm X] getNet] getName] 1
+        }
+    }
     if {$::cts_distribution_buffer ne ""} {
         foreach inst $distribution {
             $inst swapMaster [[ord::get_db] findMaster $::cts_distribution_buffer]

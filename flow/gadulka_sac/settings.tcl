@@ -127,6 +127,11 @@ set tap_report_count 5
 set tap_gain 0.01
 set tap_moves 30
 set tap_trials 24
+# No branch is tapped inside a free group's tree. At release 2.0's trial the free group of the time
+# stamp landing registers hung below two other groups' roots, which the sizing step then resized, and
+# its registers came 0.11 ns after the registers' mean at fast: 138 time stamp pins took hold delay
+# cells, against 6 at release 1.4
+set tap_inside_groups 0
 # clk_core trunk: buffers at most this far apart along the spine (um), the port buffer's place
 # inside the core's edge (um), and the tap of each local tree beside its junction (um)
 set trunk_buffer sg13g2_buf_16

@@ -858,8 +858,8 @@ Trial at 8.000 ns
 
 Both levels were synthesized from the frozen RTL of commit 2e08931 with the SDC at 8.000 ns and laid out through
 placement, the clock stage and repair by release 1.4's flow, unchanged but for the clocks and the split (trial runs
-anode-trial and top-trial, the repair stages of partition run anode-dev1 and of a top built on that partition's timing
-views). Synthesis reports the partition's clock met by its estimate with 0.16 ns to spare and the top's with 0.03 ns.
+anode-2.0-trial and top-2.0-trial, the repair stages of partition run anode-2.0-dev1 and of a top built on that
+partition's timing views; release 2.0's development runs are numbered per level with the release in their names). Synthesis reports the partition's clock met by its estimate with 0.16 ns to spare and the top's with 0.03 ns.
 The worst setup path of each group at slow after repair, on the flow's own estimate (``make path-groups-anode`` and
 ``make path-groups-top`` on the repair stage), beside release 1.4's signed-off layouts at 8.695 ns (runs anode-18 and
 top-16, the sign-off's extraction, release 1.4's own constraints):

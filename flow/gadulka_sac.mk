@@ -87,6 +87,7 @@ doc/gadulka_sac_placed.png: $(TOP_PLACED).odb flow/gadulka_sac/picture.tcl
 
 # Clock tree, repair, routing and fill, each timed at the corners of the partition's views
 ANODE_FAST_LIB ?= $(ANODE_VIEWS)/gsac_anode_fast_1p32V_m40C.lib
+ANODE_INSERTION ?= $(ANODE_VIEWS)/gsac_anode_slow_1p08V_125C.insertion $(ANODE_VIEWS)/gsac_anode_fast_1p32V_m40C.insertion
 ANODE_GDS ?= build/gsac_anode/final.gds
 TOP_LATE_FLOW := $(TOP_FLOW) flow/gadulka_sac/late_lib.tcl flow/gadulka_sac/clock_lib.tcl flow/clock_tap.tcl flow/eco_lib.tcl \
     $(sort $(wildcard tools/hooks/*.tcl))
@@ -99,7 +100,7 @@ gds-top: $(TOP_FINAL).gds
 define top_late_stage
 $(TOP)/$(1).inputs: $(2) FORCE
 	python3 scripts/stage_inputs.py $$@ $(2) $(TOP_LATE_FLOW) flow/gadulka_sac/$(1).tcl $(TOP_SDC) \
-	    $(ANODE_LEF) $(ANODE_LIB) $(ANODE_FAST_LIB)
+	    $(ANODE_LEF) $(ANODE_LIB) $(ANODE_FAST_LIB) $(ANODE_INSERTION)
 
 $(TOP)/$(1).odb: $(TOP)/$(1).inputs
 	$(TOP_LAYOUT) -log $(TOP)/$(1).log flow/gadulka_sac/$(1).tcl

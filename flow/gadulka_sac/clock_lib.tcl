@@ -96,7 +96,28 @@ proc partition_insertion {corner slew} {
     set s1 [lindex $index $n]
     set v0 [lindex $values [expr {$n - 1}]]
     set v1 [lindex $values $n]
-    return [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+    set longest [expr {$v0 + ($v1 - $v0) * ($slew - $s0) / ($s1 - $s0)}]
+
+    # The longest path is the latest register's; the registers' mean lies the gap that the
+    # partition's views stage measured before it
+    set figure $::anode_views/${::anode_master}_$view.insertion
+    if {![file isfile $figure]} {
+        error "no insertion figure $figure beside the partition's $view view"
+    }
+    set handle [open $figure]
+    set numbers {}
+    while {[gets $handle line] >= 0} {
+        if {[string index $line 0] ne "#" && [string trim $line] ne ""} {
+            set numbers $line
+        }
+    }
+    close $handle
+    if {[llength $numbers] != 3 || ![string is double -strict [lindex $numbers 1]] \
+        || ![string is double -strict [lindex $numbers 2]]} {
+        error "the insertion figure $figure could not be read: $numbers"
+    }
+    lassign $numbers - mean latest
+    return [expr {$longest - ($latest - $mean)}]
 }
 
 # Mean arrival at the partition registers: each pin's arrival plus its view's insertion delay at

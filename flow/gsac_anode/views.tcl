@@ -24,6 +24,30 @@ write_timing_model -library_name ${design}_$cells -cell_name $design $model.part
 file rename -force $model.part $model
 puts "== $model written"
 
+# The registers' mean and latest clock arrival from the clock port at this corner, each midway between
+# its early and late arrival as the top's clock stage times its own registers. The model's longest clock
+# tree path gives the latest register alone, which sits 0.15 to 0.33 ns after the mean at slow, so the
+# top aims its own registers at the model's path less this gap.
+set arrivals {}
+foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    lappend arrivals [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+}
+if {![llength $arrivals]} {
+    error "no register clock pin of clk_core for the insertion figure"
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+set latest [tcl::mathfunc::max {*}$arrivals]
+set figure $views/${design}_$cells.insertion
+set handle [open $figure.part w]
+puts $handle "# The partition's clk_core registers at $cells, from its clock port, arrivals midway between early"
+puts $handle "# and late in ns: registers, mean, latest. Written by flow/gsac_anode/views.tcl from the sign-off extraction."
+puts $handle [format "%d %.4f %.4f" [llength $arrivals] $mean $latest]
+close $handle
+file rename -force $figure.part $figure
+puts [format "== %s written: %d registers, mean %.3f ns, latest %.3f ns" $figure [llength $arrivals] $mean $latest]
+
 # Write the abstract once, from the slow session, outside the views. Its obstructions cover every
 # layer in use over the whole outline, pins too, and are cut back against the GDS after this step.
 if {$corner eq "slow"} {

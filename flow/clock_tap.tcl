@@ -130,13 +130,13 @@ proc tap_candidates {net clock corners} {
     set candidates {}
     foreach entry [tree_buffers $net] {
         lassign $entry inst output
-        if {[info exists ::tap_closed_nets] && [dict exists $::tap_closed_nets [$output getName]]} continue
+        set inside [expr {[info exists ::tap_closed_nets] && [dict exists $::tap_closed_nets [$output getName]]}]
         set pin [timer_pin [$inst findITerm X]]
         set arrivals {}
         foreach corner $corners {
             dict set arrivals $corner [pin_arrival $pin $clock $corner]
         }
-        lappend candidates [dict create net $output arrivals $arrivals at [pin_center [$inst findITerm X]]]
+        lappend candidates [dict create net $output arrivals $arrivals at [pin_center [$inst findITerm X]] inside $inside]
     }
     return $candidates
 }
@@ -277,6 +277,7 @@ proc tap_branches {root_net free_pins branches clock corners} {
                 set net [dict get $candidate net]
                 set net_name [$net getName]
                 if {[dict exists $closed $net_name]} continue
+                if {[dict get $candidate inside] && ![dict exists $branch reference]} continue
                 set here [expr {$net eq [$iterm getNet]}]
                 if {!$here && [dict get $loads $net_name] >= $::tap_fanout} continue
                 lassign [dict get $candidate at] cx cy
@@ -329,7 +330,7 @@ proc tap_branches {root_net free_pins branches clock corners} {
 }
 
 # Size the cells that a gate drives, all alike, or a branch's root buffer, to the cell that brings its
-# registers nearest the reference registers at every corner
+# registers nearest their aim at every corner: the free registers' mean less the branch's lead
 proc size_branches {free_pins branches clock corners sizes} {
     set free [corner_means $free_pins $clock $corners]
     set scale [expr {[dict get $free [lindex $corners 0]] / [dict get $free [lindex $corners end]]}]
@@ -363,7 +364,8 @@ proc size_branches {free_pins branches clock corners sizes} {
             set miss 0.0
             foreach corner $corners weight [list 1.0 $scale] {
                 set mean [lindex [arrival_span $sinks $clock $corner] 0]
-                set miss [expr {max($miss, $weight * abs($mean - [dict get $free $corner]))}]
+                set aim [expr {[dict get $free $corner] - [dict get $branch lead $corner]}]
+                set miss [expr {max($miss, $weight * abs($mean - $aim))}]
             }
             if {$best eq "" || $miss < $best_miss - 0.002} {
                 set best $size
@@ -485,6 +487,7 @@ proc refine_branches {root_net free_pins branches clock corners} {
         foreach candidate $candidates {
             set net [dict get $candidate net]
             if {$net eq $start || [dict exists $closed [$net getName]] || [net_loads $net] >= $::tap_fanout} continue
+            if {[dict get $candidate inside] && ![dict exists $branch reference]} continue
             lassign [dict get $candidate at] cx cy
             set reach [um [expr {abs($cx - $x) + abs($cy - $y)}]]
             if {$reach > $::tap_reach} continue
@@ -606,8 +609,10 @@ proc tap_tree {prefix root_net tree clock corners} {
     set distribution [lmap entry [tree_buffers $root_net] {
         expr {[dict exists $below [lindex $entry 0]] ? [continue] : [lindex $entry 0]}}]
 
-    # Where the level sets tap_inside_groups to 0, no branch is tapped inside a free group's tree,
-    # because sizing that group's root afterwards would move every branch hung below it unseen
+    # Where the level sets tap_inside_groups to 0, no gate or free group is tapped inside a free
+    # group's tree, because sizing that group's root afterwards would move every branch hung below it
+    # unseen. A macro clock pin may still be: it has no driver to size, and the nearest net with room
+    # keeps its wire short.
     set ::tap_closed_nets {}
     if {[info exists ::tap_inside_groups] && !$::tap_inside_groups} {
         foreach inst [dict keys $below] {

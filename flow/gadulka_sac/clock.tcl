@@ -221,6 +221,33 @@ set trees {}
 foreach side {west east} {
     dict set trees $side [tapped_tree clk_core_$side [dict get $roots $side]]
 }
+
+# The registers that capture the partitions' outputs and the time stamp and push pins hold those
+# paths at fast, where a partition port may take no hold delay cell and a late landing register
+# puts one on every pin it captures. Each branch that holds such a register, a gate's or a free
+# group's, is aimed ahead of the tree's mean by the boundary lead, as the macro clock pins are.
+set boundary_starts [concat [get_pins -of_objects [get_cells -filter "ref_name == $anode_master"] -filter "direction == output"] \
+    [get_ports $boundary_input_ports]]
+set boundary_registers {}
+foreach cell [get_fanout -from $boundary_starts -endpoints_only -only_cells] {
+    dict set boundary_registers [get_full_name $cell] 1
+}
+foreach side {west east} {
+    lassign [dict get $trees $side] branches free_nets
+    set led 0
+    foreach name [dict keys $branches] {
+        if {[dict exists $branches $name reference]} continue
+        foreach pin [dict get $branches $name sinks] {
+            if {[dict exists $boundary_registers [get_full_name [get_cells -of_objects $pin]]]} {
+                dict set branches $name lead $boundary_lead
+                incr led
+                break
+            }
+        }
+    }
+    dict set trees $side [list $branches $free_nets]
+    puts "== clk_core_$side: $led of [dict size $branches] branches aimed ahead by the boundary lead"
+}
 foreach side {west east} {
     tap_tree clk_core_$side [dict get $roots $side] [dict get $trees $side] clk_core $repair_corners
 }

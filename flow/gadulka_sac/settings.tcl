@@ -132,6 +132,11 @@ set tap_trials 24
 # its registers came 0.11 ns after the registers' mean at fast: 138 time stamp pins took hold delay
 # cells, against 6 at release 1.4
 set tap_inside_groups 0
+# Branches that capture partition outputs or the time stamp and push pins are aimed this far ahead of
+# their tree's mean. Run top-2.0-dev1 put 15 hold delay cells on partition outputs into the lock
+# tracker's free groups, and its landing registers came 0.037 ns after the mean at fast.
+set boundary_lead {slow 0.06 fast 0.025}
+set boundary_input_ports {ts0_* ts1_* ts2_* ts3_* push}
 # clk_core trunk: buffers at most this far apart along the spine (um), the port buffer's place
 # inside the core's edge (um), and the tap of each local tree beside its junction (um)
 set trunk_buffer sg13g2_buf_16

@@ -9,8 +9,11 @@ The tables under ``doc/generated`` are written from the final layouts and the si
 ``make integration-figures ANODE_RUN=NAME TOP_RUN=NAME``, where each name is the run record of a passing sign-off
 run. The heading of each table names its runs, and the file names the commit. The target refuses to write anything if
 a sign-off run judged a layout, view or constraint file other than the one in the build, if a figure that it reads is
-missing, or if its own timing sessions disagree with sign-off on the mean clock arrival by more than 10 ps.
-``make test-integration-figures`` shows it refusing a report without a field and a report of another layout.
+missing, or if its own timing sessions disagree with sign-off on the mean clock arrival by more than 10 ps. On a
+development layout it also takes a partial run of the sign-off's parasitics, slack, clocks and power checks, each of
+which must have passed; such a run signs nothing off, and the tables here come from whole runs.
+``make test-integration-figures`` shows it refusing a report without a field, a report of another layout, an open
+report whose power check failed and a partial report without its parasitics check.
 
 Hand-off views
 --------------

@@ -21,14 +21,16 @@ integration-figures: build/kit/manifest.tsv
 	    --command "make integration-figures ANODE_RUN=$(ANODE_RUN) TOP_RUN=$(TOP_RUN)"
 
 # Copies of the top's report that must be refused before any session: one without the figure
-# of the clk_axi arrival at the fast corner, one whose sign-off judged another layout, and one that is open
-# on its power check
+# of the clk_axi arrival at the fast corner, one whose sign-off judged another layout, one that is open
+# on its power check, and a partial run (a development layout's) without its parasitics check
 INTEGRATION_TESTS := $(INTEGRATION_WORK)/tests
 INTEGRATION_DROPPED := clock_arrival_clk_axi_func_fast_1p32V_m40C_ns
 INTEGRATION_DROP_FIGURE = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
     del report["figures"][sys.argv[3]]; json.dump(report, open(sys.argv[2], "w"))'
 INTEGRATION_CHANGE_DIGEST = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
     report["inputs"][sys.argv[3]] = 64 * "0"; json.dump(report, open(sys.argv[2], "w"))'
+INTEGRATION_PARTIAL_NO_RC = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+    report["verdict"] = "PARTIAL"; del report["checks"]["parasitics"]; json.dump(report, open(sys.argv[2], "w"))'
 INTEGRATION_OPEN_POWER = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
     report["verdict"] = "OPEN"; report["checks"]["power"]["status"] = "open"; json.dump(report, open(sys.argv[2], "w"))'
 
@@ -42,11 +44,13 @@ test-integration-figures:
 	@$(INTEGRATION_CHANGE_DIGEST) $(INTEGRATION_TOP_SIGNOFF)/report.json $(INTEGRATION_TESTS)/layout.report.json \
 	    $(TOP)/final.def
 	@$(INTEGRATION_OPEN_POWER) $(INTEGRATION_TOP_SIGNOFF)/report.json $(INTEGRATION_TESTS)/open_power.report.json
-	@for case in field layout open_power; do \
+	@$(INTEGRATION_PARTIAL_NO_RC) $(INTEGRATION_TOP_SIGNOFF)/report.json $(INTEGRATION_TESTS)/partial.report.json
+	@for case in field layout open_power partial; do \
 	    case $$case in \
 	    field) expected="has no field figures.$(INTEGRATION_DROPPED)";; \
 	    layout) expected="judged other files than these: $(TOP)/final.def";; \
 	    open_power) expected="says OPEN and its power check did not pass";; \
+	    partial) expected="says PARTIAL and its parasitics check did not run and pass";; \
 	    esac; \
 	    out=$(INTEGRATION_TESTS)/$$case.out; \
 	    echo "test-integration-figures: the $$case case must be refused"; \

@@ -52,3 +52,7 @@ top-dev5,signoff_part,0.837,0.000,-0.001,,,,
 top-dev6,signoff_part,0.837,0.000,0.002,,,,
 anode-18,signoff,0.809,0.000,0.131,0,0,331651,17570
 top-16,signoff,0.837,0.000,0.002,0,0,377285,21380
+anode-2.0-trial,repair,0.370,0.000,0.100,,,,
+top-2.0-trial,repair,0.660,0.000,0.044,,,,
+anode-2.0-dev1,signoff_part,0.233,0.000,0.067,,,,
+top-2.0-dev1,signoff_part,0.610,0.000,0.045,,,,

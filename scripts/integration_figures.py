@@ -105,8 +105,16 @@ class SignoffRun:
                 raise Refused(f"{report_path} says OPEN and its {', '.join(needed)} check did not pass")
             print(f"integration_figures: {report_path} says OPEN on {', '.join(open_checks)} alone, "
                   f"and its {', '.join(FIGURE_CHECKS)} checks pass")
+        elif verdict == "PARTIAL":
+            # A development layout's run of the figures' own checks alone: each of them must have run and passed
+            needed = [name for name in FIGURE_CHECKS if name not in checks or checks[name].get("status") != "pass"]
+            if needed:
+                raise Refused(f"{report_path} says PARTIAL and its {', '.join(needed)} check did not run and pass")
+            print(f"integration_figures: {report_path} says PARTIAL, a run of its {', '.join(FIGURE_CHECKS)} checks, "
+                  f"which pass; it is no sign-off")
         elif verdict != "PASS":
-            raise Refused(f"{report_path} says {verdict}; only a passing or open sign-off run gives integration figures")
+            raise Refused(f"{report_path} says {verdict}; only a passing, open or partial sign-off run of the "
+                          f"{', '.join(FIGURE_CHECKS)} checks gives integration figures")
         self.inputs = field(self.report, "inputs", where=where)
         self.power_check = field(self.report, "checks", "power", where=where)
         self.where = where

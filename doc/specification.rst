@@ -972,6 +972,31 @@ hold time stamp pins at their landing registers (6 at release 1.4): the free gro
 tapped on a net that clocks them 1.31 ns from the port at fast, against the registers' mean of 1.20 ns and release
 1.4's 1.13 ns, so the pins' hold, timed from the mean, needs delay. The layouts address that in the top's clock stage.
 
+Clock aims of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The structure is release 1.4's at both levels. The partition's clock stage is unchanged, and its layout is the
+trial's partition (run anode-2.0-dev1), routed. The top's development layouts (runs top-2.0-dev1 to dev5) showed four
+aims of the top's clock stage to be wrong for the new partition, and the stage now:
+
+- taps no gate or free group inside another free group's tree, because the sizing step resized the roots that the
+  trial's landing group hung below; a stream macro's clock pin may still be, and the buffer that drives it is at
+  least ``sg13g2_buf_4``, since a macro pin on a leaf of ``sg13g2_buf_2`` gave two registers 169 ps of slew at typical
+  (top-2.0-dev2, against 150 ps);
+- aims the branches whose registers capture partition outputs or the time stamp and push pins 0.06 ns (slow) and
+  0.025 ns (fast) ahead of their tree's mean, and sizes every branch to its aim; top-2.0-dev1 had put 15 hold delay
+  cells on partition outputs, where none may stand;
+- takes the partition registers' mean from the partition's views stage (the model's longest clock tree path less the
+  gap between the latest register and the mean, 0.33 ns at slow and 0.14 ns at fast) instead of the longest path
+  alone, which had put the top's own registers 0.089 ns after the partition registers at fast (top-2.0-dev1);
+- adds the trunk's measured extraction offset (0.20 ns at slow, 0.09 ns at fast: the partition clock pins come that
+  much later in the sign-off's extraction than in the stage's estimate) and aims the local trees 0.05 ns ahead at fast,
+  for the window of 0.05 ns early to 0 ns late (top-2.0-dev3 came 0.091 ns early without the offset, top-2.0-dev4
+  0.032 ns late when aimed 0.025 ns ahead, top-2.0-dev5 0.008 ns late when aimed 0.05 ns ahead, and top-2.0-dev6,
+  aimed 0.1 ns ahead at slow too, 0.053 ns early). The roots' alignment moves in steps of one delay cell, about
+  0.07 ns at fast, so no run landed in the window; dev5's aims are kept, with 0 hold delay cells on partition ports
+  and +0.042 ns of hold at fast, against dev6's +0.026 ns.
+
 Targets
 ~~~~~~~
 

@@ -251,6 +251,30 @@ foreach side {west east} {
 foreach side {west east} {
     tap_tree clk_core_$side [dict get $roots $side] [dict get $trees $side] clk_core $repair_corners
 }
+
+# A stream macro's clock pin loads the net that it is tapped from far more than a register does. A
+# leaf of a free group's tree that took one in run top-2.0-dev2 gave its two registers 169 ps of
+# slew at typical, against the sign-off's 150 ps, so a buffer that drives a macro clock pin is made
+# at least the macro clock driver.
+set strong [[ord::get_db] findMaster $macro_clock_driver]
+set resized 0
+foreach macro [instances_of $sram_master] {
+    foreach {pin clock} $sram_clock_pins {
+        if {$clock ne "clk_core"} continue
+        set net [[$macro findITerm $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < [regexp -inline {\d+$} $macro_clock_driver]} {
+            $inst swapMaster $strong
+            puts "== [$inst getName] drives [$macro getName]/$pin: $master made $macro_clock_driver"
+            incr resized
+        }
+    }
+}
+puts "== $resized drivers of macro clock pins resized"
+estimate_parasitics -placement
 report_trunk $repair_corners
 
 # Delay each local tree at its root until its registers are clocked with the partition registers,
@@ -258,7 +282,10 @@ report_trunk $repair_corners
 # at fast
 set partition_target {}
 foreach corner $repair_corners {
-    dict set partition_target $corner [partition_register_arrival $partition_pins $corner]
+    dict set partition_target $corner [expr {[partition_register_arrival $partition_pins $corner] \
+        + [dict get $trunk_extraction_offset $corner] - [dict get $local_align_lead $corner]}]
+    puts [format "== local trees aimed at %.3f ns (%s): the partition registers, %+.3f ns for the trunk's extraction, %.3f ns ahead" \
+        [dict get $partition_target $corner] $corner [dict get $trunk_extraction_offset $corner] [dict get $local_align_lead $corner]]
 }
 
 # Tap each local tree from the latest net of the trunk, on the way from the port to its junction, at

@@ -134,9 +134,23 @@ set tap_trials 24
 set tap_inside_groups 0
 # Branches that capture partition outputs or the time stamp and push pins are aimed this far ahead of
 # their tree's mean. Run top-2.0-dev1 put 15 hold delay cells on partition outputs into the lock
-# tracker's free groups, and its landing registers came 0.037 ns after the mean at fast.
+# tracker's free groups, and its landing registers came 0.037 ns after the mean at fast. With this
+# lead runs dev2 and dev3 put none on partition ports or time stamp pins; dev4, led at fast alone,
+# put 5 on partition outputs and one on a time stamp pin.
 set boundary_lead {slow 0.06 fast 0.025}
 set boundary_input_ports {ts0_* ts1_* ts2_* ts3_* push}
+# The least buffer that may drive a stream macro's clock pin on clk_core's local trees
+set macro_clock_driver sg13g2_buf_4
+# The trunk reaches the partition clock pins later in the sign-off's extraction than in this stage's
+# estimate: 1.219 to 1.249 ns against 1.033 ns at slow and 0.543 to 0.559 ns against 0.460 ns at fast
+# (runs top-2.0-dev1 and dev3; 1.209 against about 1.03 ns at release 1.4). The local trees are aimed at
+# the partition registers with that offset, and ahead of them at fast, in the window from 0.05 ns
+# early to 0 ns late: dev3, aimed without the offset, came 0.091 ns early at fast; dev4, aimed 0.025 ns
+# ahead, came 0.032 ns late; dev5, aimed 0.05 ns ahead, 0.008 ns late. The roots' alignment moves in
+# steps of one delay cell, about 0.07 ns at fast: dev6, aimed 0.1 ns ahead at slow as well, took no
+# cell and came 0.053 ns early (dev7, 0.05 ns at slow, took the same cell as dev5).
+set trunk_extraction_offset {slow 0.20 fast 0.09}
+set local_align_lead {slow 0.0 fast 0.05}
 # clk_core trunk: buffers at most this far apart along the spine (um), the port buffer's place
 # inside the core's edge (um), and the tap of each local tree beside its junction (um)
 set trunk_buffer sg13g2_buf_16

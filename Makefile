@@ -151,9 +151,10 @@ own-checks:
 	@echo "own-checks: every check passed"
 
 # Both levels from a clean checkout: the kit, each level to GDS and views, the partition first, then
-# sign-off of each level, the top's extra DRC rules and the own checks. Each step runs in a make of its own, because the top's
+# sign-off of each level, the top's extra DRC rules, the 115 MHz timing check of both levels and the own checks. Each step runs in a make of its own, because the top's
 # synthesis takes the partition's timing view only if it exists when the makefile is read.
-SIGNOFF_STEPS := kit release-1.1 gds-anode views-anode gds-top views-top signoff-anode signoff-top drc-extra-top own-checks
+SIGNOFF_STEPS := kit release-1.1 gds-anode views-anode gds-top views-top signoff-anode signoff-top drc-extra-top \
+    timing-115-anode timing-115-top own-checks
 
 signoff:
 	@for step in $(SIGNOFF_STEPS); do \

@@ -96,53 +96,56 @@ test-cell-classes-anode: build/kit/manifest.tsv
 	done
 	@echo "test-cell-classes-anode: pass"
 
-# Release 1.4 against release 1.3 at both levels. Release 1.3 is read from run clean-07's build, whose
-# layouts equal its digests; never write there.
-CELL_CLASSES_1_3 ?= /var/cache/gadulka/clean-07
-CELL_CLASSES_1_3_ANODE_LAYOUT ?= $(CELL_CLASSES_1_3)/gsac_anode/final.odb
-CELL_CLASSES_1_3_ANODE_REPORT ?= $(CELL_CLASSES_1_3)/signoff/gsac_anode/report.json
-CELL_CLASSES_1_3_ANODE_RUN ?= anode-17
-CELL_CLASSES_1_3_ANODE_VIEWS ?= $(CELL_CLASSES_1_3)/gsac_anode/views
-CELL_CLASSES_1_3_TOP_LAYOUT ?= $(CELL_CLASSES_1_3)/gadulka_sac/final.odb
-CELL_CLASSES_1_3_TOP_REPORT ?= $(CELL_CLASSES_1_3)/signoff/gadulka_sac/report.json
-CELL_CLASSES_1_3_TOP_RUN ?= top-15
+# Release 2.0 against release 1.4 at both levels. Release 1.4 is read from run clean-08's build, whose
+# layouts equal its digests; never write there. Release 1.3's table came from the same target at
+# release 1.4 (doc/generated/cell_classes_1.4.rst, release 1.4 against clean-07's build).
+CELL_CLASSES_BASE ?= /var/cache/gadulka/clean-08
+CELL_CLASSES_BASE_RELEASE ?= 1.4
+CELL_CLASSES_BASE_ANODE_LAYOUT ?= $(CELL_CLASSES_BASE)/gsac_anode/final.odb
+CELL_CLASSES_BASE_ANODE_REPORT ?= $(CELL_CLASSES_BASE)/signoff/gsac_anode/report.json
+CELL_CLASSES_BASE_ANODE_RUN ?= anode-18
+CELL_CLASSES_BASE_ANODE_VIEWS ?= $(CELL_CLASSES_BASE)/gsac_anode/views
+CELL_CLASSES_BASE_TOP_LAYOUT ?= $(CELL_CLASSES_BASE)/gadulka_sac/final.odb
+CELL_CLASSES_BASE_TOP_REPORT ?= $(CELL_CLASSES_BASE)/signoff/gadulka_sac/report.json
+CELL_CLASSES_BASE_TOP_RUN ?= top-16
 
-CELL_CLASSES_1_4_ANODE_LAYOUT ?= build/gsac_anode/final.odb
-CELL_CLASSES_1_4_ANODE_REPORT ?= build/signoff/gsac_anode/report.json
-CELL_CLASSES_1_4_ANODE_RUN ?=
-CELL_CLASSES_1_4_ANODE_VIEWS ?= $(ANODE_VIEWS)
-CELL_CLASSES_1_4_TOP_LAYOUT ?= build/gadulka_sac/final.odb
-CELL_CLASSES_1_4_TOP_REPORT ?= build/signoff/gadulka_sac/report.json
-CELL_CLASSES_1_4_TOP_RUN ?=
+CELL_CLASSES_NEW_RELEASE ?= 2.0
+CELL_CLASSES_NEW_ANODE_LAYOUT ?= build/gsac_anode/final.odb
+CELL_CLASSES_NEW_ANODE_REPORT ?= build/signoff/gsac_anode/report.json
+CELL_CLASSES_NEW_ANODE_RUN ?=
+CELL_CLASSES_NEW_ANODE_VIEWS ?= $(ANODE_VIEWS)
+CELL_CLASSES_NEW_TOP_LAYOUT ?= build/gadulka_sac/final.odb
+CELL_CLASSES_NEW_TOP_REPORT ?= build/signoff/gadulka_sac/report.json
+CELL_CLASSES_NEW_TOP_RUN ?=
 
 CELL_CLASSES_COMPARE_WORK ?= build/checks/cell_classes_compare
-CELL_CLASSES_COMPARE_TABLE ?= doc/generated/cell_classes_1.4.rst
+CELL_CLASSES_COMPARE_TABLE ?= doc/generated/cell_classes_$(CELL_CLASSES_NEW_RELEASE).rst
 
 # The command line as given, for the table's heading
 CELL_CLASSES_COMPARE_GIVEN = $(foreach variable,$(sort $(filter CELL_CLASSES_% ANODE_VIEWS,$(.VARIABLES))),\
     $(if $(filter command line,$(origin $(variable))),$(variable)=$($(variable))))
 
-# Name release 1.4's run records in CELL_CLASSES_1_4_ANODE_RUN and CELL_CLASSES_1_4_TOP_RUN
+# Name release 2.0's run records in CELL_CLASSES_NEW_ANODE_RUN and CELL_CLASSES_NEW_TOP_RUN
 cell-classes-compare: build/kit/manifest.tsv
-	@test -n "$(CELL_CLASSES_1_4_ANODE_RUN)" || { echo "cell-classes-compare: FAIL, give CELL_CLASSES_1_4_ANODE_RUN," \
-	    "the run record name of release 1.4's partition layout"; exit 1; }
-	@test -n "$(CELL_CLASSES_1_4_TOP_RUN)" || { echo "cell-classes-compare: FAIL, give CELL_CLASSES_1_4_TOP_RUN," \
-	    "the run record name of release 1.4's top layout"; exit 1; }
-	$(CELL_CLASSES_LEVEL) --level partition --design $(CELL_CLASSES_1_3_ANODE_LAYOUT) \
-	    --report $(CELL_CLASSES_1_3_ANODE_REPORT) --run $(CELL_CLASSES_1_3_ANODE_RUN) \
-	    --work $(CELL_CLASSES_COMPARE_WORK)/partition-1.3
-	$(CELL_CLASSES_LEVEL) --level partition --design $(CELL_CLASSES_1_4_ANODE_LAYOUT) \
-	    --report $(CELL_CLASSES_1_4_ANODE_REPORT) --run $(CELL_CLASSES_1_4_ANODE_RUN) \
-	    --work $(CELL_CLASSES_COMPARE_WORK)/partition-1.4
-	$(CELL_CLASSES_LEVEL) $(CELL_CLASSES_TOP_RULES) --design $(CELL_CLASSES_1_3_TOP_LAYOUT) \
-	    --report $(CELL_CLASSES_1_3_TOP_REPORT) --views $(CELL_CLASSES_1_3_ANODE_VIEWS) --run $(CELL_CLASSES_1_3_TOP_RUN) \
-	    --work $(CELL_CLASSES_COMPARE_WORK)/top-1.3
-	$(CELL_CLASSES_LEVEL) $(CELL_CLASSES_TOP_RULES) --design $(CELL_CLASSES_1_4_TOP_LAYOUT) \
-	    --report $(CELL_CLASSES_1_4_TOP_REPORT) --views $(CELL_CLASSES_1_4_ANODE_VIEWS) --run $(CELL_CLASSES_1_4_TOP_RUN) \
-	    --work $(CELL_CLASSES_COMPARE_WORK)/top-1.4
-	python3 scripts/cell_classes.py compare --releases 1.3 1.4 \
-	    --level partition $(CELL_CLASSES_COMPARE_WORK)/partition-1.3 $(CELL_CLASSES_COMPARE_WORK)/partition-1.4 \
-	    --level top $(CELL_CLASSES_COMPARE_WORK)/top-1.3 $(CELL_CLASSES_COMPARE_WORK)/top-1.4 \
+	@test -n "$(CELL_CLASSES_NEW_ANODE_RUN)" || { echo "cell-classes-compare: FAIL, give CELL_CLASSES_NEW_ANODE_RUN," \
+	    "the run record name of release $(CELL_CLASSES_NEW_RELEASE)'s partition layout"; exit 1; }
+	@test -n "$(CELL_CLASSES_NEW_TOP_RUN)" || { echo "cell-classes-compare: FAIL, give CELL_CLASSES_NEW_TOP_RUN," \
+	    "the run record name of release $(CELL_CLASSES_NEW_RELEASE)'s top layout"; exit 1; }
+	$(CELL_CLASSES_LEVEL) --level partition --design $(CELL_CLASSES_BASE_ANODE_LAYOUT) \
+	    --report $(CELL_CLASSES_BASE_ANODE_REPORT) --run $(CELL_CLASSES_BASE_ANODE_RUN) \
+	    --work $(CELL_CLASSES_COMPARE_WORK)/partition-$(CELL_CLASSES_BASE_RELEASE)
+	$(CELL_CLASSES_LEVEL) --level partition --design $(CELL_CLASSES_NEW_ANODE_LAYOUT) \
+	    --report $(CELL_CLASSES_NEW_ANODE_REPORT) --run $(CELL_CLASSES_NEW_ANODE_RUN) \
+	    --work $(CELL_CLASSES_COMPARE_WORK)/partition-$(CELL_CLASSES_NEW_RELEASE)
+	$(CELL_CLASSES_LEVEL) $(CELL_CLASSES_TOP_RULES) --design $(CELL_CLASSES_BASE_TOP_LAYOUT) \
+	    --report $(CELL_CLASSES_BASE_TOP_REPORT) --views $(CELL_CLASSES_BASE_ANODE_VIEWS) --run $(CELL_CLASSES_BASE_TOP_RUN) \
+	    --work $(CELL_CLASSES_COMPARE_WORK)/top-$(CELL_CLASSES_BASE_RELEASE)
+	$(CELL_CLASSES_LEVEL) $(CELL_CLASSES_TOP_RULES) --design $(CELL_CLASSES_NEW_TOP_LAYOUT) \
+	    --report $(CELL_CLASSES_NEW_TOP_REPORT) --views $(CELL_CLASSES_NEW_ANODE_VIEWS) --run $(CELL_CLASSES_NEW_TOP_RUN) \
+	    --work $(CELL_CLASSES_COMPARE_WORK)/top-$(CELL_CLASSES_NEW_RELEASE)
+	python3 scripts/cell_classes.py compare --releases $(CELL_CLASSES_BASE_RELEASE) $(CELL_CLASSES_NEW_RELEASE) \
+	    --level partition $(CELL_CLASSES_COMPARE_WORK)/partition-$(CELL_CLASSES_BASE_RELEASE) $(CELL_CLASSES_COMPARE_WORK)/partition-$(CELL_CLASSES_NEW_RELEASE) \
+	    --level top $(CELL_CLASSES_COMPARE_WORK)/top-$(CELL_CLASSES_BASE_RELEASE) $(CELL_CLASSES_COMPARE_WORK)/top-$(CELL_CLASSES_NEW_RELEASE) \
 	    --out $(CELL_CLASSES_COMPARE_TABLE) --command "make cell-classes-compare $(strip $(CELL_CLASSES_COMPARE_GIVEN))"
 
 .PHONY: cell-classes-top test-cell-classes-top cell-classes-anode test-cell-classes-anode cell-classes-compare

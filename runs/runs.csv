@@ -56,3 +56,8 @@ anode-2.0-trial,repair,0.370,0.000,0.100,,,,
 top-2.0-trial,repair,0.660,0.000,0.044,,,,
 anode-2.0-dev1,signoff_part,0.233,0.000,0.067,,,,
 top-2.0-dev1,signoff_part,0.610,0.000,0.045,,,,
+top-2.0-dev2,signoff_part,0.539,0.000,0.064,,,,
+top-2.0-dev3,signoff_part,0.508,0.000,0.066,,,,
+top-2.0-dev4,signoff_part,0.588,0.000,0.041,,,,
+top-2.0-dev5,signoff_part,0.6627,0.000,0.042027,,,,
+top-2.0-dev6,signoff_part,0.488,0.000,0.026,,,,

@@ -139,7 +139,7 @@ test-handoff:
 # Own checks of both levels after sign-off, in order, up to the first failure
 OWN_CHECKS := check-scan-anode check-scan-top check-lef-anode \
     test-layout-digest test-eco-faults decap-capacitance test-decap-capacitance test-eco-tables check-xreset-top check-xreset-anode flat-timing measure-anode \
-    measure-top check-clock-slew-top test-check-clock-slew-top check-clock-slew-anode test-check-clock-slew-anode test-clock-power-split-anode test-cell-classes-anode check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-release-digests test-path-groups test-trial-cost check-handoff-sdc \
+    measure-top check-clock-slew-top test-check-clock-slew-top check-clock-slew-anode test-check-clock-slew-anode test-clock-power-split-anode test-cell-classes-anode check-tm2-top check-withdrawn-netlists model-compare test-model-compare hand-mutants test-hand-mutants check-release-digests test-path-groups test-trial-cost check-frozen-pins-anode test-check-frozen-pins-anode check-handoff-sdc \
     test-check-handoff-sdc test-integration-figures test-check-lef-top handoff
 
 own-checks:

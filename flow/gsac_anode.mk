@@ -23,6 +23,28 @@ $(ANODE)/synth/gsac_anode.v: $(ANODE)/synth.inputs
 	$(SYNTHESIZE) gsac_anode $(ANODE)/synth constraints/gsac_anode/flow.sdc $(ANODE_LAYOUT_THREADS) $(ANODE_RTL) 2>&1 | tee $(ANODE)/synth.log
 	python3 scripts/check_withdrawn.py $@
 
+# Release 1.0's signal pins, which the floorplan places as they were
+FROZEN_PINS_DEF := $(RELEASE_1_0_BUILD)/gsac_anode/final.def
+
+frozen-pins-anode:
+	python3 scripts/frozen_pins.py write --def $(FROZEN_PINS_DEF) --out flow/gsac_anode/frozen_pins.tsv
+
+check-frozen-pins-anode:
+	python3 scripts/frozen_pins.py check --def $(FROZEN_PINS_DEF) --pins flow/gsac_anode/frozen_pins.tsv
+
+# The table against a partition whose pins the placer ordered by its own netlist must fail
+test-check-frozen-pins-anode:
+	@mkdir -p build/checks/frozen_pins
+	@python3 tests/cases/frozen_pins_cases.py swap --def $(FROZEN_PINS_DEF) --out build/checks/frozen_pins/swapped.def
+	@if python3 scripts/frozen_pins.py check --def build/checks/frozen_pins/swapped.def --pins flow/gsac_anode/frozen_pins.tsv \
+	    > build/checks/frozen_pins/swapped.out 2>&1; then \
+	    echo "test-check-frozen-pins-anode: FAIL, two swapped pins passed"; exit 1; fi
+	@grep -q "differs from the signal pins" build/checks/frozen_pins/swapped.out || { \
+	    cat build/checks/frozen_pins/swapped.out; echo "test-check-frozen-pins-anode: FAIL, not refused for the pins"; exit 1; }
+	@echo "test-check-frozen-pins-anode: pass, refused: $$(cat build/checks/frozen_pins/swapped.out)"
+
+.PHONY: frozen-pins-anode check-frozen-pins-anode test-check-frozen-pins-anode
+
 # Layout stages, each from the one before; a stage redoes only when an input's content changes
 define anode_stage
 $(ANODE)/$(1).inputs: $(2) FORCE
@@ -33,7 +55,7 @@ $(ANODE)/$(1).odb: $(ANODE)/$(1).inputs
 endef
 
 $(eval $(call anode_stage,setup,$(ANODE)/synth/gsac_anode.v))
-$(eval $(call anode_stage,floorplan,$(ANODE)/setup.odb))
+$(eval $(call anode_stage,floorplan,$(ANODE)/setup.odb flow/gsac_anode/frozen_pins.tsv))
 $(eval $(call anode_stage,scan_swap,$(ANODE)/floorplan.odb))
 $(eval $(call anode_stage,grid,$(ANODE)/scan_swap.odb))
 $(eval $(call anode_stage,place,$(ANODE)/grid.odb))

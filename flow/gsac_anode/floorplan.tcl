@@ -95,5 +95,31 @@ dict for {group names} $pin_names {
 }
 place_pins -hor_layers Metal3 -ver_layers $pin_layers -corner_avoidance $pin_edge_margin
 
+# Then put every signal pin exactly where release 1.0's partition has it, shape and layer alike. The
+# pin placer orders a stretch's pins by the netlist, so a netlist synthesized at 8.000 ns changed 140
+# pins' order (run anode-2.0-dev1), while the top's floorplan and the chip's view of the partition
+# hold release 1.0's pins. The table is written from release 1.0's routed partition by
+# scripts/frozen_pins.py (make frozen-pins-anode, and make check-frozen-pins-anode compares it).
+set handle [open $frozen_pins]
+set copied 0
+while {[gets $handle line] >= 0} {
+    if {[string index $line 0] eq "#" || [string match "name\t*" $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 6} {
+        error "an unread line in $frozen_pins: $line"
+    }
+    lassign $fields name layer x y width height
+    if {[get_ports -quiet $name] eq ""} {
+        error "release 1.0's pin $name is no port of this netlist"
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+    incr copied
+}
+close $handle
+if {$copied != [llength [all_inputs]] + [llength [all_outputs]]} {
+    error "$copied signal pins placed from $frozen_pins, the design has [expr {[llength [all_inputs]] + [llength [all_outputs]]}]"
+}
+puts "== $copied signal pins placed as in $frozen_pins"
+
 report_utilization
 save_stage

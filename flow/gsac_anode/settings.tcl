@@ -36,9 +36,10 @@ set macro_halo_side 20.0
 set east_column_width 327.47
 set target_utilization 0.52
 
-# Floorplan: pins on the south edge of the east column
+# Floorplan: pins on the south edge of the east column, each then placed as in release 1.0's partition
 set pin_layers {Metal2 Metal4}
 set pin_edge_margin 10.0
+set frozen_pins flow/gsac_anode/frozen_pins.tsv
 
 # Power grid
 set rail_width 0.44

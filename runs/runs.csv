@@ -61,3 +61,5 @@ top-2.0-dev3,signoff_part,0.508,0.000,0.066,,,,
 top-2.0-dev4,signoff_part,0.588,0.000,0.041,,,,
 top-2.0-dev5,signoff_part,0.6627,0.000,0.042027,,,,
 top-2.0-dev6,signoff_part,0.488,0.000,0.026,,,,
+anode-2.0-dev2,route,0.542,0.000,0.088,,,,
+top-2.0-dev8,route,0.521,0.000,0.066,,,,

@@ -137,6 +137,28 @@ puts "== $bare bare gated clocks buffered"
 set root_net [[$block findBTerm clk_core] getNet]
 set tree [tapped_tree clk_core $root_net]
 tap_tree clk_core $root_net $tree clk_core $repair_corners
+
+# An SRAM clock pin loads the net that it is tapped from far more than a register does. Two pins of
+# u_bank_odd.g_macro[0] on a free group's leaf of sg13g2_buf_2 came to 0.172 ns of slew at typical in
+# run anode-2.0-dev2, against the specification's 150 ps, so a buffer that drives an SRAM clock pin is
+# made at least the macro clock driver, as at the top.
+set strong [[ord::get_db] findMaster $macro_clock_driver]
+set least [regexp -inline {\d+$} $macro_clock_driver]
+set resized 0
+foreach macro [instances_of $sram_master] {
+    foreach pin {A_CLK B_CLK} {
+        set driver [[[$macro findITerm $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_(\d+)$} $master -> drive] && $drive < $least} {
+            $inst swapMaster $strong
+            puts "== [$inst getName] drives [$macro getName]/$pin: $master made $macro_clock_driver"
+            incr resized
+        }
+    }
+}
+puts "== $resized drivers of SRAM clock pins resized"
 detailed_placement
 check_placement
 

@@ -105,6 +105,8 @@ set tap_gain 0.01
 set tap_moves 30
 set tap_trials 24
 set cts_gated_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# The least buffer that may drive an SRAM clock pin
+set macro_clock_driver sg13g2_buf_4
 
 # Timing repair after the tree. The SRAM inputs hold 0.85 to 1.03 ns at the slow corner and
 # need delay cells; a hold margin of 0.1 ns leaves room for routing. Setup is repaired to 0.4 ns

@@ -63,3 +63,5 @@ top-2.0-dev5,signoff_part,0.6627,0.000,0.042027,,,,
 top-2.0-dev6,signoff_part,0.488,0.000,0.026,,,,
 anode-2.0-dev2,route,0.542,0.000,0.088,,,,
 top-2.0-dev8,route,0.521,0.000,0.066,,,,
+anode-2.0-dev3,route,0.567,0.000,0.089,,,,
+top-2.0-dev9,route,0.590,0.000,0.062,,,,

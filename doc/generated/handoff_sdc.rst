@@ -1,80 +1,80 @@
 .. Excerpt of build/handoff_sdc/comparison.rst, copied by scripts/doc_excerpt.py.
-   make check-handoff-sdc on the sign-off runs anode-15 and top-13, commit 0a64d58.
+   make check-handoff-sdc on the sign-off runs anode-19 and top-17, commit a7d69d7.
    Do not edit.
 
 
 Worst slack in ns of each figure, and the clean session's difference from the sign-off in ps (at most 10).
 
-===========  =====  ===============  ============  ========  =============  ==========
+===========  =====  ===============  ============  ========  =============  ===========
 Level        Mode   Corner           Figure        Sign-off  Clean session  Difference
-===========  =====  ===============  ============  ========  =============  ==========
-gsac_anode   func   slow_1p08V_125C  setup         0.75950   0.75951        +0.01
-gsac_anode   func   slow_1p08V_125C  hold          0.26962   0.26934        -0.28
-gsac_anode   func   slow_1p08V_125C  output_setup  1.44890   1.44859        -0.31
-gsac_anode   func   slow_1p08V_125C  output_hold   0.62121   0.62149        +0.28
-gsac_anode   func   slow_1p08V_125C  recovery      3.54270   3.54265        -0.05
-gsac_anode   func   slow_1p08V_125C  removal       0.98016   0.98016        +0.00
-gsac_anode   func   typ_1p20V_25C    setup         2.56740   2.56742        +0.02
-gsac_anode   func   typ_1p20V_25C    hold          0.19189   0.19186        -0.03
-gsac_anode   func   typ_1p20V_25C    output_setup  2.19110   2.19110        +0.00
-gsac_anode   func   typ_1p20V_25C    output_hold   0.34763   0.34767        +0.04
-gsac_anode   func   typ_1p20V_25C    recovery      3.72630   3.72633        +0.03
-gsac_anode   func   typ_1p20V_25C    removal       0.56754   0.56754        +0.00
-gsac_anode   func   fast_1p32V_m40C  setup         2.80810   2.80819        +0.09
-gsac_anode   func   fast_1p32V_m40C  hold          0.11921   0.11921        +0.00
-gsac_anode   func   fast_1p32V_m40C  output_setup  2.60730   2.60722        -0.08
-gsac_anode   func   fast_1p32V_m40C  output_hold   0.19932   0.19938        +0.06
-gsac_anode   func   fast_1p32V_m40C  recovery      3.82510   3.82514        +0.04
-gsac_anode   func   fast_1p32V_m40C  removal       0.35041   0.35041        +0.00
-gsac_anode   shift  slow_1p08V_125C  setup         32.06400  32.06444       +0.44
-gsac_anode   shift  slow_1p08V_125C  hold          0.26962   0.26934        -0.28
-gsac_anode   shift  slow_1p08V_125C  output_setup  32.75400  32.75360       -0.40
-gsac_anode   shift  slow_1p08V_125C  output_hold   0.62121   0.62150        +0.29
-gsac_anode   shift  slow_1p08V_125C  recovery      1.97980   1.97983        +0.03
-gsac_anode   shift  typ_1p20V_25C    setup         33.87200  33.87242       +0.42
-gsac_anode   shift  typ_1p20V_25C    hold          0.19189   0.19186        -0.03
-gsac_anode   shift  typ_1p20V_25C    output_setup  33.49600  33.49613       +0.13
-gsac_anode   shift  typ_1p20V_25C    output_hold   0.34761   0.34765        +0.04
-gsac_anode   shift  typ_1p20V_25C    recovery      2.74390   2.74392        +0.02
-gsac_anode   shift  fast_1p32V_m40C  setup         34.11300  34.11319       +0.19
-gsac_anode   shift  fast_1p32V_m40C  hold          0.11924   0.11924        +0.00
-gsac_anode   shift  fast_1p32V_m40C  output_setup  33.91200  33.91219       +0.19
-gsac_anode   shift  fast_1p32V_m40C  output_hold   0.19935   0.19940        +0.05
-gsac_anode   shift  fast_1p32V_m40C  recovery      3.17700   3.17699        -0.01
-gadulka_sac  func   slow_1p08V_125C  setup         0.16694   0.16587        -1.07
-gadulka_sac  func   slow_1p08V_125C  hold          0.18207   0.18207        +0.00
-gadulka_sac  func   slow_1p08V_125C  output_setup  2.75430   2.75540        +1.10
-gadulka_sac  func   slow_1p08V_125C  output_hold   0.43222   0.43285        +0.63
-gadulka_sac  func   slow_1p08V_125C  recovery      1.52170   1.52172        +0.02
-gadulka_sac  func   slow_1p08V_125C  removal       0.96443   0.96443        +0.00
-gadulka_sac  func   typ_1p20V_25C    setup         1.17980   1.17897        -0.83
-gadulka_sac  func   typ_1p20V_25C    hold          0.10959   0.10959        +0.00
-gadulka_sac  func   typ_1p20V_25C    output_setup  4.26530   4.26607        +0.77
-gadulka_sac  func   typ_1p20V_25C    output_hold   0.23366   0.23324        -0.42
-gadulka_sac  func   typ_1p20V_25C    recovery      4.30860   4.30864        +0.04
-gadulka_sac  func   typ_1p20V_25C    removal       0.55165   0.55165        +0.00
-gadulka_sac  func   fast_1p32V_m40C  setup         1.72440   1.72437        -0.03
-gadulka_sac  func   fast_1p32V_m40C  hold          0.05273   0.05273        +0.00
-gadulka_sac  func   fast_1p32V_m40C  output_setup  5.14200   5.14201        +0.01
-gadulka_sac  func   fast_1p32V_m40C  output_hold   0.13051   0.13105        +0.54
-gadulka_sac  func   fast_1p32V_m40C  recovery      4.82800   4.82803        +0.03
-gadulka_sac  func   fast_1p32V_m40C  removal       0.31924   0.31924        +0.00
-gadulka_sac  shift  slow_1p08V_125C  setup         7.15190   7.15191        +0.01
-gadulka_sac  shift  slow_1p08V_125C  hold          0.18221   0.18221        +0.00
-gadulka_sac  shift  slow_1p08V_125C  output_setup  31.10900  31.10804       -0.96
-gadulka_sac  shift  slow_1p08V_125C  output_hold   0.43227   0.43290        +0.63
-gadulka_sac  shift  slow_1p08V_125C  recovery      12.83300  12.83317       +0.17
-gadulka_sac  shift  typ_1p20V_25C    setup         7.76300   7.76302        +0.02
-gadulka_sac  shift  typ_1p20V_25C    hold          0.10957   0.10957        +0.00
-gadulka_sac  shift  typ_1p20V_25C    output_setup  31.43900  31.43903       +0.03
-gadulka_sac  shift  typ_1p20V_25C    output_hold   0.23361   0.23318        -0.43
-gadulka_sac  shift  typ_1p20V_25C    recovery      15.75800  15.75770       -0.30
-gadulka_sac  shift  fast_1p32V_m40C  setup         8.09880   8.09884        +0.04
-gadulka_sac  shift  fast_1p32V_m40C  hold          0.05276   0.05276        +0.00
-gadulka_sac  shift  fast_1p32V_m40C  output_setup  31.62300  31.62215       -0.85
-gadulka_sac  shift  fast_1p32V_m40C  output_hold   0.13051   0.13106        +0.55
-gadulka_sac  shift  fast_1p32V_m40C  recovery      17.43200  17.43183       -0.17
-===========  =====  ===============  ============  ========  =============  ==========
+===========  =====  ===============  ============  ========  =============  ===========
+gsac_anode   func   slow_1p08V_125C  setup         0.53658   0.53658        +0.00
+gsac_anode   func   slow_1p08V_125C  hold          0.30671   0.30563        -1.08
+gsac_anode   func   slow_1p08V_125C  output_setup  1.31950   1.31828        -1.22
+gsac_anode   func   slow_1p08V_125C  output_hold   0.48163   0.48271        +1.08
+gsac_anode   func   slow_1p08V_125C  recovery      3.61720   3.61718        -0.02
+gsac_anode   func   slow_1p08V_125C  removal       0.98947   0.98947        +0.00
+gsac_anode   func   typ_1p20V_25C    setup         2.12840   2.12853        +0.13
+gsac_anode   func   typ_1p20V_25C    hold          0.20214   0.20214        +0.00
+gsac_anode   func   typ_1p20V_25C    output_setup  1.99340   1.99329        -0.11
+gsac_anode   func   typ_1p20V_25C    output_hold   0.27220   0.27234        +0.14
+gsac_anode   func   typ_1p20V_25C    recovery      3.76920   3.76922        +0.02
+gsac_anode   func   typ_1p20V_25C    removal       0.57828   0.57828        +0.00
+gsac_anode   func   fast_1p32V_m40C  setup         2.45620   2.45729        +1.09
+gsac_anode   func   fast_1p32V_m40C  hold          0.10237   0.10237        +0.00
+gsac_anode   func   fast_1p32V_m40C  output_setup  2.36920   2.36804        -1.16
+gsac_anode   func   fast_1p32V_m40C  output_hold   0.16381   0.16483        +1.02
+gsac_anode   func   fast_1p32V_m40C  recovery      3.84960   3.84959        -0.01
+gsac_anode   func   fast_1p32V_m40C  removal       0.36307   0.36307        +0.00
+gsac_anode   shift  slow_1p08V_125C  setup         32.53700  32.53655       -0.45
+gsac_anode   shift  slow_1p08V_125C  hold          0.30671   0.30563        -1.08
+gsac_anode   shift  slow_1p08V_125C  output_setup  33.32000  33.31835       -1.65
+gsac_anode   shift  slow_1p08V_125C  output_hold   0.48168   0.48276        +1.08
+gsac_anode   shift  slow_1p08V_125C  recovery      17.98500  17.98534       +0.34
+gsac_anode   shift  typ_1p20V_25C    setup         34.12800  34.12854       +0.54
+gsac_anode   shift  typ_1p20V_25C    hold          0.20215   0.20215        +0.00
+gsac_anode   shift  typ_1p20V_25C    output_setup  33.99300  33.99329       +0.29
+gsac_anode   shift  typ_1p20V_25C    output_hold   0.27215   0.27230        +0.15
+gsac_anode   shift  typ_1p20V_25C    recovery      18.73300  18.73264       -0.36
+gsac_anode   shift  fast_1p32V_m40C  setup         34.45600  34.45729       +1.29
+gsac_anode   shift  fast_1p32V_m40C  hold          0.10235   0.10235        +0.00
+gsac_anode   shift  fast_1p32V_m40C  output_setup  34.36900  34.36802       -0.98
+gsac_anode   shift  fast_1p32V_m40C  output_hold   0.16381   0.16483        +1.02
+gsac_anode   shift  fast_1p32V_m40C  recovery      19.15200  19.15217       +0.17
+gadulka_sac  func   slow_1p08V_125C  setup         0.51861   0.51861        +0.00
+gadulka_sac  func   slow_1p08V_125C  hold          0.20932   0.20931        -0.01
+gadulka_sac  func   slow_1p08V_125C  output_setup  2.32230   2.33525        +12.95 FAIL
+gadulka_sac  func   slow_1p08V_125C  output_hold   0.48223   0.48173        -0.50
+gadulka_sac  func   slow_1p08V_125C  recovery      1.83120   1.83116        -0.04
+gadulka_sac  func   slow_1p08V_125C  removal       0.69190   0.69190        +0.00
+gadulka_sac  func   typ_1p20V_25C    setup         1.33810   1.33885        +0.75
+gadulka_sac  func   typ_1p20V_25C    hold          0.10581   0.10581        +0.00
+gadulka_sac  func   typ_1p20V_25C    output_setup  3.68650   3.68579        -0.71
+gadulka_sac  func   typ_1p20V_25C    output_hold   0.27710   0.27625        -0.85
+gadulka_sac  func   typ_1p20V_25C    recovery      3.89370   3.89374        +0.04
+gadulka_sac  func   typ_1p20V_25C    removal       0.39266   0.39266        +0.00
+gadulka_sac  func   fast_1p32V_m40C  setup         1.59970   1.61253        +12.83 FAIL
+gadulka_sac  func   fast_1p32V_m40C  hold          0.00737   0.00737        +0.00
+gadulka_sac  func   fast_1p32V_m40C  output_setup  4.46960   4.45677        -12.83 FAIL
+gadulka_sac  func   fast_1p32V_m40C  output_hold   0.16103   0.16143        +0.40
+gadulka_sac  func   fast_1p32V_m40C  recovery      4.29680   4.29680        +0.00
+gadulka_sac  func   fast_1p32V_m40C  removal       0.24848   0.24848        +0.00
+gadulka_sac  shift  slow_1p08V_125C  setup         14.65500  14.65488       -0.12
+gadulka_sac  shift  slow_1p08V_125C  hold          0.20935   0.20935        +0.00
+gadulka_sac  shift  slow_1p08V_125C  output_setup  31.10700  31.10786       +0.86
+gadulka_sac  shift  slow_1p08V_125C  output_hold   0.48227   0.48178        -0.49
+gadulka_sac  shift  slow_1p08V_125C  recovery      12.20800  12.20829       +0.29
+gadulka_sac  shift  typ_1p20V_25C    setup         16.83300  16.83317       +0.17
+gadulka_sac  shift  typ_1p20V_25C    hold          0.10580   0.10580        +0.00
+gadulka_sac  shift  typ_1p20V_25C    output_setup  31.42600  31.42640       +0.40
+gadulka_sac  shift  typ_1p20V_25C    output_hold   0.27706   0.27621        -0.85
+gadulka_sac  shift  typ_1p20V_25C    recovery      15.24100  15.24080       -0.20
+gadulka_sac  shift  fast_1p32V_m40C  setup         18.02200  18.02241       +0.41
+gadulka_sac  shift  fast_1p32V_m40C  hold          0.00737   0.00737        -0.00
+gadulka_sac  shift  fast_1p32V_m40C  output_setup  31.60300  31.60392       +0.92
+gadulka_sac  shift  fast_1p32V_m40C  output_hold   0.16105   0.16145        +0.40
+gadulka_sac  shift  fast_1p32V_m40C  recovery      17.00100  17.00145       +0.45
+===========  =====  ===============  ============  ========  =============  ===========
 
 Constraints as each session holds them, reference pins aside.
 
@@ -97,33 +97,37 @@ gadulka_sac  shift  fast_1p32V_m40C  965    same
 
 Reference pins: the sign-off's at each corner, the resolution session's of that corner, the hand-off file's for all corners, and its shift in ps from the sign-off's pin.
 
-===========  =====  ===============  ========  ================================================================  ========  ================================================================  ======
-Level        Mode   Corner           Clock     Sign-off                                                          Resolved  Hand-off                                                          Shift
-===========  =====  ===============  ========  ================================================================  ========  ================================================================  ======
-gsac_anode   func   slow_1p08V_125C  clk_core  u_ingress.pin_time[12]$_DFF_PP0_/CLK                              same      u_bank_even.g_macro[1].captured[26]$_DFF_PP0_/CLK                 -0.298
-gsac_anode   func   typ_1p20V_25C    clk_core  u_bank_odd.b3_data[10]$_DFF_PP0_/CLK                              same      u_bank_even.g_macro[1].captured[26]$_DFF_PP0_/CLK                 -0.037
-gsac_anode   func   fast_1p32V_m40C  clk_core  u_bank_odd.g_macro[1].captured[25]$_DFF_PP0_/CLK                  same      u_bank_even.g_macro[1].captured[26]$_DFF_PP0_/CLK                 -0.058
-gsac_anode   shift  slow_1p08V_125C  clk_core  u_ingress.pin_time[12]$_DFF_PP0_/CLK                              same      u_bank_even.g_macro[1].captured[26]$_DFF_PP0_/CLK                 -0.298
-gsac_anode   shift  typ_1p20V_25C    clk_core  u_bank_odd.b3_data[10]$_DFF_PP0_/CLK                              same      u_bank_even.g_macro[1].captured[26]$_DFF_PP0_/CLK                 -0.037
-gsac_anode   shift  fast_1p32V_m40C  clk_core  u_bank_odd.g_macro[1].captured[25]$_DFF_PP0_/CLK                  same      u_bank_even.g_macro[1].captured[26]$_DFF_PP0_/CLK                 -0.058
-gadulka_sac  func   slow_1p08V_125C  clk_axi   u_axil_regs.u_stage_c.g_lane[3].lane_value[29]$_DFF_PP0_/CLK      same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  -0.661
-gadulka_sac  func   slow_1p08V_125C  clk_core  u_readout.s1_even_high[19]$_DFF_PP0_/CLK                          same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +1.014
-gadulka_sac  func   slow_1p08V_125C  clk_host  u_stream_fifo.capture_data[4]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      -1.935
-gadulka_sac  func   typ_1p20V_25C    clk_axi   u_axil_regs.u_spacing_min.g_lane[3].lane_value[26]$_DFF_PP0_/CLK  same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  +0.449
-gadulka_sac  func   typ_1p20V_25C    clk_core  u_lock_tracker.mono_mass[14]$_DFF_PP0_/CLK                        same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.760
-gadulka_sac  func   typ_1p20V_25C    clk_host  u_stream_fifo.capture_data[40]$_DFF_PP0_/CLK                      same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +1.938
-gadulka_sac  func   fast_1p32V_m40C  clk_axi   u_axil_regs.u_lock_ref.g_lane[3].lane_value[24]$_DFF_PP0_/CLK     same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  -0.574
-gadulka_sac  func   fast_1p32V_m40C  clk_core  u_landing.landed_time[25]$_DFF_PP0_/CLK                           same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.022
-gadulka_sac  func   fast_1p32V_m40C  clk_host  u_stream_fifo.packet_count[6]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +9.998
-gadulka_sac  shift  slow_1p08V_125C  clk_axi   u_axil_regs.u_stage_c.g_lane[3].lane_value[29]$_DFF_PP0_/CLK      same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  -0.661
-gadulka_sac  shift  slow_1p08V_125C  clk_core  u_readout.s1_even_high[19]$_DFF_PP0_/CLK                          same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +1.014
-gadulka_sac  shift  slow_1p08V_125C  clk_host  u_stream_fifo.capture_data[4]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      -1.935
-gadulka_sac  shift  typ_1p20V_25C    clk_axi   u_axil_regs.u_spacing_min.g_lane[3].lane_value[26]$_DFF_PP0_/CLK  same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  +0.449
-gadulka_sac  shift  typ_1p20V_25C    clk_core  u_lock_tracker.mono_mass[14]$_DFF_PP0_/CLK                        same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.760
-gadulka_sac  shift  typ_1p20V_25C    clk_host  u_stream_fifo.capture_data[40]$_DFF_PP0_/CLK                      same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +1.938
-gadulka_sac  shift  fast_1p32V_m40C  clk_axi   u_axil_regs.u_lock_ref.g_lane[3].lane_value[24]$_DFF_PP0_/CLK     same      u_axil_regs.u_spacing_max.g_lane[2].lane_value[22]$_DFF_PP0_/CLK  -0.574
-gadulka_sac  shift  fast_1p32V_m40C  clk_core  u_landing.landed_time[25]$_DFF_PP0_/CLK                           same      u_readout.s0_odd[2][3]$_DFF_PP0_/CLK                              +0.022
-gadulka_sac  shift  fast_1p32V_m40C  clk_host  u_stream_fifo.packet_count[6]$_DFF_PP0_/CLK                       same      u_stream_fifo.capture_data[30]$_DFF_PP0_/CLK                      +9.998
-===========  =====  ===============  ========  ================================================================  ========  ================================================================  ======
+===========  =====  ===============  ========  ================================================================  ========  ============================================================  =======
+Level        Mode   Corner           Clock     Sign-off                                                          Resolved  Hand-off                                                      Shift
+===========  =====  ===============  ========  ================================================================  ========  ============================================================  =======
+gsac_anode   func   slow_1p08V_125C  clk_core  rdata_odd[3]$_DFF_PP0_/CLK                                        same      u_ingress.entry_time[53][21]$_DFF_PP0_/CLK                    -1.142
+gsac_anode   func   typ_1p20V_25C    clk_core  u_convert.pt_low[24]$_DFF_PP0_/CLK                                same      u_ingress.entry_time[53][21]$_DFF_PP0_/CLK                    -0.154
+gsac_anode   func   fast_1p32V_m40C  clk_core  u_ingress.entry_time[7][6]$_DFF_PP0_/CLK                          same      u_ingress.entry_time[53][21]$_DFF_PP0_/CLK                    -1.072
+gsac_anode   shift  slow_1p08V_125C  clk_core  rdata_odd[3]$_DFF_PP0_/CLK                                        same      u_ingress.entry_time[53][21]$_DFF_PP0_/CLK                    -1.142
+gsac_anode   shift  typ_1p20V_25C    clk_core  u_convert.pt_low[24]$_DFF_PP0_/CLK                                same      u_ingress.entry_time[53][21]$_DFF_PP0_/CLK                    -0.154
+gsac_anode   shift  fast_1p32V_m40C  clk_core  u_ingress.entry_time[7][6]$_DFF_PP0_/CLK                          same      u_ingress.entry_time[53][21]$_DFF_PP0_/CLK                    -1.072
+gadulka_sac  func   slow_1p08V_125C  clk_axi   u_axil_regs.u_ratio_max.g_lane[0].lane_value[1]$_DFF_PP0_/CLK     same      u_axil_regs.u_stage_c.g_lane[2].lane_value[21]$_DFF_PP0_/CLK  +1.064
+gadulka_sac  func   slow_1p08V_125C  clk_core  u_axil_regs.g_anode[0].u_range_count.count[14]$_DFF_PP0_/CLK      same      u_lock_update.u_sqrt.root[9]$_DFF_PP0_/CLK                    +12.317
+gadulka_sac  func   slow_1p08V_125C  clk_host  u_stream_fifo.capture_data[39]$_DFF_PP0_/CLK                      same      u_stream_fifo.m_axis_tdata[30]$_DFF_PP0_/CLK                  +0.523
+gadulka_sac  func   typ_1p20V_25C    clk_axi   u_axil_regs.u_spacing_min.g_lane[2].lane_value[23]$_DFF_PP0_/CLK  same      u_axil_regs.u_stage_c.g_lane[2].lane_value[21]$_DFF_PP0_/CLK  +0.813
+gadulka_sac  func   typ_1p20V_25C    clk_core  u_lock_update.u_sqrt.root[29]$_DFF_PP0_/CLK                       same      u_lock_update.u_sqrt.root[9]$_DFF_PP0_/CLK                    -0.676
+gadulka_sac  func   typ_1p20V_25C    clk_host  u_stream_fifo.capture_data[62]$_DFF_PP0_/CLK                      same      u_stream_fifo.m_axis_tdata[30]$_DFF_PP0_/CLK                  +0.895
+gadulka_sac  func   fast_1p32V_m40C  clk_axi   u_axil_regs.pending_a[23]$_DFF_PP0_/CLK                           same      u_axil_regs.u_stage_c.g_lane[2].lane_value[21]$_DFF_PP0_/CLK  +1.237
+gadulka_sac  func   fast_1p32V_m40C  clk_core  u_lock_update.u_divider_a.remainder[3]$_DFF_PP0_/CLK              same      u_lock_update.u_sqrt.root[9]$_DFF_PP0_/CLK                    -12.208
+gadulka_sac  func   fast_1p32V_m40C  clk_host  u_stream_fifo.m_axis_tdata[5]$_DFF_PP0_/CLK                       same      u_stream_fifo.m_axis_tdata[30]$_DFF_PP0_/CLK                  -0.428
+gadulka_sac  shift  slow_1p08V_125C  clk_axi   u_axil_regs.u_ratio_max.g_lane[0].lane_value[1]$_DFF_PP0_/CLK     same      u_axil_regs.u_stage_c.g_lane[2].lane_value[21]$_DFF_PP0_/CLK  +1.064
+gadulka_sac  shift  slow_1p08V_125C  clk_core  u_axil_regs.g_anode[0].u_range_count.count[14]$_DFF_PP0_/CLK      same      u_lock_update.u_sqrt.root[9]$_DFF_PP0_/CLK                    +12.317
+gadulka_sac  shift  slow_1p08V_125C  clk_host  u_stream_fifo.capture_data[39]$_DFF_PP0_/CLK                      same      u_stream_fifo.m_axis_tdata[30]$_DFF_PP0_/CLK                  +0.523
+gadulka_sac  shift  typ_1p20V_25C    clk_axi   u_axil_regs.u_spacing_min.g_lane[2].lane_value[23]$_DFF_PP0_/CLK  same      u_axil_regs.u_stage_c.g_lane[2].lane_value[21]$_DFF_PP0_/CLK  +0.813
+gadulka_sac  shift  typ_1p20V_25C    clk_core  u_lock_update.u_sqrt.root[29]$_DFF_PP0_/CLK                       same      u_lock_update.u_sqrt.root[9]$_DFF_PP0_/CLK                    -0.676
+gadulka_sac  shift  typ_1p20V_25C    clk_host  u_stream_fifo.capture_data[62]$_DFF_PP0_/CLK                      same      u_stream_fifo.m_axis_tdata[30]$_DFF_PP0_/CLK                  +0.895
+gadulka_sac  shift  fast_1p32V_m40C  clk_axi   u_axil_regs.pending_a[23]$_DFF_PP0_/CLK                           same      u_axil_regs.u_stage_c.g_lane[2].lane_value[21]$_DFF_PP0_/CLK  +1.237
+gadulka_sac  shift  fast_1p32V_m40C  clk_core  u_lock_update.u_divider_a.remainder[3]$_DFF_PP0_/CLK              same      u_lock_update.u_sqrt.root[9]$_DFF_PP0_/CLK                    -12.208
+gadulka_sac  shift  fast_1p32V_m40C  clk_host  u_stream_fifo.m_axis_tdata[5]$_DFF_PP0_/CLK                       same      u_stream_fifo.m_axis_tdata[30]$_DFF_PP0_/CLK                  -0.428
+===========  =====  ===============  ========  ================================================================  ========  ============================================================  =======
 
-Verdict: pass
+Verdict: FAIL, 3 problems
+
+- gadulka_sac func slow_1p08V_125C: output_setup differs by +12.95 ps: sign-off 2.32230 ns, clean session 2.33525 ns (u_anode1/scan_out[0] to scan_out[2])
+- gadulka_sac func fast_1p32V_m40C: setup differs by +12.83 ps: sign-off 1.59970 ns, clean session 1.61253 ns (ts1_valid to u_landing.landed_valid[1]$_DFF_PP0_/D)
+- gadulka_sac func fast_1p32V_m40C: output_setup differs by -12.83 ps: sign-off 4.46960 ns, clean session 4.45677 ns (u_anode1/scan_out[0] to scan_out[2])

@@ -1,13 +1,13 @@
 .. Excerpt of build/checks/model_compare/model_compare.rst, copied by scripts/doc_excerpt.py.
-   make model-compare on the sign-off runs anode-15 and top-13, commit 0a64d58.
+   make model-compare on the sign-off runs anode-19 and top-17, commit a7d69d7.
    Do not edit.
 
 Verdict
 ^^^^^^^
 
-The model is optimistic for setup at slow_1p08V_125C at 694 of 1065 pin figures, at 6 of them by more than 10 ps, and by up to 0.163 ns at ``u_anode3/scan_out[1]`` (test out). On paths that neither start nor end at a top port, whose budgets move between the sessions (see Port budgets), the largest is 0.003 ns at ``u_anode3/ts_time[10]`` (stamps in).
+The model is optimistic for setup at slow_1p08V_125C at 702 of 1065 pin figures, at 8 of them by more than 10 ps, and by up to 0.142 ns at ``u_anode3/scan_out[0]`` (test out). On paths that neither start nor end at a top port, whose budgets move between the sessions (see Port budgets), the largest is 0.002 ns at ``u_anode3/lock_hi[3]`` (calibration in).
 
-The model is optimistic for hold at fast_1p32V_m40C at 278 of 1061 pin figures, at 8 of them by more than 10 ps, and by up to 0.038 ns at ``u_anode1/scan_in[1]`` (test in). On paths that neither start nor end at a top port, whose budgets move between the sessions (see Port budgets), the largest is 0.003 ns at ``u_anode2/lock_mass[10]`` (lock events out).
+The model is optimistic for hold at fast_1p32V_m40C at 24 of 1061 pin figures, at 0 of them by more than 10 ps, and by up to 0.004 ns at ``u_anode0/scan_in[0]`` (test in). On paths that neither start nor end at a top port, whose budgets move between the sessions (see Port budgets), the largest is 0.001 ns at ``u_anode1/rdata_even[26]`` (read data out).
 
 .. list-table::
    :header-rows: 1
@@ -22,45 +22,45 @@ The model is optimistic for hold at fast_1p32V_m40C at 278 of 1061 pin figures, 
    * - slow_1p08V_125C
      - setup
      - 1065
-     - 694
-     - 6
-     - +0.163 (``u_anode3/scan_out[1]``)
-     - +0.003 (``u_anode3/ts_time[10]``)
+     - 702
+     - 8
+     - +0.142 (``u_anode3/scan_out[0]``)
+     - +0.002 (``u_anode3/lock_hi[3]``)
    * - slow_1p08V_125C
      - hold
      - 1061
-     - 359
+     - 108
      - 8
-     - +0.096 (``u_anode0/scan_in[1]``)
-     - +0.007 (``u_anode3/rdata_odd[22]``)
+     - +0.141 (``u_anode0/scan_in[0]``)
+     - +0.003 (``u_anode1/rdata_odd[15]``)
    * - typ_1p20V_25C
      - setup
      - 1065
-     - 695
-     - 6
-     - +0.055 (``u_anode1/scan_out[0]``)
-     - +0.003 (``u_anode3/ts_time[10]``)
+     - 708
+     - 4
+     - +0.031 (``u_anode3/scan_out[0]``)
+     - +0.002 (``u_anode2/lock_mass[3]``)
    * - typ_1p20V_25C
      - hold
      - 1061
-     - 330
+     - 61
      - 8
-     - +0.055 (``u_anode1/scan_in[1]``)
-     - +0.003 (``u_anode2/lock_mass[10]``)
+     - +0.053 (``u_anode0/scan_in[0]``)
+     - +0.002 (``u_anode3/rdata_odd[15]``)
    * - fast_1p32V_m40C
      - setup
      - 1065
-     - 713
-     - 6
-     - +0.070 (``u_anode2/scan_out[0]``)
-     - +0.004 (``u_anode3/rdata_even[25]``)
+     - 141
+     - 0
+     - +0.002 (``u_anode2/lock_mass[0]``)
+     - +0.002 (``u_anode2/lock_mass[0]``)
    * - fast_1p32V_m40C
      - hold
      - 1061
-     - 278
-     - 8
-     - +0.038 (``u_anode1/scan_in[1]``)
-     - +0.003 (``u_anode2/lock_mass[10]``)
+     - 24
+     - 0
+     - +0.004 (``u_anode0/scan_in[0]``)
+     - +0.001 (``u_anode1/rdata_even[26]``)
 
 Groups
 ^^^^^^
@@ -81,58 +81,58 @@ Setup at slow_1p08V_125C
      - Most pessimistic
    * - stamps in
      - 96 of 96
-     - 3.416
-     - 3.412
-     - +0.003 (u_anode3/ts_time[10])
+     - 3.304
+     - 3.303
+     - +0.001 (u_anode3/ts_valid)
      - none
    * - calibration in
      - 544 of 544
-     - 3.164
-     - 3.161
-     - +0.003 (u_anode3/coef_b[26])
+     - 2.797
+     - 2.796
+     - +0.002 (u_anode3/lock_hi[3])
      - none
    * - acquisition and readout control in
      - 48 of 48
-     - 3.907
-     - 3.904
-     - +0.003 (u_anode3/rd_valid)
+     - 3.004
+     - 3.002
+     - +0.001 (u_anode3/rd_word[9])
      - none
    * - lock events out
      - 84 of 84
-     - 1.665
-     - 1.669
-     - none
-     - -0.007 (u_anode0/lock_mass[11])
+     - 1.286
+     - 1.289
+     - +0.001 (u_anode0/lock_mass[8])
+     - -0.003 (u_anode3/lock_mass[16])
    * - read data out
      - 257 of 260
-     - 3.697
-     - 3.701
-     - none
-     - -0.007 (u_anode3/rdata_odd[22])
+     - 3.403
+     - 3.403
+     - +0.000 (u_anode1/rdata_odd[4])
+     - -0.002 (u_anode3/rdata_odd[23])
    * - status out
      - 16 of 16
-     - 4.281
-     - 4.287
+     - 3.803
+     - 3.805
      - none
-     - -0.006 (u_anode2/event_pulse)
+     - -0.002 (u_anode3/event_pulse)
    * - reset in
      - 4 of 4
-     - 0.616
-     - 2.147
+     - 1.416
+     - 3.147
      - none
-     - -1.531 (u_anode0/rst_core_n)
+     - -1.730 (u_anode0/rst_core_n)
    * - test in
      - 8 of 16
-     - 2.389
-     - 2.495
+     - 2.840
+     - 2.996
      - none
-     - -0.106 (u_anode0/scan_in[1])
+     - -0.156 (u_anode0/scan_in[0])
    * - test out
      - 8 of 8
-     - 2.447
-     - 2.301
-     - +0.163 (u_anode3/scan_out[1])
-     - -0.154 (u_anode0/scan_out[0])
+     - 2.119
+     - 1.978
+     - +0.142 (u_anode3/scan_out[0])
+     - none
 
 Hold at fast_1p32V_m40C
 """""""""""""""""""""""
@@ -148,40 +148,40 @@ Hold at fast_1p32V_m40C
      - Most pessimistic
    * - stamps in
      - 96 of 96
-     - 0.526
-     - 0.530
+     - 0.462
+     - 0.462
      - none
-     - -0.003 (u_anode3/ts_time[12])
+     - -0.001 (u_anode3/ts_time[14])
    * - calibration in
      - 544 of 544
-     - 0.297
-     - 0.300
+     - 0.247
+     - 0.247
      - none
-     - -0.003 (u_anode2/lock_lo[10])
+     - -0.001 (u_anode3/lock_hi[17])
    * - acquisition and readout control in
      - 48 of 48
-     - 0.330
-     - 0.333
+     - 0.344
+     - 0.345
      - none
-     - -0.003 (u_anode3/acq_enable)
+     - -0.001 (u_anode3/rd_word[9])
    * - lock events out
      - 84 of 84
-     - 0.344
-     - 0.343
-     - +0.003 (u_anode2/lock_mass[10])
-     - none
+     - 0.321
+     - 0.322
+     - +0.001 (u_anode1/lock_mass[3])
+     - -0.001 (u_anode1/lock_push)
    * - read data out
      - 257 of 260
-     - 0.379
-     - 0.379
-     - +0.002 (u_anode0/rdata_odd[12])
-     - -0.007 (u_anode3/rdata_even[25])
+     - 0.296
+     - 0.296
+     - +0.001 (u_anode1/rdata_even[26])
+     - -0.001 (u_anode2/rdata_even[13])
    * - status out
      - 16 of 16
-     - 0.395
-     - 0.394
-     - +0.003 (u_anode3/event_pulse)
-     - -0.002 (u_anode1/idle)
+     - 0.520
+     - 0.520
+     - +0.001 (u_anode0/range_pulse)
+     - -0.001 (u_anode2/event_pulse)
    * - reset in
      - 0 of 4
      - --
@@ -190,13 +190,13 @@ Hold at fast_1p32V_m40C
      - none
    * - test in
      - 8 of 16
-     - 0.279
-     - 0.243
-     - +0.038 (u_anode1/scan_in[1])
+     - 0.301
+     - 0.298
+     - +0.004 (u_anode0/scan_in[0])
      - none
    * - test out
      - 8 of 8
-     - 0.467
-     - 0.475
+     - 0.471
+     - 0.492
      - none
-     - -0.179 (u_anode3/scan_out[1])
+     - -0.046 (u_anode1/scan_out[1])

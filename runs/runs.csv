@@ -65,3 +65,7 @@ anode-2.0-dev2,route,0.542,0.000,0.088,,,,
 top-2.0-dev8,route,0.521,0.000,0.066,,,,
 anode-2.0-dev3,route,0.567,0.000,0.089,,,,
 top-2.0-dev9,route,0.590,0.000,0.062,,,,
+anode-2.0-dev3,signoff_part,0.537,0.000,0.102,,,,
+top-2.0-dev9,signoff_part,0.51861,0.000,0.007368,,,,
+anode-19,signoff,0.537,0.000,0.102,0,0,329025,17337
+top-17,signoff,0.519,0.000,0.007,0,0,379173,21375

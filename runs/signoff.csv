@@ -3,33 +3,33 @@ gadulka_sac,bench_events_per_cycle,4
 gadulka_sac,bench_lock_update_cycles,141
 gadulka_sac,bench_rmw_latency_cycles,4
 gadulka_sac,bench_stream_words_per_host_cycle,1
-gadulka_sac,cell_area_um2,377285
+gadulka_sac,cell_area_um2,379173
 gadulka_sac,core_area_um2,807771
 gadulka_sac,die_area_um2,5.70774e+06
-gadulka_sac,excepted_endpoints,6480
+gadulka_sac,excepted_endpoints,6476
 gadulka_sac,exceptions,18
-gadulka_sac,hold_slack_ns,0.002338
-gadulka_sac,max_delays_ns,38.0425
-gadulka_sac,period_ns,8.695
-gadulka_sac,power_mw,72.0385
-gadulka_sac,setup_slack_ns,0.837209
-gadulka_sac,synth_cells,13182
-gadulka_sac,timed_endpoints,20905
-gadulka_sac,wire_length_um,1.93587e+06
+gadulka_sac,hold_slack_ns,0.007368
+gadulka_sac,max_delays_ns,77
+gadulka_sac,period_ns,8
+gadulka_sac,power_mw,78.208
+gadulka_sac,setup_slack_ns,0.518614
+gadulka_sac,synth_cells,13221
+gadulka_sac,timed_endpoints,20903
+gadulka_sac,wire_length_um,1.96213e+06
 gsac_anode,bench_events_per_cycle,4
 gsac_anode,bench_lock_update_cycles,141
 gsac_anode,bench_rmw_latency_cycles,4
 gsac_anode,bench_stream_words_per_host_cycle,1
-gsac_anode,cell_area_um2,331651
+gsac_anode,cell_area_um2,329025
 gsac_anode,core_area_um2,1.12452e+06
 gsac_anode,die_area_um2,1.17035e+06
 gsac_anode,excepted_endpoints,5694
 gsac_anode,exceptions,6
-gsac_anode,hold_slack_ns,0.130884
-gsac_anode,max_delays_ns,4
-gsac_anode,period_ns,8.695
-gsac_anode,power_mw,16.1481
-gsac_anode,setup_slack_ns,0.808869
-gsac_anode,synth_cells,12160
-gsac_anode,timed_endpoints,17877
-gsac_anode,wire_length_um,892362
+gsac_anode,hold_slack_ns,0.102347
+gsac_anode,max_delays_ns,24
+gsac_anode,period_ns,8
+gsac_anode,power_mw,17.4874
+gsac_anode,setup_slack_ns,0.536581
+gsac_anode,synth_cells,12131
+gsac_anode,timed_endpoints,17885
+gsac_anode,wire_length_um,894358

@@ -473,3 +473,38 @@ clock pin on that net. The figures of release 1.3 (run anode-17) are in the spec
 and release 1.4's are below.
 
 .. include:: generated/clock_figures_anode_1.4.rst
+
+Release 2.0 checks
+------------------
+
+Path groups
+~~~~~~~~~~~
+
+``make path-groups-anode`` and ``make path-groups-top`` report the worst setup path at slow of each group that the
+125 MHz grade tightens (``flow/checks/path_groups_anode.txt`` and ``path_groups_top.txt``: the conversion's multiplies,
+SRAM read data, the bank's B2 select and add, the time stamp and push pins, the partition's other ports, AXI4-Lite,
+``clk_axi`` to ``clk_core`` and back, the host stream, the stream FIFO's crossings, the partition boundary and the
+resets). They read a sign-off run's layout as DEF and its extraction of the slow corner, time it in the functional mode
+as the sign-off does, and write ``build/checks/path_groups/RUN/LEVEL.tsv``. With ``PATH_GROUPS_..._RC=placement`` they
+read a stage's database with the flow's own estimate instead, as the trial did, and ``PATH_GROUPS_ROOT`` reads another
+checkout's constraints (release 1.4's, for its figures). The script fails on a group whose pattern matches nothing, on
+a group with no timed path and on a line it cannot read; ``make test-path-groups`` shows the first and the last.
+
+Trial cost
+~~~~~~~~~~
+
+``make trial-cost-anode`` and ``make trial-cost-top`` count the cells of each master in the repair stage of this build
+and of release 1.4's rebuild (``make release-1.4``), by role, before and after repair and as whole netlists, and price
+the difference at release 1.4's mean power per master (``runs/release-1.4.prices-*.tsv``, from runs anode-18 and
+top-16, scaled by 125/115). A master that the prices lack takes its function's power per unit area; with no kin it
+fails, as ``make test-trial-cost`` shows. The figures are estimates: each cell is priced at its master's mean, not at
+the activity of its net.
+
+Frozen pins
+~~~~~~~~~~~
+
+The partition's floorplan places every signal pin from ``flow/gsac_anode/frozen_pins.tsv``, written from release
+1.0's routed partition by ``scripts/frozen_pins.py`` (``make frozen-pins-anode``). ``make check-frozen-pins-anode``
+compares the table with that DEF and fails on any pin whose layer, centre or size differs; ``make
+test-check-frozen-pins-anode`` shows it refusing a copy with two pins swapped. The sign-off's ``frozen`` check judges the
+routed partition against the same DEF.

@@ -369,3 +369,76 @@ hold slack and the equivalence set-up.
        the scan shift simulation of the final netlist through every chain.
      - ``equiv`` of anode-18, and ``make check-scan-anode`` on its final netlist: both chains of 1,422 flops, the
        registers of the nine clones among them, shift exactly
+
+Release 2.0 review
+------------------
+
+These rows concern release 2.0, the 125 MHz speed grade: new base layouts of both levels signed off with ``clk_core``
+at 8.000 ns. They were found by reading the plan's section on release 2.0 against the partition's sign-off
+configuration, the SDCs' one-period bounds, release 1.4's fast-corner windows and its power figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 8.000 ns, 7.74 ns remain for each partition boundary path, but the partition's sign-off configuration held
+       every port to an SDC budget of at least 5.2 ns, the top's share at 115 MHz. A new split fails the partition's
+       ``sdc`` check, and keeping 5.2 ns leaves the partition 2.54 ns instead of 3.235 ns for ports such as
+       ``rd_word``, ``scan_en`` and ``test_mode`` that run about 1.2 mm to the bank bands and fan out to about 2,850
+       pins. The plan said the configurations stay the same.
+     - high
+     - The split is stated once in the specification from the measured boundary paths (4.8 ns for the top, 2.94 ns
+       for the partition), and the partition's ``interface.sdc`` share and its configuration's port entries changed
+       together in one commit (386f6d8).
+     - the partition's ``sdc`` and ``slack`` at 8.000 ns with the 4.8 ns share in run clean-09 (anode-19); the top's
+       boundary paths through the new partition model in top-17 (``make path-groups-top``: into and out of the
+       partitions)
+   * - G2
+     - The plan kept "the release 1.4 targets that its layouts met" but listed neither the top's register mean at
+       fast (from 0.05 ns early to 0 ns late, D2) nor the SRAM clock pins' lead at fast. A top landing 0.06 ns late
+       at fast against the partition's spread fails hold on about 360 partition outputs, which may take no hold
+       delay cell, and the 0.79 ns read data budget counts a lead that no target would hold.
+     - high
+     - Both fast-corner windows are targets in the specification's section *Release 2.0*, measured on every
+       development layout by the project's clock and integration figure scripts.
+     - ``make clock-figures-anode`` and ``make integration-figures`` on partition run anode-2.0-dev1 and top runs
+       top-2.0-dev1 to dev6 (dev7 was stopped at routing, its clock stage dev5's), and on run clean-09's layouts; top-17's
+       sign-off hold at fast through the partition model; ``make clock-figures-top``'s count of hold delay cells on the
+       1,076 partition ports
+   * - G3
+     - A 115 MHz timing run that sets the SDC's period to 8.695 ns under a design file whose target is 8.000 ns fails
+       the sign-off, which wants the target met in some mode. Separately, the crossing bound and the ``scan_en``
+       bound were written as 8.695, so an SDC that changed only ``create_clock`` would let Gray pointer bits skew by
+       more than one sampling period at 8.000 ns while ``constrained`` still passed.
+     - high
+     - Each level sets the core period once (commit 84b0b8c), every one-period bound follows the clock's period, and
+       the 115 MHz check runs under configurations of their own names and design files (commit ec628ba).
+     - the ``sdc`` and ``constrained`` checks of anode-19 and top-17 at 8.000 ns; ``make timing-115-anode`` and ``make
+       timing-115-top`` in run clean-09
+   * - G4
+     - Had the conversion's multiply needed a stage, the partition's ``[[fault]]`` ``commit_never_due`` names
+       ``gsac_convert.sv`` by line and the assertion there lists the stage flags, so ``faults`` would fail and the new
+       flag would fall outside the assertion.
+     - medium
+     - An RTL change would update both in the same commit and run ``faults``, mutants and coverage again. The trial
+       met every path group at 8.000 ns after synthesis and placement aimed at it (specification, Trial at 8.000 ns),
+       so the RTL of commit 2e08931 is unchanged and no assertion or fault entry moves.
+     - no RTL change; ``rtl`` against the frozen RTL, ``faults``, ``mutants`` and ``coverage`` of anode-19 and top-17 on
+       the unchanged RTL
+   * - G5
+     - The power targets were release 1.4's figures times 125/115, which the 1.4 netlist alone would land on, while
+       closing the multiply paths at 8.000 ns needs upsizing and hold delay cells cost power too: the targets would
+       be missed by construction.
+     - medium
+     - The clock groups keep the scaled figures (3.364 and 3.388 mW). The totals' targets come from the trial
+       (17.73 and 79.29 mW: the scaled figures plus the priced cells that synthesis and repair aimed at 8.000 ns
+       add, each group named), with the repair margins from the measured flow-to-sign-off gap, committed before
+       any layout of the top (commit 72cdc0d).
+     - the trial's tables and targets in the specification (commit 72cdc0d, before any layout of the top); the
+       sign-off's power check of anode-19 and top-17 against 17.73 and 79.29 mW

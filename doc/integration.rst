@@ -146,6 +146,11 @@ every flow step reads the kit from there only. ``scripts/check_withdrawn.py`` fa
 withdrawn macro, and the flows run it on every netlist they write. Run the set-up script in your own build too, so
 that nothing at chip level can instantiate the withdrawn shape.
 
+The macro's datasheet and Liberty give no minimum cycle time, only a minimum clock pulse width of 0.4 ns, so the
+125 MHz grade rests on the Liberty's clock-to-output (6.62 ns at slow with a typical load, 6.95 ns with the 5%
+derate), setup and hold. At 8.000 ns the read data keeps 0.79 ns to its register plus the SRAM clock pin's lead, and at
+about 7.4 ns no time would be left, which sets the ceiling of any grade of this block.
+
 Kit set-up in a chip build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -170,22 +175,32 @@ sign-off did. Run ``scripts/check_withdrawn.py`` on every chip netlist that cont
 Clocks
 ------
 
+Release 2.0 is the 125 MHz grade, for a front end that samples at 4.0 GS/s. The 115 MHz grade (a front end at
+3.68 GS/s, ``clk_core`` at 8.695 ns) is release 1.4, which make rebuilds from its commit (``make release-1.4``); its
+views are that release's, and its figures are in release 1.4's notes. Release 2.0's layouts also meet every timing
+target of the 115 MHz grade: the port budgets, uncertainty and derates do not change with the period, and
+``make timing-115-anode`` and ``make timing-115-top`` time them at 8.695 and 17.39 ns (*Runs*, release 2.0).
+
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Period
+     - Period (release 2.0)
      - What you provide
    * - ``clk_core``
-     - 8.695 ns
+     - 8.000 ns (125 MHz)
      - 1/32 of the front end's sample clock, entering on the west edge
    * - ``clk_axi``
-     - 17.39 ns
+     - 16.000 ns (62.5 MHz)
      - ``clk_core`` divided by two, rising edges aligned with every other ``clk_core`` edge, entering on the east
        edge. The alignment you must keep at the ports is given under *clk_axi phase and skew*.
    * - ``clk_host``
      - 10 ns
      - the host link's clock, asynchronous to both
+
+Scan shift runs every clock at 25 MHz (40 ns) in both grades. The hand-off SDCs set ``clk_core`` at 8.000 ns and
+``clk_axi`` at 16.000 ns; every bound of one core period in them (the stream FIFO's crossings, the ``scan_en`` bound
+into ``clk_host``) is that period, and the raw reset bounds are half a period of their clock.
 
 Clock insertion delay
 ~~~~~~~~~~~~~~~~~~~~~
@@ -202,7 +217,8 @@ within 15 ps of each other, and the top's own registers hang on local trees tapp
 partitions' insertion delay, so the row *partition registers* is the arrival at the partition's pin plus the spread
 of the partition's own tree at the same corner. Release 1.3 lowered every insertion delay of the top by about 1.8 ns
 at slow, and release 1.4, whose partition reaches its registers in about 1.5 ns instead of 2.5 ns, by 0.75 to
-0.9 ns more, so rebalance a chip tree that was built to an earlier release's figures. The last column is the mean register arrival that the sign-off run
+0.9 ns more. Release 2.0's trees are laid out anew on the same structure, and its figures below differ from release
+1.4's, so rebalance a chip tree that was built to an earlier release's figures. The last column is the mean register arrival that the sign-off run
 reports, as a check on the session.
 
 .. include:: generated/clock_insertion.rst
@@ -298,8 +314,13 @@ The budgets are the specification's, counted from the mean clock arrival at the 
 Each port is driven by an sg13g2_buf_2 and loaded with 20 fF in the block's analysis. The reset ports are
 asynchronous inputs.
 
-Inside the die, the partition's ports face the top's landing and control registers. The partition keeps 3.235 ns of
-each cycle at its pins and the top 5.2 ns, so that the two fit one cycle across the spine.
+The budgets are the same at 8.000 ns as at 8.695 ns, so the time left inside the block for a time stamp pin is
+8.0 - 5.65 - 0.26 = 2.09 ns at 125 MHz (2.79 ns at 115 MHz), and for the push pin 3.44 ns (4.14 ns).
+
+Inside the die, the partition's ports face the top's landing and control registers. At 8.000 ns the partition
+keeps 2.94 ns of each cycle at its pins and the top 4.8 ns (release 1.4: 3.235 and 5.2 ns of 8.695 ns), so that the
+two fit one cycle across the spine (*Gadulka-SAC specification*, Partition port budget split). A partition model used
+in another top holds its ports to the 2.94 ns share.
 
 Pins by edge
 ~~~~~~~~~~~~

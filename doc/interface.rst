@@ -16,10 +16,10 @@ Clocks and resets
      - Frequency
      - Relation
    * - ``clk_core``
-     - 115 MHz (8.695 ns)
+     - 125 MHz (8.000 ns) in release 2.0; 115 MHz (8.695 ns) in release 1.4
      - acquisition, calibration, readout and the write side of the stream
    * - ``clk_axi``
-     - 57.5 MHz (17.39 ns)
+     - 62.5 MHz (16.000 ns) in release 2.0; 57.5 MHz (17.39 ns) in release 1.4
      - ``clk_core`` divided by two outside the block, rising edges aligned with every other ``clk_core`` edge
    * - ``clk_host``
      - 100 MHz (10 ns)

@@ -1,6 +1,161 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Gadulka-SAC 2.0 is the 125 MHz speed grade: new base layouts of the partition and of the top, signed off with
+``clk_core`` at 8.000 ns and ``clk_axi`` at 16.000 ns (*Gadulka-SAC specification*, Release 2.0). The acquisition
+chip's front end samples at 4.0 GS/s, and the block's core clock stays 1/32 of it, so four events a cycle are now 500
+million a second. ``clk_host`` stays at 100 MHz and scan shift at 25 MHz. The port budgets stay in nanoseconds (time
+stamps 5.65 ns, push 4.3 ns, AXI4-Lite 7.8 ns, host stream 4.0 ns), with the same uncertainty, derates and corners.
+
+The function, the register map and the RTL are those of release 1.2 (freeze commit 2e08931): the trial at 8.000 ns met
+every path group after synthesis and placement aimed at it, so no RTL change was made. ``REVISION`` still reads
+0x0001_0002, so software reads a 2.0 die as 1.2; it tells the grade by the clock it is given, not by a register. Both
+levels keep their pins, pin order and outlines (the partition's release 1.0's, with its macro placement and grid; the
+top's release 1.1's), so the chip's floorplan and the abstracts' pins do not change. Every other mask of both levels
+changes. Release 1.4 stays the 115 MHz grade: ``make release-1.4`` rebuilds it from its commit f0a533d and checks both
+levels against ``runs/release-1.4.digests.tsv``.
+
+What changed
+~~~~~~~~~~~~
+
+- Constraints: each level sets ``clk_core``'s period once per mode, and every bound of one core period or a share of
+  it (the stream FIFO crossings, the ``scan_en`` bound into ``clk_host``, the raw reset bounds) follows it.
+- The partition's boundary budget is split again at 8.000 ns: of 7.74 ns the top keeps 4.8 ns and the partition
+  2.94 ns, and the partition's sign-off configuration holds its ports to the new share.
+- Both levels are synthesized and laid out anew at 8.000 ns by release 1.4's flow. The top's clock stage keeps
+  release 1.4's structure with four corrected aims (*Gadulka-SAC specification*, Clock aims of release 2.0).
+- Sign-off configurations of their own names (``gsac_anode_115``, ``gadulka_sac_115``) time the release 2.0 layouts
+  at the 115 MHz grade's clocks.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow unless named)
+     - Target
+     - Release 1.4 (anode-18, top-16)
+     - Release 2.0 (anode-19, top-17)
+   * - ``clk_core`` / ``clk_axi`` period
+     - 8.000 / 16.000 ns, SIGNOFF PASS at both levels
+     - 8.695 / 17.39 ns
+     - 8.000 / 16.000 ns, SIGNOFF PASS at both levels
+   * - setup slack: partition, top, flat
+     - at least +0.05 ns each
+     - +0.809, +0.837, +0.809 ns
+     - +0.537, +0.519, +0.519 ns (flat)
+   * - hold slack at fast: partition, top, flat
+     - at least +0.02 ns each
+     - +0.131, +0.002, +0.003 ns
+     - +0.102, **+0.007 ns, missed**, flat **+0.007 ns, missed**
+   * - hold delay cells on partition ports
+     - none
+     - none
+     - none on 1,076 ports
+   * - partition: ``clk_core`` pin to registers, mean
+     - at most 1.6 ns
+     - 1.520 ns
+     - 1.590 ns
+   * - partition: SRAM clock pins ahead of feeding and capturing registers
+     - 0 to 0.15 ns at slow and fast
+     - +0.006 to +0.174 ns
+     - **+0.025 to +0.282 ns at slow, missed**; +0.022 to +0.120 ns at fast
+   * - top: own registers against the partition registers' mean, fast
+     - 0.05 ns early to 0 ns late
+     - -0.017 ns
+     - -0.028 ns
+   * - clock group power, typical: partition, top
+     - at most 3.364, 3.388 mW
+     - 3.095, 3.117 mW
+     - **3.519, 3.560 mW, missed**
+   * - total power, typical: partition, top with four partitions
+     - at most 17.73, 79.29 mW
+     - 16.148, 72.039 mW
+     - 17.487, 78.208 mW
+   * - hold delay cells: partition, top
+     - at most 1,174, 387
+     - 1,174, 387
+     - 1,000, 344
+
+The full table, with the worst path of each group, is in *Runs*, release 2.0, and in the README.
+
+Misses
+~~~~~~
+
+Four targets are missed, none of them judged by the sign-off, so none is a row of ``signoff/pending``; each is in the
+run record with its attempts and what limits it. The top holds at fast with +0.007 ns, and flat timing across both
+levels the same (+0.02 ns wanted), on a path
+inside the lock update between gated branches, where the flow's extraction reads about 0.055 ns more hold than the
+sign-off's, as at release 1.4; its repair margin of 0.06 ns leaves +0.007 ns. The partition's SRAM clock pins come
+up to 0.282 ns ahead of their feeding registers and 0.225 ns ahead of their capturing registers at slow (0.15 ns
+wanted), since the registers around each macro spread over more than the window; the fast corner is within it, and
+setup and hold at every SRAM pin are met. The partition's clock group takes 3.519 mW (3.364 mW wanted): its netlist,
+synthesized and placed at 8.000 ns, clusters its gated registers less tightly, and its trees hold 793 buffers, most of
+them ``sg13g2_buf_4``, against 756; four clock-stage changes were tried (*Runs*, release 2.0). The top's clock group
+takes 3.560 mW (3.388 mW wanted); its layouts on the first partition took 3.32 to 3.35 mW, and the released one, on
+the partition with frozen pins, 0.22 mW more, whose cause this release did not find. The totals are within their
+targets. One own check fails: the top's stand-alone hand-off SDCs read three figures 12.8 to 13.0 ps apart from
+the sign-off's in a clean session (at most 10 ps), since one reference pin counts each budget at all corners where the
+sign-off picks one per corner; the partition's are within 1.7 ps.
+
+Integration
+~~~~~~~~~~~
+
+The grade's clocks are ``clk_core`` at 8.000 ns, ``clk_axi`` at 16.000 ns and ``clk_host`` at 10 ns, with scan shift
+at 25 MHz (*Integration notes*, Clocks). The top reaches its own registers in 2.93 ns at slow, 1.81 ns at typical and
+1.18 ns at fast from ``clk_core``, ``clk_axi``'s in 2.88, 1.75 and 1.13 ns and ``clk_host``'s in 3.35, 2.04 and 1.33 ns,
+and the partition its registers in 1.59, 0.99 and 0.65 ns from its ``clk_core`` pin (*Integration notes*, Clock
+insertion delay). Balance your trees to these figures; they differ from release 1.4's. The partition's Liberty models
+of each corner, both LEFs and the stand-alone SDCs at 8.000 ns are rebuilt from the new layouts. Both abstracts keep
+every pin, pin shape and obstruction of release 1.1's (``make check-lef-anode``, ``make check-lef-top``); only the
+pins' antenna figures change. For the 115 MHz grade use release 1.4 and its views; release 2.0's layouts also meet
+the 115 MHz grade's timing (``make timing-115-anode`` and ``make timing-115-top``, run clean-09: setup +1.232 and +0.894 ns, hold +0.102 and +0.007 ns at the partition and the top, the sign-off's ``sdc``, ``constrained`` and ``slack`` checks passed at both levels).
+
+Verdicts
+~~~~~~~~
+
+Release 2.0 is signed off at both levels by run clean-09: ``make signoff THREADS=6`` from a fresh clone of commit
+0b46d82 (fast-forwarded to a7d69d7, digests only, before any stage of release 2.0), then ``signoff run --release`` at
+both levels on the same build (*Runs*, release 2.0). ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``gsac_anode``
+     - ``gadulka_sac``
+   * - whole sign-off in ``make signoff`` (clean-09: anode-19, top-17)
+     - SIGNOFF PASS, 30 checks passed, ``frozen`` 3 of 3 against release 1.0's partition
+     - SIGNOFF PASS, 31 checks passed, ``frozen`` 3 of 3, ``equiv`` and ``levels``
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 checks passed with ``record`` (19 of 19, the figures equal the recorded ones), 19 min 55 s
+     - SIGNOFF PASS, 32 checks passed with ``record`` (19 of 19) and ``levels``, 25 min 17 s
+   * - the top's extra DRC rules
+     -
+     - pass, the kit's extra rules with no marker (846 s)
+   * - the 115 MHz check
+     - SIGNOFF PARTIAL of ``sdc``, ``constrained`` and ``slack``, all passed: setup +1.232, hold +0.102 ns at 8.695 ns
+     - SIGNOFF PARTIAL of ``sdc``, ``constrained`` and ``slack``, all passed: setup +0.894, hold +0.007 ns at 8.695 and 17.39 ns
+   * - own checks, in ``make signoff``
+     - every own check passed up to ``check-handoff-sdc``, which failed (below), so ``make signoff`` stopped there with rc 2;
+       the four checks after it (``test-check-handoff-sdc``, ``test-integration-figures``, ``test-check-lef-top``,
+       ``handoff``) were then run by hand on the same build, 14:02 to 14:05, and passed. Among the passing ones: scan
+       shift of both final netlists, the partition's abstract against release 1.1's, four-state reset at both levels,
+       flat timing in both modes, the level figures, the clock slew of both levels (27,870 and 35,562 clock pins over six
+       sessions each) and their failing cases, the failing cases of the partition's power split and cell classes,
+       TopMetal2 spacing, no withdrawn macro in any netlist, the model comparison, the hand mutation campaigns (53 of 53
+       and 31 of 31 caught) and their failing case, both levels against ``runs/release-2.0.digests.tsv``, the path groups'
+       and the trial cost's failing cases, the frozen pin table and its failing case, and the hand-off
+     -
+
+The layouts' digests are in ``runs/release-2.0.digests.tsv``, made at the pinned 8 threads. Rebuild release 2.0 at 8
+threads before any metal-only change of it. Release 1.4 stays buildable from its own commit (``make release-1.4``),
+and its rebuild equals its committed digests.
+
 Release 1.4
 -----------
 

@@ -3,7 +3,8 @@ Gadulka-SAC specification
 
 Gadulka-SAC accumulates time-of-flight mass spectra for the four anodes of a portable mass spectrometer. It sits in the
 acquisition chip between the four-channel TDC front end and the host link. Every anode delivers one 22-bit time stamp
-per cycle at 115 MHz, which is 1/32 of the front end's 3.68 GS/s sample rate. The block converts each stamp to mass,
+per cycle at 125 MHz, which is 1/32 of the front end's 4.0 GS/s sample rate (release 2.0, the 125 MHz grade; release
+1.4 is the 115 MHz grade, for a front end at 3.68 GS/s). The block converts each stamp to mass,
 splits the count between the two neighbouring mass bins, and adds it into a 2,048-bin spectrum held in SRAM. Between
 pushes it measures a known lock mass and corrects the calibration. At readout it sums the four spectra and streams the
 sum to the host. The ports and registers are specified in *Gadulka-SAC interface*. This page gives the structure, the
@@ -204,7 +205,8 @@ the synchronizer flops never resets the chains.
 Timing budget
 ~~~~~~~~~~~~~
 
-All figures are at the slow corner (1.08 V, 125 C) with 260 ps of setup uncertainty.
+All figures are at the slow corner (1.08 V, 125 C) with 260 ps of setup uncertainty, for the 115 MHz grade at 8.695 ns.
+The 125 MHz grade's budgets at 8.000 ns are in section *Release 2.0*, What gets tighter.
 
 .. list-table::
    :header-rows: 1
@@ -975,9 +977,12 @@ tapped on a net that clocks them 1.31 ns from the port at fast, against the regi
 Clock aims of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The structure is release 1.4's at both levels. The partition's clock stage is unchanged, and its layout is the
-trial's partition (run anode-2.0-dev1), routed. The top's development layouts (runs top-2.0-dev1 to dev5) showed four
-aims of the top's clock stage to be wrong for the new partition, and the stage now:
+The structure is release 1.4's at both levels. The partition's floorplan now places every signal pin as release
+1.0's partition has it, since the pin placer ordered 140 pins by the new netlist (run anode-2.0-dev1), and its clock
+stage sizes every buffer that drives an SRAM clock pin to at least ``sg13g2_buf_4``, since two such pins on a leaf of
+``sg13g2_buf_2`` came to 0.172 ns of slew at typical (anode-2.0-dev2). The released partition is run anode-2.0-dev3.
+The top's development layouts (runs top-2.0-dev1 to dev7 on the first partition, and top-2.0-dev9 on the released one)
+showed four aims of the top's clock stage to be wrong for the new partition, and the stage now:
 
 - taps no gate or free group inside another free group's tree, because the sizing step resized the roots that the
   trial's landing group hung below; a stream macro's clock pin may still be, and the buffer that drives it is at
@@ -994,8 +999,9 @@ aims of the top's clock stage to be wrong for the new partition, and the stage n
   for the window of 0.05 ns early to 0 ns late (top-2.0-dev3 came 0.091 ns early without the offset, top-2.0-dev4
   0.032 ns late when aimed 0.025 ns ahead, top-2.0-dev5 0.008 ns late when aimed 0.05 ns ahead, and top-2.0-dev6,
   aimed 0.1 ns ahead at slow too, 0.053 ns early). The roots' alignment moves in steps of one delay cell, about
-  0.07 ns at fast, so no run landed in the window; dev5's aims are kept, with 0 hold delay cells on partition ports
-  and +0.042 ns of hold at fast, against dev6's +0.026 ns.
+  0.07 ns at fast, so none of these landed in the window; dev5's aims are kept, with no hold delay cell on partition
+  ports and +0.042 ns of hold at fast, against dev6's +0.026 ns. On the released partition the same aims put the top's
+  registers 0.028 ns before the partition registers at fast (top-2.0-dev9, inside the window).
 
 Targets
 ~~~~~~~

@@ -331,23 +331,25 @@ These stay in the RTL, unchanged, and have no labels, so each is named by its fi
 
    * - Assertion
      - Checks
-   * - ``gadulka_sac.sv:535``
+   * - ``gadulka_sac.sv:540``
      - the four partitions return read data in lockstep
-   * - ``gsac_axil_regs.sv:880``
+   * - ``gsac_axil_regs.sv:878``
      - a write response stays, unchanged, until it is taken
-   * - ``gsac_axil_regs.sv:882``
+   * - ``gsac_axil_regs.sv:880``
      - a read response stays, unchanged, until it is taken
-   * - ``gsac_axil_regs.sv:886``
+   * - ``gsac_axil_regs.sv:884``
      - one transaction is open at a time
-   * - ``gsac_axil_regs.sv:888``
+   * - ``gsac_axil_regs.sv:886``
      - no ready is high while a response is on offer
-   * - ``gsac_stream_fifo.sv:365``
+   * - ``gsac_stream_fifo.sv:407``
      - the write pointer's Gray code steps one bit a cycle
-   * - ``gsac_stream_fifo.sv:368``
+   * - ``gsac_stream_fifo.sv:410``
      - the read pointer's Gray code steps one bit a cycle
-   * - ``gsac_stream_fifo.sv:372``
+   * - ``gsac_stream_fifo.sv:414``
+     - the host side never holds more than three words that it has read from the FIFO and not handed over
+   * - ``gsac_stream_fifo.sv:418``
      - no write meets a full FIFO
-   * - ``gsac_stream_fifo.sv:376``
+   * - ``gsac_stream_fifo.sv:422``
      - an offered stream word stays until it is taken
 
 The partition's assertions

@@ -52,7 +52,7 @@ DIS_READOUT = 0xF << DIS_READOUT_SHIFT
 # follow the pipelines and the readout, which the model does not time.
 STATUS_STEADY = ACQ_ACTIVE | CAL_VALID | APPLY_PENDING | STICKY | DIS_APPLIED | DIS_READOUT
 
-REVISION_VALUE = 0x0001_0002
+REVISION_VALUE = 0x0001_0003
 
 
 @dataclass(frozen=True)
@@ -70,7 +70,7 @@ def _register_table():
     table = [
         Register("ID", 0x000, "RO", "axi", 0x4753_4143),
         Register("CTRL", 0x004, "RW", "axi", 0, ANODE_DIS | LOCK_EN | ACQ_EN),
-        Register("COMMAND", 0x008, "WO", "axi", 0, 0xF),
+        Register("COMMAND", 0x008, "WO", "core", 0, 0xF),
         Register("STATUS", 0x00C, "STATUS", "core", 0, 0x1F_FFFF, STATUS_STEADY),
         Register("STAGE_A", 0x010, "RW", "axi"),
         Register("STAGE_B", 0x014, "RW", "axi"),
@@ -656,8 +656,6 @@ class GadulkaSac:
                 signed32(self.axi["STAGE_C"]),
             )
             self.apply_pending = True
-        if self.core_in_reset:
-            return
         if data & CLEAR_COUNTERS:
             self.counters = dict.fromkeys(COUNTERS, 0)
         if data & READOUT:

@@ -245,11 +245,11 @@ def test_register_map():
 
 def test_revision_register():
     model = GadulkaSac()
-    assert model.read_register(0x038) == (0x0001_0002, OKAY)
+    assert model.read_register(0x038) == (0x0001_0003, OKAY)
     assert model.write_register(0x038, 0) == SLVERR
-    assert model.register("REVISION") == 0x0001_0002
+    assert model.register("REVISION") == 0x0001_0003
     model.set_core_reset(True)
-    assert model.read_register(0x038) == (0x0001_0002, OKAY)
+    assert model.read_register(0x038) == (0x0001_0003, OKAY)
     assert model.read_register(0x00C) == (0, SLVERR)
     assert model.read_register(0x03C) == (0, SLVERR)
 

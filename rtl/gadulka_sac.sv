@@ -425,6 +425,10 @@ module gadulka_sac (
   );
 
   // Commit and update the calibration
+  logic axi_in_reset;
+
+  assign axi_in_reset = ~axi_reset_n;
+
   gsac_lock_update u_lock_update (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
@@ -444,6 +448,7 @@ module gadulka_sac (
     .ratio_max      (ratio_max),
     .commit_timeout (commit_timeout),
     .apply_toggle   (apply_toggle),
+    .axi_in_reset   (axi_in_reset),
     .pending_a      (pending_a),
     .pending_b      (pending_b),
     .pending_c      (pending_c),

@@ -136,7 +136,7 @@ module gsac_axil_regs (
   localparam logic [11:0] OFFSET_RANGE_3            = 12'h0D8;
 
   localparam logic [31:0] ID_VALUE = 32'h4753_4143;
-  localparam logic [31:0] REVISION_VALUE = 32'h0001_0002;
+  localparam logic [31:0] REVISION_VALUE = 32'h0001_0003;
   localparam logic [1:0]  RESPONSE_OKAY = 2'b00;
   localparam logic [1:0]  RESPONSE_SLVERR = 2'b10;
 
@@ -488,10 +488,14 @@ module gsac_axil_regs (
   );
 
   // Copy the staging set on APPLY
+  // The core reset is released on clk_core edges, so the slave reads it as data over a timed path.
+  logic core_in_reset;
   logic apply_write;
+
+  assign core_in_reset = ~rst_core_n;
   logic pending_clk;
 
-  assign apply_write = write_execute & (offset == OFFSET_COMMAND) & write_data[2];
+  assign apply_write = write_execute & (offset == OFFSET_COMMAND) & write_data[2] & ~core_in_reset;
 
   gsac_clock_gate u_pending_gate (
     .clk         (clk_axi),
@@ -513,19 +517,16 @@ module gsac_axil_regs (
   end
 
   // Hold commands and status clears for one clk_axi cycle
-  // The core reset is released on clk_core edges, so the slave reads it as data over a timed path.
-  logic       core_in_reset;
+  // A write that finds the core in reset is answered SLVERR, so it is not held either.
   logic [3:0] command;
   logic [4:0] status_clear;
-
-  assign core_in_reset = ~rst_core_n;
 
   always_ff @(posedge clk_axi or negedge rst_axi_n) begin
     if (!rst_axi_n) begin
       command <= '0;
       status_clear <= '0;
     end else begin
-      command <= (write_execute & (offset == OFFSET_COMMAND)) ? write_data[3:0] : 4'd0;
+      command <= (write_execute & (offset == OFFSET_COMMAND) & ~core_in_reset) ? write_data[3:0] : 4'd0;
       status_clear <= (write_execute & (offset == OFFSET_STATUS) & ~core_in_reset) ? write_data[12:8] : 5'd0;
     end
   end
@@ -727,10 +728,7 @@ module gsac_axil_regs (
         writable = 1'b1;
         core_side = 1'b0;
       end
-      OFFSET_COMMAND: begin
-        writable = 1'b1;
-        core_side = 1'b0;
-      end
+      OFFSET_COMMAND: writable = 1'b1;
       OFFSET_STATUS: begin
         read_value = {11'd0, readout_disable, applied_disable, status};
         writable = 1'b1;

@@ -19,6 +19,7 @@ module gsac_lock_update (
   input  logic [15:0] ratio_max,
   input  logic [7:0]  commit_timeout,
   input  logic        apply_toggle,
+  input  logic        axi_in_reset,
   input  logic [31:0] pending_a,
   input  logic [31:0] pending_b,
   input  logic [31:0] pending_c,
@@ -591,13 +592,15 @@ module gsac_lock_update (
   // A timed-out commit keeps the set and leaves an apply pending for the next commit. Without lock tracking a
   // commit keeps the last committed set, so that Q and the broadcast set stay consistent. b' is still in the
   // multiplier when the update reaches LOAD, so a b' that does not fit 32 bits is rejected there.
+  // The AXI reset clears the pending set one edge before it cancels the apply, so no commit takes the set while
+  // that reset is asserted. The reset is asserted on clk_axi edges and sampled here over a timed path.
   logic take_apply;
   logic lock_path;
   logic accept;
   logic rejected;
   logic restart;
 
-  assign take_apply = commit_load & ~forced & apply_pending;
+  assign take_apply = commit_load & ~forced & apply_pending & ~axi_in_reset;
   assign lock_path = commit_load & ~forced & ~apply_pending & update_run;
   assign accept = lock_path & ~reject & fits_32;
   assign rejected = lock_path & (reject | ~fits_32);

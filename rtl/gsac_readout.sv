@@ -48,6 +48,7 @@ module gsac_readout (
   logic        returned;
   logic        finishing;
   logic        abort;
+  logic        stream_open;
   logic        fifo_in_reset_last;
 
   logic [4:0]  settle_count;
@@ -112,8 +113,10 @@ module gsac_readout (
   assign issue = running & !all_issued & (clear_busy | (credit & !fifo_in_reset));
 
   // Abort a readout when the stream FIFO enters reset
-  // Only the rise counts, so a readout that starts while the FIFO is still in reset waits for it instead.
-  assign abort = readout_busy & fifo_in_reset & !fifo_in_reset_last;
+  // Only the rise counts, so a readout that starts while the FIFO is still in reset waits for it instead. A
+  // readout stays open after its last word is written until the host has taken every word, and the open flag
+  // lags the level by a cycle, so the level that a host reset clears never closes it before the abort.
+  assign abort = (readout_busy | stream_open) & fifo_in_reset & !fifo_in_reset_last;
 
   // End when the last word leaves the sum pipeline
   assign returned = s2_valid;
@@ -126,6 +129,7 @@ module gsac_readout (
       clear_busy <= 1'b0;
       running <= 1'b0;
       rd_valid <= 1'b0;
+      stream_open <= 1'b0;
       fifo_in_reset_last <= 1'b0;
       command_ignored_pulse <= 1'b0;
       abort_pulse <= 1'b0;
@@ -134,6 +138,7 @@ module gsac_readout (
       clear_busy <= accept_clear | (clear_busy & !finishing);
       running <= (start_issue | running) & !finishing & !abort;
       rd_valid <= issue;
+      stream_open <= !fifo_in_reset & (readout_busy | (stream_open & (fifo_level != 11'd0)));
       fifo_in_reset_last <= fifo_in_reset;
       command_ignored_pulse <= ignored;
       abort_pulse <= abort;

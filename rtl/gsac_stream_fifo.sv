@@ -48,6 +48,11 @@ module gsac_stream_fifo (
   logic [9:0]  write_gray_host;
   logic        empty;
   logic        read_enable;
+  logic [9:0]  fetch_binary;
+  logic [9:0]  fetch_binary_next;
+  logic [9:0]  fetch_gray;
+  logic        fetch_pointer_clock;
+  logic        hand_over;
   logic [9:0]  read_binary;
   logic [9:0]  read_binary_next;
   logic [9:0]  read_gray;
@@ -70,6 +75,7 @@ module gsac_stream_fifo (
   logic        closing;
   logic        move;
   logic        load_output;
+  logic        output_stored;
   logic        output_clock;
   logic        packet_clock;
 
@@ -205,7 +211,7 @@ module gsac_stream_fifo (
     .write_clk     (clk_core),
     .read_clk      (clk_host),
     .read_enable   (read_enable),
-    .read_address  (read_binary[8:0]),
+    .read_address  (fetch_binary[8:0]),
     .read_data     (read_data[31:0]),
     .write_enable  (write_enable),
     .write_address (write_binary[8:0]),
@@ -216,7 +222,7 @@ module gsac_stream_fifo (
     .write_clk     (clk_core),
     .read_clk      (clk_host),
     .read_enable   (read_enable),
-    .read_address  (read_binary[8:0]),
+    .read_address  (fetch_binary[8:0]),
     .read_data     (read_data[63:32]),
     .write_enable  (write_enable),
     .write_address (write_binary[8:0]),
@@ -238,17 +244,43 @@ module gsac_stream_fifo (
   // issued only when the pending word is captured in the same cycle, so three words (output, capture and
   // pending) keep a word a cycle flowing with m_axis_tready high. A pending close stops the capture register
   // from moving on, which keeps the packet count out of the path from m_axis_tready to the macros.
-  assign empty = read_gray == write_gray_host;
+  assign empty = fetch_gray == write_gray_host;
   assign take = m_axis_tvalid & m_axis_tready;
   assign output_free = !m_axis_tvalid | m_axis_tready;
   assign move = output_free & capture_valid & !close_pending & !read_hold;
   assign capture = pending_valid & (!capture_valid | move) & !read_hold;
   assign read_enable = !read_hold & !empty & (!pending_valid | capture);
+  assign fetch_binary_next = fetch_binary + 10'd1;
+
+  gsac_clock_gate u_fetch_pointer_gate (
+    .clk         (clk_host),
+    .enable      (read_enable | read_hold),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_pointer_clock)
+  );
+
+  always_ff @(posedge fetch_pointer_clock or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      fetch_binary <= '0;
+      fetch_gray <= '0;
+    end else if (read_hold) begin
+      fetch_binary <= '0;
+      fetch_gray <= '0;
+    end else begin
+      fetch_binary <= fetch_binary_next;
+      fetch_gray <= fetch_binary_next ^ (fetch_binary_next >> 1);
+    end
+  end
+
+  // Step the read pointer when the host takes a stored word
+  // The core counts a word as held until the host has it, so a host reset that loses words read ahead
+  // still finds the FIFO occupied and aborts the readout.
+  assign hand_over = take & output_stored;
   assign read_binary_next = read_binary + 10'd1;
 
   gsac_clock_gate u_read_pointer_gate (
     .clk         (clk_host),
-    .enable      (read_enable | read_hold),
+    .enable      (hand_over | read_hold),
     .test_enable (scan_en),
     .gated_clk   (read_pointer_clock)
   );
@@ -342,6 +374,16 @@ module gsac_stream_fifo (
     end
   end
 
+  // Mark an output word that was read from the FIFO
+  // A word left on the output through a hold was read before the pointers were cleared, so it no longer counts.
+  always_ff @(posedge clk_host or negedge host_rst_n) begin
+    if (!host_rst_n) begin
+      output_stored <= 1'b0;
+    end else begin
+      output_stored <= !read_hold & (load_output ? !closing : output_stored);
+    end
+  end
+
   // Count words taken in the packet
   // The count reaches 1,024 only after a zero word without tlast, and the closing word then resets it.
   gsac_clock_gate u_packet_gate (
@@ -367,6 +409,10 @@ module gsac_stream_fifo (
 
   assert property (@(posedge clk_host) disable iff (!host_rst_n)
     !read_hold |=> $onehot0(read_gray ^ $past(read_gray)));
+
+  // Check that the host never takes more stored words than were read
+  assert property (@(posedge clk_host) disable iff (!host_rst_n)
+    !read_hold |-> (fetch_binary - read_binary) <= 10'd3);
 
   // Check that no write meets a full FIFO
   assert property (@(posedge clk_core) disable iff (!core_rst_n)

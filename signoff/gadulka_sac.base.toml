@@ -208,52 +208,52 @@ plusargs = [
 name = "anode3_reads_even"
 patch = "tests/cases/faults/anode3_reads_even.patch"
 command = "make bench-run BENCH_RUN=hazards"
-says = "gadulka_sac.sv:535"
+says = "gadulka_sac.sv:540"
 
 [[fault]]
 name = "axil_bvalid_dropped"
 patch = "tests/cases/faults/axil_bvalid_dropped.patch"
 command = "make bench-run BENCH_RUN=stream_random"
-says = "gsac_axil_regs.sv:880"
+says = "gsac_axil_regs.sv:878"
 
 [[fault]]
 name = "axil_rvalid_dropped"
 patch = "tests/cases/faults/axil_rvalid_dropped.patch"
 command = "make bench-run BENCH_RUN=stream_random"
-says = "gsac_axil_regs.sv:882"
+says = "gsac_axil_regs.sv:880"
 
 [[fault]]
 name = "axil_read_during_write"
 patch = "tests/cases/faults/axil_read_during_write.patch"
 command = "make bench-run BENCH_RUN=axi_map"
-says = "gsac_axil_regs.sv:886"
+says = "gsac_axil_regs.sv:884"
 
 [[fault]]
 name = "axil_ready_with_response"
 patch = "tests/cases/faults/axil_ready_with_response.patch"
 command = "make bench-run BENCH_RUN=axi_map"
-says = "gsac_axil_regs.sv:888"
+says = "gsac_axil_regs.sv:886"
 
 [[fault]]
 name = "stream_write_binary"
 patch = "tests/cases/faults/stream_write_binary.patch"
 command = "make bench-run BENCH_RUN=hazards"
-says = "gsac_stream_fifo.sv:365"
+says = "gsac_stream_fifo.sv:407"
 
 [[fault]]
 name = "stream_read_binary"
 patch = "tests/cases/faults/stream_read_binary.patch"
 command = "make bench-run BENCH_RUN=hazards"
-says = "gsac_stream_fifo.sv:368"
+says = "gsac_stream_fifo.sv:410"
 
 [[fault]]
 name = "readout_ignores_flight"
 patch = "tests/cases/faults/readout_ignores_flight.patch"
 command = "make bench-run BENCH_RUN=stream_stall"
-says = "gsac_stream_fifo.sv:372"
+says = "gsac_stream_fifo.sv:418"
 
 [[fault]]
 name = "stream_tvalid_dropped"
 patch = "tests/cases/faults/stream_tvalid_dropped.patch"
 command = "make bench-run BENCH_RUN=stream_stall"
-says = "gsac_stream_fifo.sv:376"
+says = "gsac_stream_fifo.sv:422"

@@ -218,10 +218,10 @@ set antenna_margin 30
 set antenna_block_margin 15
 set antenna_rounds 3
 set route_hold_margin 0.03
-# Hold on the extracted routes is repaired to 0.06 ns, because the sign-off's extraction read about
-# 0.056 ns less than the flow's on a clk_axi to clk_core path at fast, which came to -0.001 ns at
-# sign-off with 0.03 ns here (runs dev4 and dev5)
-set routed_hold_margin 0.06
+# Hold on the extracted routes is repaired to 0.08 ns. The sign-off's extraction reads about 0.055 ns
+# less hold than the flow's on the lock update's gated branches and on a clk_axi to clk_core path at fast,
+# and the specification asks for 0.02 ns at sign-off (0.06 ns here left +0.007 ns in run top-17).
+set routed_hold_margin 0.08
 set route_setup_limit -0.1
 
 # Fill cells, without decap

@@ -43,13 +43,15 @@ Every reset is active low. Each clock must run while its reset is low.
        a word that the host side is offering and has not yet handed over
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles
-     - the AXI4-Lite slave and every AXI-domain register, so ``CTRL.ACQ_EN`` falls and acquisition stops, and
-       ``CTRL.ANODE_DIS`` returns to 0
-     - everything on ``clk_core`` and ``clk_host``
+     - the AXI4-Lite slave and every AXI-domain register, so ``CTRL.ACQ_EN`` falls and acquisition stops,
+       ``CTRL.ANODE_DIS`` returns to 0 and the pending set is cleared; a pending apply is cancelled, and no commit
+       takes the pending set while the AXI domain is in reset (Coefficient sets)
+     - everything else on ``clk_core``, the working set, ``CAL_VALID`` and ``LOCK_RATIO`` included, and everything
+       on ``clk_host``
    * - ``rst_host_n``
      - 4 ``clk_host`` cycles
-     - the host side of the stream and the stream FIFO's pointers on both sides; a readout in flight is aborted
-       and ``STATUS.READOUT_ABORT`` is set
+     - the host side of the stream and the stream FIFO's pointers on both sides; a readout in flight, up to the
+       host's take of its last word, is aborted and ``STATUS.READOUT_ABORT`` is set (Aborted spectra)
      - everything else
 
 The core and AXI resets are asserted and released on their own clock's rising edges (two-stage synchronizers without
@@ -67,8 +69,9 @@ No port accepts a transfer while the logic behind it is in reset:
 * ``m_axis_tvalid`` is low while the host side is in reset.
 
 While the core domain is in reset and the AXI domain is not, the slave answers SLVERR to every access of a core-side
-register (marked *core* in the register map) and returns zero read data. Writes to AXI-domain registers complete
-normally.
+register (marked *core* in the register map) and returns zero read data. ``COMMAND`` is one of them, so a command
+written then is not carried out, and an APPLY does not copy the staging set into the pending set. Writes to
+AXI-domain registers complete normally.
 
 In ``test_mode`` each reset synchronizer passes its reset port straight through, so that shifting scan data through
 synchronizer flops never resets the chains.
@@ -204,10 +207,14 @@ of the tests that follow. A stamp is accumulated when all of these hold:
 A stamp dropped for any of the first three reasons is counted in ``DROPS_N``. A stamp in the cycle of the first push
 is dropped, because it belongs to the period before that push.
 
+When a write clears ``CTRL.ACQ_EN``, the stamps sampled up to and including the write's edge (the ``clk_axi`` edge on
+which its ``s_axil_bvalid`` rises) are still taken, and those sampled after it are dropped and counted.
+
 Each push commits exactly one coefficient set. The stamps after a push are converted with the set of that push's
 commit, which comes within 256 cycles of the push strobe. The front end leaves at least 256 cycles without stamps
 after each push, so at full rate no stamp is dropped. A push strobe during that gap, or stamps that arrive before the
-commit, are still handled exactly: the anode's FIFO holds them until the commit, and drops stamps only once it is full.
+commit, are still handled exactly: the anode's FIFO holds them until the commit, and drops stamps once fewer than two
+entries are free.
 A push that finds the FIFO full waits for the next free entry, and stamps are dropped and counted while it waits,
 because they belong behind it. Up to 15 pushes can wait so.
 
@@ -234,7 +241,8 @@ every ``clk_core`` edge. A stamp is then gated by ``CTRL.ANODE_DIS`` as it stood
 edge, so a write applies to the stamps sampled from the second ``clk_core`` edge after the one on which
 ``s_axil_bvalid`` rises.
 
-A readout samples the applied mask when ``COMMAND.READOUT`` is accepted. Its spectrum holds exactly the anodes that
+A readout samples the applied mask when ``COMMAND.READOUT`` is accepted, as it stood just before the edge that
+accepts it, so a readout accepted on a push edge keeps the old mask. Its spectrum holds exactly the anodes that
 were enabled then. A disabled anode's bins are read and cleared with the others and add zero to every word, so the
 counts that it gathered before it was disabled are discarded. An anode that is enabled again before the next readout
 keeps the counts of every push for which it was enabled.
@@ -270,23 +278,31 @@ moves the pending set into the working set (``WORK_A``, ``WORK_B``, ``WORK_C``),
 restarts the lock accumulation, sets ``STATUS.CAL_VALID`` and clears ``STATUS.APPLY_PENDING``. An APPLY that
 meets a commit on one edge is taken by that commit, or by the next one, whole in either case.
 
-The calibration is invalid after a core reset, and stays invalid until an applied set is committed. A core reset also
-cancels an apply that was pending, so you must write ``COMMAND.APPLY`` again after it (the pending registers keep
-their contents). An AXI reset clears the pending set and cancels a pending apply in the same way. Stamps are dropped
-and counted meanwhile, so acquisition never converts with a set that the host did not load.
+The calibration is invalid after a core reset, and stays invalid until an applied set is committed. Stamps are
+dropped and counted meanwhile. A core reset also cancels an apply that was pending, so you must write
+``COMMAND.APPLY`` again after it (the pending registers keep their contents).
+
+An AXI reset clears the pending set and cancels a pending apply. No commit takes the pending set on a ``clk_core``
+edge while the AXI domain is in reset. A commit in that time that would take a pending apply commits without it.
+The working and broadcast sets, ``CAL_VALID`` and ``LOCK_RATIO`` keep their values, and the apply is cancelled.
+After an AXI reset the working set is therefore the one that was working before it, or the pending set if a commit
+took it before the reset. Acquisition never converts with a set that the host did not load.
 
 Commit
 ~~~~~~
 
 The top counts push strobes and commits exactly once per push, oldest first. Each anode echoes a push once every stamp
 before it has passed the lock-window test. The commit for a push is issued when all four anodes have echoed it and any
-lock update that it closes has finished. If the four echoes have not all arrived ``COMMIT_TIMEOUT`` cycles after the
-push strobe, the push is committed at once with the last committed set (an apply stays pending for a later
-commit), the lock update of that window is skipped, the accumulation restarts, ``TIMEOUT_COUNT`` counts and
-``STATUS.COMMIT_TIMEOUT`` is set. A lock update that is still running when the next push strobe arrives is abandoned,
-and its push is committed with the last committed set and counted as a rejected window, so that commits never fall
-behind pushes that come closer than the 256-cycle gap.
-An echo that arrives after its push was committed by time-out causes no second commit.
+lock update that it closes has finished or has been ended (Lock-mass tracking). If the four echoes have not all
+arrived ``COMMIT_TIMEOUT`` cycles after the push strobe, the push is committed at once with the last committed set
+(an apply stays pending for a later commit), the lock update of that window is skipped, the accumulation restarts,
+``TIMEOUT_COUNT`` counts and ``STATUS.COMMIT_TIMEOUT`` is set. An echo that arrives after its push was committed by
+time-out causes no second commit.
+
+If the next push strobe arrives before a window's commit, the window's update is abandoned, whether it has started
+or not, so that commits never fall behind pushes that come closer than the 256-cycle gap. Its push is committed with
+the last committed set and counted as a rejected window, unless the time-out commits it first. As for any window that
+passes step 1, ``LOCK_MONO`` and ``LOCK_M1`` show its centroids.
 
 ``COMMIT_LATENCY`` holds the cycles from the ``clk_core`` edge that samples a push at its pin to the commit leaving the
 top, and ``COMMIT_LATENCY_MAX`` its largest value since ``COMMAND.CLEAR_COUNTERS``. With the default settings every commit, lock update included, comes within 256 cycles.
@@ -297,14 +313,16 @@ Lock-mass tracking
 Each anode sends the top every accumulated stamp whose mass M lies in [``MONO_LO``, ``M1_HI``]. While ``CTRL.LOCK_EN``
 is set, the top accumulates, over ``LOCK_PUSHES`` pushes (a window), the count n0 and mass sum s0 of the stamps in
 [``MONO_LO``, ``MONO_HI``] (monoisotopic peak) and n1, s1 of those in [``M1_LO``, ``M1_HI``] (M+1 peak), both windows
-inclusive. A stamp in both windows counts in both. A window closes when all four anodes have echoed its last push. The
-update then runs, and the commit of that push carries its result:
+inclusive. A stamp in both windows counts in both. A window counts the pushes since the last commit that took an
+applied set, was forced by time-out, closed a window or came while ``CTRL.LOCK_EN`` was clear, and holds only the lock
+events taken while ``LOCK_EN`` was set. A window closes when all four anodes have echoed its last push. The update then
+runs, and unless an APPLY ends it (below), the commit of that push carries its result:
 
-#. Reject if n0 < ``MIN_COUNT``, n1 = 0, or a count passed 2\ :sup:`24` - 1.
+#. Reject if n0 < ``MIN_COUNT``, n0 = 0, n1 = 0, or a count passed 2\ :sup:`24` - 1.
 #. Centroids in Q11.16: c0 = floor(s0 x 2\ :sup:`8` / n0), c1 = floor(s1 x 2\ :sup:`8` / n1).
 #. Reject unless ``SPACING_MIN`` <= c1 - c0 <= ``SPACING_MAX``.
 #. Reject unless ``RATIO_MIN`` x n0 <= n1 x 2\ :sup:`15` <= ``RATIO_MAX`` x n0.
-#. q = floor(``LOCK_REF`` x 2\ :sup:`30` / c0), in UQ2.30. Reject if q >= 2\ :sup:`32`.
+#. q = floor(``LOCK_REF`` x 2\ :sup:`30` / c0), in UQ2.30. Reject if c0 = 0 or q >= 2\ :sup:`32`.
 #. Q' = floor(Q x q / 2\ :sup:`30`), the total ratio since the last applied set. Reject if Q' >= 2\ :sup:`32`.
 #. k = floor(sqrt(Q' x 2\ :sup:`30`)), so k / 2\ :sup:`30` is the square root of Q' / 2\ :sup:`30`.
 #. b' = floor(B0 x k / 2\ :sup:`30`) and c' = floor(C0 x Q' / 2\ :sup:`30`), from the working set's B0 and C0.
@@ -317,12 +335,21 @@ rounding of one update never carries into the next, and b and c cannot drift apa
 ``CTRL.LOCK_EN`` clear, nothing is accumulated and every commit carries the last committed set, unless it takes an
 applied set.
 
+The windows ``MONO_LO`` to ``M1_HI`` apply to each stamp as it is tested. A change to ``LOCK_REF``, ``SPACING_MIN``,
+``SPACING_MAX``, ``RATIO_MIN``, ``RATIO_MAX`` or ``MIN_COUNT`` between the push edge that closes a window and its
+commit may or may not be used by that update.
+
+An APPLY that is pending when a window closes, or that is written while its update runs, ends the update. The commit
+then takes the applied set, neither ``UPDATE_COUNT`` nor ``REJECT_COUNT`` counts, and ``LOCK_MONO`` and ``LOCK_M1``
+may or may not show that window's centroids.
+
 Readout and clear
 -----------------
 
-``COMMAND.READOUT`` starts a read-and-clear of the whole spectrum and ``COMMAND.CLEAR`` a clear without stream. Either
-sets ``STATUS.READOUT_BUSY`` or ``STATUS.CLEAR_BUSY`` at once, which makes acquisition inactive. Stamps arriving then
-are dropped and counted. The banks are entered only once every anode's pipeline holds no stamp. Then word w of every
+``COMMAND.READOUT`` starts a read-and-clear of the whole spectrum and ``COMMAND.CLEAR`` a clear without stream. A
+readout or clear is accepted, and ``STATUS.READOUT_BUSY`` or ``STATUS.CLEAR_BUSY`` rises, on the second ``clk_core``
+edge after the ``COMMAND`` write's edge, which makes acquisition inactive. The stamps sampled after that edge are
+dropped and counted. The banks are entered only once every anode's pipeline holds no stamp. Then word w of every
 anode (bins 2w and 2w + 1), w = 0 to 1,023 in order, is read and cleared in lockstep. The four values of each bin are
 summed over the anodes enabled when the readout was accepted, saturating at 2\ :sup:`32` - 1, and word w is sent
 as ``m_axis_tdata`` = {bin 2w + 1, bin 2w}. A spectrum is one packet of 1,024 words, with ``m_axis_tlast`` on word
@@ -331,16 +358,26 @@ as ``m_axis_tdata`` = {bin 2w + 1, bin 2w}. A spectrum is one packet of 1,024 wo
 The SRAM holds no defined value after power-up, and no reset clears it. Write ``COMMAND.CLEAR`` once before the
 first acquisition.
 
-A readout issues a word only while the words in the stream FIFO plus those in flight stay below 512, so holding
-``m_axis_tready`` low for any time loses nothing. A command that arrives while a readout or clear is busy is ignored
-and sets ``STATUS.COMMAND_IGNORED``. Setting ``CTRL.ACQ_EN`` during a readout or clear takes effect when it ends,
-and ``STATUS.ENABLE_PENDING`` shows it meanwhile.
+A readout issues a word only while the words written to the stream FIFO and not yet taken by the host, plus those on
+their way to it, stay below 512. The count includes the words that the host side has read ahead into its output
+registers. Holding ``m_axis_tready`` low for any time therefore loses nothing.
+
+A READOUT or CLEAR that arrives while a readout or clear is busy is ignored and sets ``STATUS.COMMAND_IGNORED``.
+APPLY and CLEAR_COUNTERS act as at any other time. If ``CTRL.ACQ_EN`` is 1 while a readout or clear runs,
+acquisition resumes when it ends, and ``STATUS.ENABLE_PENDING`` is set meanwhile.
 
 Aborted spectra
 ~~~~~~~~~~~~~~~
 
-A ``rst_host_n`` during a readout aborts it: the core stops issuing words, sets ``STATUS.READOUT_ABORT``, and the words
-not yet read keep their counts.
+A readout is in flight from the edge on which it is accepted until the host has taken its last word, the one with
+``m_axis_tlast``. A ``rst_host_n`` while a readout is in flight aborts it. The core stops issuing words and sets
+``STATUS.READOUT_ABORT``, also when ``READOUT_BUSY`` has already fallen and words are still in the stream FIFO or in
+the host side's output registers. The bins that the core has not yet read keep their counts. The words that it has
+read from the banks and the host has not taken are lost, and their bins are already cleared.
+
+The core learns of the host's takes through a synchronizer, so a ``rst_host_n`` that comes within 8 ``clk_core``
+cycles after the host took the last word may or may not set ``READOUT_ABORT``. The spectrum is then complete either
+way.
 
 A ``rst_core_n`` alone during a readout also stops it. The host side then keeps a word that it is offering until the
 host takes it, so no word is withdrawn without a handshake. If a packet is open (some of its words were taken and not
@@ -366,21 +403,42 @@ Requests that meet
    * - a push and a full FIFO
      - the push always gets an entry; a stamp needs two free entries
    * - a push and a stamp in one cycle
-     - one FIFO entry carries both; the stamp belongs to the push that ends
+     - one FIFO entry carries both, and the stamp still needs two free entries; the stamp belongs to the push that
+       ends
    * - an APPLY and a commit on one edge
      - the commit takes the whole pending set, or the next commit does
+   * - an APPLY pending when a window closes, or written while its update runs
+     - the commit takes the applied set; neither ``UPDATE_COUNT`` nor ``REJECT_COUNT`` counts; ``LOCK_MONO`` and
+       ``LOCK_M1`` may or may not show that window's centroids
+   * - the next push strobe before a window's commit
+     - the update is abandoned, started or not, and its push is committed with the last committed set and counted
+       in ``REJECT_COUNT``, unless the time-out commits it first
+   * - a lock setting changed between the push edge that closes a window and its commit
+     - ``LOCK_REF``, ``SPACING_MIN``, ``SPACING_MAX``, ``RATIO_MIN``, ``RATIO_MAX`` and ``MIN_COUNT`` may or may
+       not be used by that update; the windows apply to each stamp as it is tested
    * - a staging write after APPLY
      - no effect on the pending set
+   * - ``rst_axi_n`` while an APPLY is pending
+     - either a commit takes the pending set before the AXI domain enters reset, or the reset cancels the apply and
+       the working and broadcast sets, ``CAL_VALID`` and ``LOCK_RATIO`` keep their values; no commit takes the
+       cleared pending set; if the apply had ended a lock update, that window may count in ``REJECT_COUNT``
    * - an AXI write and read of one register in one cycle
      - the slave serves the write first
-   * - a command while a readout or clear is busy
-     - ignored, ``STATUS.COMMAND_IGNORED`` set
-   * - ``CTRL.ACQ_EN`` set during a readout or clear
-     - takes effect when it ends (``STATUS.ENABLE_PENDING``)
+   * - a READOUT or CLEAR while a readout or clear is busy
+     - ignored, ``STATUS.COMMAND_IGNORED`` set; APPLY and CLEAR_COUNTERS act as at any other time
+   * - ``CTRL.ACQ_EN`` at 1 during a readout or clear
+     - acquisition resumes when it ends (``STATUS.ENABLE_PENDING``)
    * - ``COMMAND.READOUT`` and ``COMMAND.CLEAR`` in one write
      - the readout runs; the clear is ignored and sets ``STATUS.COMMAND_IGNORED``
    * - a readout requested while ``rst_host_n`` holds the stream FIFO in reset
      - it waits, with acquisition inactive, until the FIFO leaves reset
+   * - ``rst_host_n`` after ``READOUT_BUSY`` has fallen, before the host has taken the word with ``m_axis_tlast``
+     - the readout is aborted and ``STATUS.READOUT_ABORT`` is set; the words not taken are lost, and their bins
+       are already cleared
+   * - ``rst_host_n`` within 8 ``clk_core`` cycles after the host took the last word
+     - ``STATUS.READOUT_ABORT`` may or may not be set; the host has the whole spectrum
+   * - a ``COMMAND`` write or read while the core is in reset and the AXI domain is not
+     - SLVERR, with zero read data; the command is not carried out, and an APPLY does not copy the staging set
    * - a counter increment and ``COMMAND.CLEAR_COUNTERS`` in one cycle
      - the counter clears; the increment is lost
 
@@ -475,7 +533,8 @@ AXI4-Lite
 ---------
 
 The slave takes one transaction at a time. A write needs the address and data channels; they may come in either order
-or together. Byte strobes apply to read-write registers. A read and a write that are both waiting are served write
+or together. Byte strobes apply to read-write registers. A write to ``COMMAND`` or ``STATUS`` takes the whole word
+whatever its byte strobes. Address bits 1:0 are ignored. A read and a write that are both waiting are served write
 first. Responses are OKAY, or SLVERR for an unmapped address, a write to a read-only register, and any access of a
 core-side register while the core is in reset. Read data of an SLVERR is zero.
 
@@ -508,7 +567,7 @@ Unlisted bits read as zero. *core* registers live in the ``clk_core`` domain.
    * - 0x008
      - ``COMMAND``
      - WO (reads 0)
-     - axi
+     - core
      -
      - write 1 to start: 0 ``READOUT``, 1 ``CLEAR``, 2 ``APPLY``, 3 ``CLEAR_COUNTERS``
    * - 0x00C
@@ -548,8 +607,8 @@ Unlisted bits read as zero. *core* registers live in the ``clk_core`` domain.
      - ``REVISION``
      - RO
      - axi
-     - 0x00010002
-     - release number, major in 31:16 and minor in 15:0
+     - 0x00010003
+     - revision of the function, major in 31:16 and minor in 15:0
    * - 0x040, 0x044
      - ``MONO_LO``, ``MONO_HI``
      - RW
@@ -709,12 +768,13 @@ bits that it writes as 1 and changes no other bit.
      - ``ENABLE_PENDING``
      - RO
      - 0
-     - ``CTRL.ACQ_EN`` is set while a readout or clear runs, and takes effect when it ends
+     - ``CTRL.ACQ_EN`` is 1 while a readout or clear runs; acquisition resumes when it ends
    * - 2
      - ``READOUT_BUSY``
      - RO
      - 0
-     - a readout runs
+     - a readout runs in the core, from its acceptance until its last word is written into the stream FIFO, which
+       can be before the host has that word
    * - 3
      - ``CLEAR_BUSY``
      - RO
@@ -749,7 +809,8 @@ bits that it writes as 1 and changes no other bit.
      - ``READOUT_ABORT``
      - sticky, write 1 to clear
      - 0
-     - a readout was aborted by ``rst_host_n``
+     - a ``rst_host_n`` came while a readout was in flight, up to the host's take of its last word, also after
+       ``READOUT_BUSY`` fell (Aborted spectra)
    * - 10
      - ``LOCK_REJECT``
      - sticky, write 1 to clear
@@ -764,7 +825,8 @@ bits that it writes as 1 and changes no other bit.
      - ``COMMAND_IGNORED``
      - sticky, write 1 to clear
      - 0
-     - a command came while a readout or clear was busy, or ``CLEAR`` came with ``READOUT`` in one write
+     - a ``READOUT`` or ``CLEAR`` came while a readout or clear was busy, or ``CLEAR`` came with ``READOUT`` in one
+       write
    * - 16:13
      - ``DIS_APPLIED[3:0]``
      - RO

@@ -255,15 +255,15 @@ and AXI resets assert on clock edges, and each reset must stay low for at least 
 
    * - Reset
      - Minimum length
-     - At the nominal period
+     - At release 2.0's periods
      - Asserts
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
-     - 34.78 ns
+     - 32 ns
      - on a ``clk_core`` edge, through a two-stage synchronizer
    * - ``rst_axi_n``
      - 4 ``clk_axi`` cycles
-     - 69.56 ns
+     - 64 ns
      - on a ``clk_axi`` edge, through a two-stage synchronizer
    * - ``rst_host_n``
      - 4 ``clk_host`` cycles

@@ -198,9 +198,6 @@ way the RTL settles it.
    * - n0 = 0 with ``MIN_COUNT`` = 0, or c0 = 0
      - rejected at step 1, or at step 5
      - avoided
-   * - b' outside 32 bits
-     - kept to 32 bits, no reject
-     - avoided
    * - ``LOCK_MONO`` and ``LOCK_M1``
      - written when step 2 is reached, also by windows rejected later
      - tested

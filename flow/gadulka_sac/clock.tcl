@@ -121,8 +121,23 @@ foreach side {west east} {
         [list [expr {$junction_x + [dbu $tap_offset]}] $junction_y] 0]
     dict set roots $side $root
 }
+# A clock gate goes with its registers, where the step below moves it. Placed by its enable's logic,
+# the gate of an echo counter stood 1,100 um east of its registers in run top-2.1-dev1, and the east
+# tree's reach to it delayed every east register by about 1 ns.
 foreach iterm $core_sinks {
     lassign [pin_center $iterm] x y
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+        set xs {}
+        foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                lappend xs [lindex [pin_center $sink] 0]
+            }
+        }
+        if {[llength $xs] > 0} {
+            set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        }
+    }
     $iterm connect [dict get $roots [expr {$x < $branch_x ? "west" : "east"}]]
 }
 foreach side {west east} {

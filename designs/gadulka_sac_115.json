@@ -83,7 +83,7 @@
       "+case=tests/cases/lock_reject.scn",
       "+case=tests/cases/axi_map.scn",
       "+test=readout_traffic,stream_stall,stream_random,prepush_drops,push_fifo,lock_ratio",
-      "+test=pointer_resets,domain_resets",
+      "+test=pointer_resets,domain_resets,axi_reset_commit,host_reset_tail,command_core_reset",
       "+test=min_resets +verilator+rand+reset+2",
       "+test=anode_dis_legacy,anode_dis_writes,anode_dis_push,anode_dis_readout,anode_dis_all,status_dis_applied,status_dis_readout",
       "+test=anode_dis_lock,anode_dis_core_reset,anode_dis_resets,anode_dis_changes,status_dis_resets,revision_reg"

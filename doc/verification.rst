@@ -43,11 +43,15 @@ Runs
      - a readout under full-rate traffic, ``m_axis_tready`` low for 10 us, random ``m_axis_tready``, a stamp and a
        push in one cycle, a flooded gap, pushes into a full FIFO and several waiting at once, a readout while 63
        stamps wait behind an update, a forced time-out, the total ratio
-   * - ``+test=pointer_resets,domain_resets``
+   * - ``+test=pointer_resets,domain_resets,axi_reset_commit,host_reset_tail,command_core_reset``
      - ``rst_core_n`` and ``rst_host_n`` alone at every offset of a pointer update in mid-readout, each reset alone in
        mid-acquisition, an access in the first cycle after it, SLVERR in a core reset, the calibration-valid flag, an
        enable during a stalled readout, the closing of a packet cut by a core reset, the edges on which the core first
-       takes stamps and pushes after its reset
+       takes stamps and pushes after its reset; ``rst_axi_n`` at each edge from 4 to 14 after a push whose commit
+       takes an applied set, on both ``clk_axi`` phases (the working set is the old or the new one, whole);
+       ``rst_host_n`` after ``READOUT_BUSY`` falls with 423 words, a few read-ahead words or a random share left
+       untaken (``READOUT_ABORT`` set) and 100 cycles after the last word (clear); ``COMMAND`` written and read in a
+       core reset, the release moved across the write (SLVERR and no effect, or OKAY and carried out)
    * - ``+test=min_resets +verilator+rand+reset+2``
      - every reset at its minimum length, alone and together, from a random start state and at each offset of a
        transfer between clocks
@@ -252,15 +256,22 @@ the RTL, and 0x9 (the mask before the reset) or 0xF on the two mutants.
 Hand mutation campaigns
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make hand-mutants`` (``scripts/hand_mutants.py``) runs both campaigns. Each mutant is a written edit of one RTL file
+``make hand-mutants`` (``scripts/hand_mutants.py``) runs the three campaigns: the per-anode disable of release 1.1,
+the mask read-back and ``REVISION`` of release 1.2, and release 2.1's, which undoes each mend of its three
+port-level defects. Each mutant is a written edit of one RTL file
 in ``tests/cases/hand_mutants.toml``. The script copies the RTL, checks that the unmutated copy passes all twelve runs
 of the top's bench, applies each edit to a fresh copy, runs all twelve runs on it in the project's simulator, and
 prints each mutant, its verdict, the first run that caught it and that run's first error. It fails when a mutant
-survives that has no written reason why no port or register read can see it (none has one), when a mutant listed
+survives that has no written reason why no port or register read can see it, when a mutant listed
 with such a reason is caught, when an edit does not apply, and when a run ends without a verdict.
 ``make test-hand-mutants`` shows it failing: the mutant that makes ``REVISION`` core-side, with its one catching run
 (the run holding ``revision_reg``) left out, survives and the campaign fails. Both run in ``make signoff`` among the
 own checks and in ``make ci``.
+
+One mutant carries such a reason: ``apply_copy_in_core_reset`` lets an ``APPLY`` written during a core reset copy
+the staging set into the pending set. The core reset holds the apply state clear, so the pending set is read only
+after an ``APPLY`` accepted out of reset, which copies the staging set again, and no port or register read can see
+the first copy.
 
 In run clean-05 (``make hand-mutants`` among the own checks of ``make signoff``):
 
@@ -270,24 +281,31 @@ In run clean-05 (``make hand-mutants`` among the own checks of ``make signoff``)
    * - First run that catches the mutant
      - Release 1.1 campaign
      - Release 1.2 campaign
+     - Release 2.1 campaign
    * - ``+test=workload``
      - 12
      - 9
+     - 0
    * - ``+case=tests/cases/axi_map.scn``
      - 3
      - 4
-   * - ``+test=pointer_resets,domain_resets``
+     - 0
+   * - ``+test=pointer_resets,domain_resets,axi_reset_commit,host_reset_tail,command_core_reset``
      - 0
      - 1
+     - 4
    * - the first disable run (``anode_dis_legacy`` to ``status_dis_readout``)
      - 35
      - 14
+     - 0
    * - the second disable run (``anode_dis_lock`` to ``revision_reg``)
      - 3
      - 3
+     - 0
    * - caught, of
      - 53 of 53
      - 31 of 31
+     - 4 of 5, and 1 invisible
 
 Mutants of a mask bit stuck at 1 fail in nearly every run, since every ``STATUS`` read of a case compares the masks.
 Each mutant's verdict, its failing runs and its first error are in ``build/checks/hand_mutants/verdicts.tsv``.

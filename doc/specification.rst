@@ -338,6 +338,9 @@ mask took effect, which anodes a spectrum holds, or which release it talks to. T
 ``gsac_axil_regs`` (the read multiplexer and the response), ``gsac_readout`` (its sampled mask brought out as a port)
 and the wiring in ``gadulka_sac``. The partition's RTL is unchanged. The RTL is frozen again at commit 2e08931.
 
+Release 2.1 lifts the freeze for three port-level defects of the top's RTL (section Release 2.1). The partition's
+RTL is unchanged. The RTL is frozen again at commit b9cb689.
+
 ECO of release 1.0
 ------------------
 
@@ -1075,3 +1078,38 @@ Release 2.0 changes no port budget, uncertainty or derate, so it meets every tim
 well. ``make timing-115-anode`` and ``make timing-115-top`` time the release 2.0 layouts at 8.695 and 17.39 ns under
 configurations of their own (``signoff/gsac_anode_115.toml`` and ``signoff/gadulka_sac_115.toml``, with design files
 at those periods), each with its own output folder. The check runs once, and the run record names it.
+
+Release 2.1
+-----------
+
+Release 2.1 mends three port-level defects of the function that release 2.0 was laid out from, at the 125 MHz grade.
+The top is laid out anew from the mended RTL by release 2.0's flow. The partition's RTL is unchanged, so its layout is
+release 2.0's, rebuilt by the same flow and checked against its digests.
+
+Mended function
+~~~~~~~~~~~~~~~
+
+- An AXI reset clears the pending set on the ``clk_axi`` edge on which it is asserted, and the core cancels the
+  pending apply one ``clk_core`` edge later. A commit in that cycle took the cleared set and set ``CAL_VALID``. No
+  commit now takes the pending set while the synchronized AXI reset is asserted. The core samples that reset over the
+  same timed path as the cancel.
+- A host reset aborted a readout only while ``READOUT_BUSY`` was high, and that bit falls when the last word enters
+  the stream FIFO, which can still hold 512 words besides the three that the host side has read ahead. The read
+  pointer that the core follows now steps when the host takes a stored word, and a fetch pointer addresses the macros
+  for the read-ahead. ``gsac_readout`` keeps a readout open until the level that it sees is zero, and a host reset
+  while it is open sets ``READOUT_ABORT``. The open flag lags the level by a cycle, so the level that the reset
+  clears never closes it before the abort is taken.
+- ``COMMAND`` is a core-side register, so a write during a core reset answers SLVERR and is not carried out, an
+  ``APPLY`` included.
+- ``REVISION`` reads 0x0001_0003 (minor 3), so software tells this function from 0x0001_0002.
+
+What stays
+~~~~~~~~~~
+
+The clocks, budgets, uncertainty, derates and corners of release 2.0, both levels' pins, pin order and outlines, the
+floorplan, the power grid, the clock structure and the clock aims of release 2.0, spares and decap. The targets are
+release 2.0's table (section Release 2.0, Targets), and release 2.1's figures are measured by the same scripts. The
+top's routed hold repair margin rises from 0.06 to 0.08 ns, because the sign-off's extraction reads about 0.055 ns
+less hold than the flow's on the lock update's gated branches, and release 2.0's top signed off at +0.007 ns
+against the 0.02 ns target.
+

@@ -94,7 +94,7 @@ test-layout-digest:
 .PHONY: test-layout-digest
 
 # Digests of this release's layouts, for its notes
-RELEASE_DIGESTS := runs/release-2.0.digests.tsv
+RELEASE_DIGESTS := runs/release-2.1.digests.tsv
 
 release-digests:
 	$(LAYOUT_DIGEST) digest --level gsac_anode --def build/gsac_anode/final.def --gds build/gsac_anode/final.gds \

@@ -27,7 +27,7 @@ help:
 	@echo "clock-figures-anode (CLOCK_FIGURES_ANODE_RUN=...), check-clock-slew-anode, test-check-clock-slew-anode,"
 	@echo "release-1.3, test-release-1.3-digests, picture-clock-anode, check-lef-anode,"
 	@echo "cell-classes-anode, test-cell-classes-anode, cell-classes-compare (CELL_CLASSES_1_4_ANODE_RUN=... CELL_CLASSES_1_4_TOP_RUN=...)"
-	@echo "release-1.4, test-release-1.4-digests, timing-115-anode, timing-115-top,"
+	@echo "release-1.4, test-release-1.4-digests, release-2.0, test-release-2.0-digests, timing-115-anode, timing-115-top,"
 	@echo "path-groups-anode, path-groups-top (PATH_GROUPS_RUN=...), test-path-groups, trial-cost-anode, trial-cost-top"
 
 # Kit: the memory release without the withdrawn macro

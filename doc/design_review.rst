@@ -442,3 +442,59 @@ configuration, the SDCs' one-period bounds, release 1.4's fast-corner windows an
        any layout of the top (commit 72cdc0d).
      - the trial's tables and targets in the specification (commit 72cdc0d, before any layout of the top); the
        sign-off's power check of anode-19 and top-17 against 17.73 and 79.29 mW
+
+Release 2.1 review
+------------------
+
+These rows concern release 2.1: three port-level defects of the RTL that release 2.0 was laid out from, each shown
+by an input that the interface allows, worked cycle by cycle, and the layout faults met while the top was laid out
+anew from the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - ``rst_axi_n`` asserted eight or nine ``clk_core`` edges after a push whose commit takes an applied set: the
+       AXI reset clears the pending set on its ``clk_axi`` edge and the core cancels the apply one edge later, so
+       the commit in between takes the zero set with ``CAL_VALID``. A host that sets ``CTRL.ACQ_EN`` again after a
+       driver restart converts every stamp into bin 0.
+     - high
+     - No commit takes the pending set while the synchronized AXI reset is asserted, sampled over the same timed
+       path as the cancel (commit b9cb689). No other core register takes a value from an AXI-domain register that
+       the reset clears: the settings, ``CTRL`` and the mask are read as they stand, before or after the reset.
+     - bench ``test=axi_reset_commit``, which fails on release 2.0's RTL; hand mutant ``take_apply_in_axi_reset``
+   * - H2
+     - ``rst_host_n`` after ``READOUT_BUSY`` falls, with up to 512 words in the stream FIFO and three read ahead:
+       the words are lost, their bins are already cleared and ``READOUT_ABORT`` stays clear, because the abort
+       counted only while the core was issuing words.
+     - high
+     - The read pointer that crosses to the core steps when the host takes a stored word, and a readout stays open
+       until the level that the core sees is zero (commit b9cb689). The open flag lags the level by a cycle, so the
+       level that the reset clears cannot close it first.
+     - bench ``test=host_reset_tail``, which fails on release 2.0's RTL; hand mutant ``abort_while_busy_only``; the
+       new assertion on the read-ahead in ``gsac_stream_fifo``
+   * - H3
+     - A ``COMMAND`` write while only ``rst_core_n`` is asserted is answered OKAY and dropped, and an ``APPLY``
+       still copies the staging set. Row R7's fix answered SLVERR for core-side registers, but ``COMMAND`` was
+       marked AXI-side.
+     - medium
+     - ``COMMAND`` is core-side: a write in a core reset answers SLVERR and neither the command nor the copy is
+       taken (commit b9cb689).
+     - bench ``test=command_core_reset``, which fails on release 2.0's RTL; hand mutants
+       ``command_held_in_core_reset`` and ``command_axi_side``; ``apply_copy_in_core_reset`` survives with its
+       written reason (*Verification*, Hand mutation campaigns)
+   * - H4
+     - Laid out from the mended RTL, the top's placement put the clock gate of anode 1's echo counter east of the
+       branch point, 1,100 um from its registers. The east local tree, which took the gate by its position, reached
+       it through a chain that made every east register about 1 ns late, and no net of the trunk could tap the tree
+       in time (run top-2.1-dev1 stopped at its clock stage).
+     - high
+     - Each clock gate joins the local tree on the side of its registers' mean position (commit a17d6be).
+     - run top-2.1-dev2: both local trees tapped, misses -0.022 to -0.057 ns at slow and fast
+

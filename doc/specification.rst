@@ -1090,13 +1090,13 @@ Mended function
 ~~~~~~~~~~~~~~~
 
 - An AXI reset clears the pending set on the ``clk_axi`` edge on which it is asserted, and the core cancels the
-  pending apply one ``clk_core`` edge later. A commit in that cycle took the cleared set and set ``CAL_VALID``. No
-  commit now takes the pending set while the synchronized AXI reset is asserted. The core samples that reset over the
-  same timed path as the cancel.
-- A host reset aborted a readout only while ``READOUT_BUSY`` was high, and that bit falls when the last word enters
-  the stream FIFO, which can still hold 512 words besides the three that the host side has read ahead. The read
-  pointer that the core follows now steps when the host takes a stored word, and a fetch pointer addresses the macros
-  for the read-ahead. ``gsac_readout`` keeps a readout open until the level that it sees is zero, and a host reset
+  pending apply one ``clk_core`` edge later, so a commit in that cycle could take the cleared set and set
+  ``CAL_VALID``. No commit takes the pending set while the synchronized AXI reset is asserted. The core samples that
+  reset over the same timed path as the cancel.
+- ``READOUT_BUSY`` falls when the last word enters the stream FIFO, which can still hold 512 words besides the three
+  that the host side has read ahead, so a host reset must abort a readout until the host has taken its last word. The
+  read pointer that the core follows steps when the host takes a stored word, and a fetch pointer addresses the
+  macros for the read-ahead. ``gsac_readout`` keeps a readout open until the level that it sees is zero, and a host reset
   while it is open sets ``READOUT_ABORT``. The open flag lags the level by a cycle, so the level that the reset
   clears never closes it before the abort is taken.
 - ``COMMAND`` is a core-side register, so a write during a core reset answers SLVERR and is not carried out, an
@@ -1111,5 +1111,6 @@ floorplan, the power grid, the clock structure and the clock aims of release 2.0
 release 2.0's table (section Release 2.0, Targets), and release 2.1's figures are measured by the same scripts. The
 top's routed hold repair margin rises from 0.06 to 0.08 ns, because the sign-off's extraction reads about 0.055 ns
 less hold than the flow's on the lock update's gated branches, and release 2.0's top signed off at +0.007 ns
-against the 0.02 ns target.
+against the 0.02 ns target. Each clock gate of the top joins the local ``clk_core`` tree on the side of its
+registers' mean position rather than of its own, since the clock stage moves it there.
 

@@ -69,3 +69,9 @@ anode-2.0-dev3,signoff_part,0.537,0.000,0.102,,,,
 top-2.0-dev9,signoff_part,0.51861,0.000,0.007368,,,,
 anode-19,signoff,0.537,0.000,0.102,0,0,329025,17337
 top-17,signoff,0.519,0.000,0.007,0,0,379173,21375
+anode-2.1-dev1,route,0.567,0.000,0.089,,,,
+top-2.1-dev1,clock,,,,,,,
+top-2.1-dev2,route,0.829,0.000,0.083,,,,
+anode-20,signoff,0.537,0.000,0.102,0,0,329025,17337
+top-18,signoff,0.770,0.000,0.069,0,0,376399,21186
+top-2.1-dev3,clock,,,,,,,

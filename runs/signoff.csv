@@ -3,19 +3,19 @@ gadulka_sac,bench_events_per_cycle,4
 gadulka_sac,bench_lock_update_cycles,141
 gadulka_sac,bench_rmw_latency_cycles,4
 gadulka_sac,bench_stream_words_per_host_cycle,1
-gadulka_sac,cell_area_um2,379173
+gadulka_sac,cell_area_um2,376399
 gadulka_sac,core_area_um2,807771
 gadulka_sac,die_area_um2,5.70774e+06
-gadulka_sac,excepted_endpoints,6476
+gadulka_sac,excepted_endpoints,6730
 gadulka_sac,exceptions,18
-gadulka_sac,hold_slack_ns,0.007368
+gadulka_sac,hold_slack_ns,0.068907
 gadulka_sac,max_delays_ns,77
 gadulka_sac,period_ns,8
-gadulka_sac,power_mw,78.208
-gadulka_sac,setup_slack_ns,0.518614
-gadulka_sac,synth_cells,13221
-gadulka_sac,timed_endpoints,20903
-gadulka_sac,wire_length_um,1.96213e+06
+gadulka_sac,power_mw,77.8785
+gadulka_sac,setup_slack_ns,0.769673
+gadulka_sac,synth_cells,13368
+gadulka_sac,timed_endpoints,21039
+gadulka_sac,wire_length_um,1.92245e+06
 gsac_anode,bench_events_per_cycle,4
 gsac_anode,bench_lock_update_cycles,141
 gsac_anode,bench_rmw_latency_cycles,4

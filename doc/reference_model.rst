@@ -20,7 +20,8 @@ The class ``GadulkaSac`` takes one event per call, in the order in which the blo
    * - Call
      - Effect
    * - ``write_register(offset, data, strobe)``
-     - AXI4-Lite write, returns 0 (OKAY) or 2 (SLVERR); a ``COMMAND`` write runs its command at once
+     - AXI4-Lite write, returns 0 (OKAY) or 2 (SLVERR); a ``COMMAND`` write runs its command at once, and answers
+       SLVERR while the core is in reset
    * - ``read_register(offset)``
      - AXI4-Lite read, returns (data, response)
    * - ``stamp(anode, time)``
@@ -139,7 +140,7 @@ commit, and 1,100 for each readout or clear. Two limits are not reached by any s
 or a summed bin saturating at 2\ :sup:`32` - 1 needs about 16.8 million stamps on one bin, and a lock count passing
 2\ :sup:`24` - 1 needs as many in one window. The model's own tests cover both by presetting its state. The case format
 has no byte strobes and no reset commands, so the model's strobe handling and its core reset (SLVERR from core
-registers, stamps ignored, bins kept, the mask following ``CTRL``) are covered only by its own tests and by the
+registers, ``COMMAND`` among them, stamps ignored, bins kept, the mask following ``CTRL``) are covered only by its own tests and by the
 testbench's directed tests.
 
 In ``lock_drift`` the update rescales b by the square root of the total ratio Q and c by Q, which corrects a stretch of
@@ -226,6 +227,6 @@ Left to the testbench
 The model has no clocks, so the testbench checks what depends on timing against the specification directly:
 ``COMMIT_LATENCY``, the commit within 256 cycles and the time-out, the FIFO filling and the drops it causes, commands
 ignored while a readout or clear is busy, ``ENABLE_PENDING``, stamps dropped during a readout, stream backpressure, the
-host reset and aborted packets, the order of an AXI read and write that meet, the synchronizer delays of the resets,
+host reset and aborted packets (``READOUT_ABORT`` until the host has the last word), an AXI reset that meets a commit, the order of an AXI read and write that meet, the synchronizer delays of the resets,
 the edges from which a disable mask applies after a reset, a mask changed by a push during a readout or a clear, the
 edge from which a ``STATUS`` read shows a new mask, and the throughput and read-modify-write figures.

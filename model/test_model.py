@@ -225,6 +225,22 @@ def test_core_reset_ignores_stamps_and_keeps_bins():
     assert words[9:11] == [(0, 255 - 136), (136, 0)]
 
 
+def test_command_in_core_reset_is_refused():
+    model = armed_model()
+    working = model.register("WORK_B")
+    model.set_register("STAGE_B", working ^ 0x100)
+    model.set_core_reset(True)
+    assert model.write_register(REGISTERS["COMMAND"].offset, APPLY) == SLVERR
+    assert model.write_register(REGISTERS["COMMAND"].offset, gsac.READOUT) == SLVERR
+    assert model.read_register(REGISTERS["COMMAND"].offset) == (0, SLVERR)
+    model.set_core_reset(False)
+    assert model.stream == []
+    assert not model.register("STATUS") & gsac.APPLY_PENDING
+    model.push()
+    assert not model.register("STATUS") & gsac.CAL_VALID
+    assert model.read_register(REGISTERS["COMMAND"].offset) == (0, OKAY)
+
+
 def test_register_map():
     model = GadulkaSac()
     assert model.register("ID") == 0x4753_4143

@@ -175,17 +175,17 @@ sign-off did. Run ``scripts/check_withdrawn.py`` on every chip netlist that cont
 Clocks
 ------
 
-Release 2.0 is the 125 MHz grade, for a front end that samples at 4.0 GS/s. The 115 MHz grade (a front end at
+Releases 2.0 and 2.1 are the 125 MHz grade, for a front end that samples at 4.0 GS/s. The 115 MHz grade (a front end at
 3.68 GS/s, ``clk_core`` at 8.695 ns) is release 1.4, which make rebuilds from its commit (``make release-1.4``); its
-views are that release's, and its figures are in release 1.4's notes. Release 2.0's layouts also meet every timing
+views are that release's, and its figures are in release 1.4's notes. Release 2.1's layouts also meet every timing
 target of the 115 MHz grade: the port budgets, uncertainty and derates do not change with the period, and
-``make timing-115-anode`` and ``make timing-115-top`` time them at 8.695 and 17.39 ns (*Runs*, release 2.0).
+``make timing-115-anode`` and ``make timing-115-top`` time them at 8.695 and 17.39 ns (*Runs*, release 2.1).
 
 .. list-table::
    :header-rows: 1
 
    * - Port
-     - Period (release 2.0)
+     - Period (release 2.1)
      - What you provide
    * - ``clk_core``
      - 8.000 ns (125 MHz)
@@ -217,8 +217,8 @@ within 15 ps of each other, and the top's own registers hang on local trees tapp
 partitions' insertion delay, so the row *partition registers* is the arrival at the partition's pin plus the spread
 of the partition's own tree at the same corner. Release 1.3 lowered every insertion delay of the top by about 1.8 ns
 at slow, and release 1.4, whose partition reaches its registers in about 1.5 ns instead of 2.5 ns, by 0.75 to
-0.9 ns more. Release 2.0's trees are laid out anew on the same structure, and its figures below differ from release
-1.4's, so rebalance a chip tree that was built to an earlier release's figures. The last column is the mean register arrival that the sign-off run
+0.9 ns more. Release 2.0's trees are laid out anew on the same structure, and release 2.1 lays out the top's trees
+anew again on the partition of release 2.0. Its figures below differ from release 2.0's, so rebalance a chip tree that was built to an earlier release's figures. The last column is the mean register arrival that the sign-off run
 reports, as a check on the session.
 
 .. include:: generated/clock_insertion.rst
@@ -255,7 +255,7 @@ and AXI resets assert on clock edges, and each reset must stay low for at least 
 
    * - Reset
      - Minimum length
-     - At release 2.0's periods
+     - At release 2.1's periods
      - Asserts
    * - ``rst_core_n``
      - 4 ``clk_core`` cycles
@@ -416,7 +416,10 @@ takes effect at the next push, and a readout sums the anodes that were enabled w
 interface*, Per-anode disable).
 
 Software tells the releases apart by reading ``REVISION`` at 0x038. Releases 1.0 and 1.1 leave that offset unmapped
-and answer SLVERR, and release 1.2 answers OKAY with 0x0001_0002, also while the core domain is in reset. From
+and answer SLVERR, releases 1.2 to 2.0 answer OKAY with 0x0001_0002 and release 2.1 with 0x0001_0003, also while the
+core domain is in reset. From release 2.1 a ``COMMAND`` write while the core is in reset answers SLVERR and is not
+carried out, so write it again after the reset, and ``STATUS.READOUT_ABORT`` after a host reset tells you that the
+host did not receive the whole spectrum, even when ``READOUT_BUSY`` had already fallen. From
 release 1.2 ``STATUS`` also shows the applied mask and the mask of the last accepted readout
 (*Gadulka-SAC interface*, Reading the masks).
 
@@ -436,5 +439,8 @@ Open items
   obstruction beside a pin. The merged GDS passes the kit's DRC there.
 * Release 1.1's ECO rerouted 2,833 of the top's nets and 656 of the partition's beside its new wires, more than it
   touched. Take the extraction of the 1.1 layouts, not of 1.0's.
+* Each stand-alone hand-off SDC counts a port budget from one reference register for all three corners, where the
+  sign-off picks the register nearest each corner's mean. Release 2.1's files agree with the sign-off within 1.9 ps,
+  but a layout whose registers spread more, as release 2.0's top did, can differ by more than the check's 10 ps.
 * The spare cells are about 10% of each level's cells, above the 4% of the plan, because the need for 30 spares within
   100 um of every placed cell sets their count.

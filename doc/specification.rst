@@ -181,7 +181,7 @@ From release 1.2 software can read both disable masks and the release it talks t
 ``gsac_readout`` sampled when it accepted the last readout. Both are registers that release 1.1 already has, so no
 flip-flop is added, and they stay in the core domain with their reset. A write to ``STATUS`` still clears only the
 sticky bits. ``REVISION`` at 0x038 is a constant of the AXI domain, 0x0001_0002 (major 1 in bits 31 to 16, minor 2
-in bits 15 to 0). It answers OKAY to reads, also while the core is in reset, and SLVERR to writes. Releases 1.0 and
+in bits 15 to 0) up to release 2.0 and 0x0001_0003 from release 2.1, whose function differs (section Release 2.1). It answers OKAY to reads, also while the core is in reset, and SLVERR to writes. Releases 1.0 and
 1.1 leave the offset unmapped, so software tells the releases apart by reading it. The fields are given in
 *Gadulka-SAC interface*, Reading the masks, and every case where a read meets other requests in its section Requests
 that meet.

@@ -13,7 +13,9 @@ clean-05), with the 13-cycle reset added to the sweep of ``status_dis_resets``, 
 partition level and 22.3 s at the top, on a machine that was running other jobs. Release 1.3 changes neither the RTL nor the
 testbench, which is locked as released with release 1.2. Its sign-off runs anode-17 and top-15 (run clean-06) run the
 same bench on the same RTL: the sign-off's draw catches 27 of 30 and 20 of 20 mutants at the partition and 27 of 30
-and 19 of 20 at the top, and gate simulation of the new top's netlist passes every run.
+and 19 of 20 at the top, and gate simulation of the new top's netlist passes every run. Release 2.1 adds three
+directed tests to the reset run and the testbench is no longer locked. In its runs anode-20 and top-18 the twelve
+runs took 20.6 s at the partition level and 22.6 s at the top, and gate simulation passes every run at both levels.
 
 Runs
 ----
@@ -469,6 +471,10 @@ of the readout's count in flight, all listed below; the partition's are the even
 conversion's push flag without reset and FIFO entry 4 clocked on the falling edge, also listed below. Release 1.1's runs
 anode-14 and top-12 gave 27 of 30 and 20 of 20 at the partition, and 26 of 30 and 19 of 20 at the top, with 1,051
 of 1,057 lines and 364 of 368 branches.
+
+Release 2.1's runs anode-20 and top-18 give 27 of 30 and 20 of 20 at the partition, and 27 of 30 and 19 of 20 at the
+top with the same four survivors, at 1,069 of 1,075 lines and 370 of 374 branches of the top: the new lines of the
+three mends are all covered, and the uncovered ones are those of release 2.0.
 
 Release 1.0's runs anode-12 and top-10 gave the same mutant figures, with the top at 99.4% of 1,041 lines and 98.9%
 of 362 branches. The top's draw holds the same five survivors as in release 1.0 and no mutant of the new logic (see

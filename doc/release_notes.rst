@@ -1,11 +1,162 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Gadulka-SAC 2.1 mends three port-level defects of release 2.0's function, at the same 125 MHz grade (*Gadulka-SAC
+specification*, Release 2.1). ``clk_core`` runs at 8.000 ns, ``clk_axi`` at 16.000 ns, ``clk_host`` at 10 ns and scan
+shift at 25 MHz, with release 2.0's port budgets, uncertainty, derates and corners.
+
+What changed for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An AXI reset never commits the cleared pending set. After a driver restart that resets the AXI domain alone, the
+  working set is the set that was working before, or the pending set if a commit took it before the reset. Release
+  2.0 could commit an all-zero set with ``CAL_VALID`` set, so that every count landed in bin 0.
+- ``STATUS.READOUT_ABORT`` is set by a ``rst_host_n`` that comes before the host has taken the readout's last word,
+  also after ``READOUT_BUSY`` has fallen. ``READOUT_BUSY`` still falls when the core has written the last word into
+  the stream FIFO, so it does not mean that the host has the spectrum. Release 2.0 lost up to 512 words without the
+  bit.
+- ``COMMAND`` is a core-side register. A write while the core is in reset is answered SLVERR and is not carried out,
+  an ``APPLY`` included; write it again after the reset. Release 2.0 answered OKAY and dropped the command.
+- ``REVISION`` reads 0x0001_0003, so software tells release 2.1 from releases 1.2 to 2.0 (0x0001_0002).
+
+The register map, the stream format and every other behaviour are release 2.0's. The three cases and the edges at
+which requests meet are given in *Gadulka-SAC interface* (Coefficient sets, Aborted spectra, the resets table and
+Requests that meet).
+
+What changed in the layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's RTL is unchanged, and its layout is release 2.0's: ``gsac_anode``'s DEF and every GDS layer equal
+``runs/release-2.0.digests.tsv``, so its masks, views and figures do not change. The top is synthesized from the
+mended RTL and laid out anew by release 2.0's flow with two changes: each clock gate joins the local clock tree on the
+side of its registers (a gate placed far from its registers had made every register of one tree 1 ns late), and the
+routed hold repair works to 0.08 ns instead of 0.06 ns, for the 0.02 ns at sign-off that release 2.0 missed. The top
+keeps release 1.1's pins, pin order and outline, so the chip's floorplan and the abstract's pins do not change; every
+other mask of the top changes. The mends add 147 cells to the top's synthesized netlist (13,368 against 13,221).
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow unless named)
+     - Target
+     - Release 2.0 (anode-19, top-17)
+     - Release 2.1 (anode-20, top-18)
+   * - ``clk_core`` / ``clk_axi`` period
+     - 8.000 / 16.000 ns, SIGNOFF PASS at both levels
+     - 8.000 / 16.000 ns, SIGNOFF PASS at both levels
+     - 8.000 / 16.000 ns, SIGNOFF PASS at both levels
+   * - setup slack: partition, top, flat
+     - at least +0.05 ns each
+     - +0.537, +0.519, +0.519 ns
+     - +0.537, +0.770, FLAT_SETUP ns
+   * - hold slack at fast: partition, top, flat
+     - at least +0.02 ns each
+     - +0.102, **+0.007, missed**, **+0.007 ns, missed**
+     - +0.102, +0.069, FLAT_HOLD ns
+   * - hold delay cells on partition ports
+     - none
+     - none
+     - none
+   * - top: own registers against the partition registers' mean, fast
+     - 0.05 ns early to 0 ns late
+     - -0.028 ns
+     - **+0.027 ns, missed**
+   * - top: ``clk_axi`` registers against their ``clk_core`` partners, slow and fast
+     - within 0.10 ns
+     - -0.044, -0.065 ns
+     - -0.070, -0.062 ns
+   * - clock group power, typical: partition, top
+     - at most 3.364, 3.388 mW
+     - **3.519, 3.560 mW, missed**
+     - **3.519 mW, missed** (the partition is release 2.0's), 3.248 mW
+   * - total power, typical: partition, top with four partitions
+     - at most 17.73, 79.29 mW
+     - 17.487, 78.208 mW
+     - 17.487, 77.879 mW
+   * - static drop per level
+     - within 1.5%
+     - 0.073%, 0.093%
+     - 0.073%, 0.060%
+   * - hand-off SDCs against the sign-off, each level, mode and corner
+     - within 10 ps
+     - **12.8 to 13.0 ps at the top, missed**
+     - within 1.65 ps at the partition and 1.86 ps at the top
+   * - throughput, read-modify-write latency, lock update (bench)
+     - 4 events a cycle, 4 cycles, within 256 cycles
+     - 4, 4, 141
+     - 4, 4, 141
+
+The full table, with the worst path of each group, is in *Runs*, release 2.1, and in the README.
+
+Misses
+~~~~~~
+
+None of these is judged by the sign-off, so none is a row of ``signoff/pending``. The partition's figures are release
+2.0's, its SRAM clock pins' lead at slow (up to 0.282 ns, 0.15 ns wanted) and its clock group (3.519 mW, 3.364 mW
+wanted) among them. The top's own ``clk_core`` registers come 0.027 ns after the partition registers' mean at fast
+(0.05 ns early to 0 ns late wanted), because each local tree's root is aligned in steps of about 0.07 ns there; a
+layout aimed 0.05 ns further ahead stopped at its clock stage. No hold delay cell sits on a partition port. 41 of the
+93 time stamp and push ports carry one hold delay cell each (up to 0.428 ns), against 2 at release 2.0, most likely
+from the higher routed hold margin; no target counts them, and the time stamps hold +0.780 ns of setup.
+
+Integration
+~~~~~~~~~~~
+
+Every view of the partition is release 2.0's. The top's Liberty models, LEF, netlist, SPEF and GDS are new, and its
+insertion delays differ from release 2.0's (*Integration notes*, Clock insertion delay), so rebalance a chip tree
+that was built to release 2.0's figures. The top's abstract keeps every pin, pin shape and obstruction of release
+1.1's (``make check-lef-top``). The stand-alone hand-off SDCs come one per level, mode and corner (*Integration
+notes*, Hand-off views).
+
+Verdicts
+~~~~~~~~
+
+Release 2.1 is signed off at both levels by run clean-10: ``make signoff THREADS=6`` from a fresh clone of commit
+b0c3ff4, which ran to its end with rc 0, then ``signoff run --release`` at both levels on the same build (*Runs*,
+release 2.1). ``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``gsac_anode``
+     - ``gadulka_sac``
+   * - whole sign-off in ``make signoff`` (clean-10: anode-21, top-19)
+     - SIGNOFF PASS, 30 checks passed, ``frozen`` 3 of 3 against release 1.0's partition
+     - SIGNOFF PASS, 31 checks passed, ``frozen`` 3 of 3, ``equiv`` and ``levels``
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 checks passed with ``record`` (19 of 19, the figures equal the recorded ones), 11 min 47 s
+     - SIGNOFF PASS, 32 checks passed with ``record`` (19 of 19) and ``levels``, 16 min 33 s
+   * - the top's extra DRC rules
+     -
+     - pass, the kit's extra rules with no marker
+   * - the 115 MHz check
+     - SIGNOFF PARTIAL of ``sdc``, ``constrained`` and ``slack``, all passed: setup +1.232, hold +0.102 ns at 8.695 ns
+     - SIGNOFF PARTIAL of ``sdc``, ``constrained`` and ``slack``, all passed: setup +0.910, hold +0.069 ns at 8.695 and 17.39 ns
+   * - own checks, in ``make signoff``
+     - every own check passed: among them scan shift of both final netlists, four-state reset at both levels, flat
+       timing in both modes, the clock slew of both levels, the hand mutation campaigns (53 of 53, 31 of 31, and 4 of
+       5 with 1 invisible) and their failing case, both levels against ``runs/release-2.1.digests.tsv``, the
+       hand-off SDCs within 1.86 ps of the sign-off, and the hand-off
+     -
+
+The layouts' digests are in ``runs/release-2.1.digests.tsv``, made at the pinned 8 threads; the partition's equal
+release 2.0's. Rebuild release 2.1 at 8 threads before any metal-only change of it.
+
+Release 2.0 stays buildable from its commit (``make release-2.0``), as release 1.4 does (``make release-1.4``).
+
 Release 2.0
 -----------
 
-Gadulka-SAC 2.0 is the 125 MHz speed grade: new base layouts of the partition and of the top, signed off with
-``clk_core`` at 8.000 ns and ``clk_axi`` at 16.000 ns (*Gadulka-SAC specification*, Release 2.0). The acquisition
+Gadulka-SAC 2.0 is the 125 MHz speed grade: new base layouts of the partition and of the top, which the sign-off
+command passed with ``clk_core`` at 8.000 ns and ``clk_axi`` at 16.000 ns (*Gadulka-SAC specification*, Release
+2.0). It is not signed off, because one own check fails (Verdicts below). The acquisition
 chip's front end samples at 4.0 GS/s, and the block's core clock stays 1/32 of it, so four events a cycle are now 500
 million a second. ``clk_host`` stays at 100 MHz and scan shift at 25 MHz. The port budgets stay in nanoseconds (time
 stamps 5.65 ns, push 4.3 ns, AXI4-Lite 7.8 ns, host stream 4.0 ns), with the same uncertainty, derates and corners.
@@ -118,9 +269,11 @@ the 115 MHz grade's timing (``make timing-115-anode`` and ``make timing-115-top`
 Verdicts
 ~~~~~~~~
 
-Release 2.0 is signed off at both levels by run clean-09: ``make signoff THREADS=6`` from a fresh clone of commit
-0b46d82 (fast-forwarded to a7d69d7, digests only, before any stage of release 2.0), then ``signoff run --release`` at
-both levels on the same build (*Runs*, release 2.0). ``signoff/pending`` is empty.
+Release 2.0 is not signed off. The sign-off command passed both levels in run clean-09 (``make signoff THREADS=6``
+from a fresh clone of commit 0b46d82, fast-forwarded to a7d69d7, digests only, before any stage of release 2.0, then
+``signoff run --release`` at both levels on the same build; *Runs*, release 2.0), but the own check
+``check-handoff-sdc`` fails at the top, 13.0 ps against at most 10 ps, and ``make signoff`` stopped at it. Release
+2.1 replaces release 2.0.
 
 .. list-table::
    :header-rows: 1

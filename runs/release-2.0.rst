@@ -2,8 +2,9 @@ Release 2.0 run
 ===============
 
 Release 2.0 is the 125 MHz speed grade: new base layouts of the partition and of the top, both from the frozen RTL of
-commit 2e08931, signed off with ``clk_core`` at 8.000 ns and ``clk_axi`` at 16.000 ns by run clean-09 (partition run
-anode-19, top run top-17).
+commit 2e08931, with ``clk_core`` at 8.000 ns and ``clk_axi`` at 16.000 ns, run by run clean-09 (partition run
+anode-19, top run top-17). The sign-off command passed both levels, but release 2.0 is not signed off: the own check
+``check-handoff-sdc`` fails at the top (13.0 ps against at most 10 ps) and ``make signoff`` stopped at it.
 
 ``make signoff THREADS=6 SIGNOFF_FLAGS=--record SIGNOFF_TOP_ARGS=--record`` ran from a fresh clone of commit 0b46d82,
 with ``build/`` an empty folder linked under /var/cache, from 11:58:07 to 13:59:21 (2 h 1 min 14 s). At 12:16, during its

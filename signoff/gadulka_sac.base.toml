@@ -202,6 +202,28 @@ plusargs = [
     "+test=min_resets +verilator+rand+reset+2 +verilator+seed+9",
 ]
 
+# The lock counts past 2^24 - 1, one window at a time: 2^24 stamps at four a cycle take about 34 ms of
+# simulated time, far too long for the main runs, which gate simulation repeats
+[[extra_bench]]
+top = "tb_gadulka_sac"
+files = [
+    "tb/tb_gadulka_sac_pkg.sv",
+    "tb/tb_gadulka_sac_if.sv",
+    "tb/tb_frontend_pkg.sv",
+    "tb/tb_axil_master_pkg.sv",
+    "tb/tb_environment_pkg.sv",
+    "tb/tb_scenario_player_pkg.sv",
+    "tb/tb_directed_tests_pkg.sv",
+    "tb/tb_clocks.sv",
+    "tb/tb_axis_sink.sv",
+    "tb/tb_watchdog.sv",
+    "tb/tb_gadulka_sac.sv",
+]
+plusargs = [
+    "+test=lock_overflow_mono",
+    "+test=lock_overflow_m1",
+]
+
 # Planted bugs, each of which one of the RTL's assertions must report. They have no labels, so each is
 # named by its file and line.
 [[fault]]

@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
-"""Hand mutation campaigns of the logic added by releases 1.1 and 1.2.
+"""Hand mutation campaigns of the top's RTL.
 
 Each mutant is a written edit of one RTL file (tests/cases/hand_mutants.toml): a text found exactly once and
 its replacement. The RTL is copied, the edit applied, and every run of the top's bench is run on the copy in
 the simulator (tools/bench_sim.py). A mutant is caught when a run fails; the first failing run in the bench's
-order and its first error are printed.
+order and its first error are printed. The file's extra_runs, runs too long for the bench's main list, are
+taken only by a mutant that survives every main run, as the sign-off's mutant check takes its extra benches;
+the unmutated RTL must pass them too.
 
 A mutant that no run catches is a survivor. The campaign fails when a survivor has no 'invisible' entry (a
 written reason why no port or register read can see it), when a mutant with such an entry is caught (its
@@ -27,7 +29,12 @@ RESULT = re.compile(r"^bench_sim: (?P<run>.+): (?P<status>PASS|FAIL) in (?P<seco
 
 
 def read_mutants(path):
-    mutants = tomllib.loads(Path(path).read_text()).get("mutant", [])
+    """The mutants and the extra runs of the file."""
+    text = tomllib.loads(Path(path).read_text())
+    mutants = text.get("mutant", [])
+    extra_runs = text.get("extra_runs", [])
+    if not isinstance(extra_runs, list) or not all(isinstance(run, str) and run for run in extra_runs):
+        sys.exit(f"hand_mutants: FAIL, extra_runs in {path} is not a list of plusargs")
     names = set()
     for mutant in mutants:
         for key in ("campaign", "name", "file", "find", "replace"):
@@ -40,7 +47,7 @@ def read_mutants(path):
         names.add(mutant["name"])
     if not mutants:
         sys.exit(f"hand_mutants: FAIL, {path} lists no mutant")
-    return mutants
+    return mutants, extra_runs
 
 
 def first_error(folder, run):
@@ -53,7 +60,7 @@ def first_error(folder, run):
     return ""
 
 
-def run_bench(name, design, files, runs, edit, options):
+def run_bench(name, design, files, runs, edit, options, timeout=None):
     """Copy the RTL, apply the edit, run the bench's runs. Returns (verdict, run, detail, results)."""
     folder = Path(options.out) / name
     shutil.rmtree(folder, ignore_errors=True)
@@ -76,7 +83,7 @@ def run_bench(name, design, files, runs, edit, options):
     mutated["bench"] = dict(design["bench"], plusargs=runs)
     (folder / "design.json").write_text(json.dumps(mutated, indent=2) + "\n")
     command = [sys.executable, "tools/bench_sim.py", "--design", str(folder / "design.json"), "--config",
-               options.config, "--threads", str(options.threads), "--timeout", str(options.timeout),
+               options.config, "--threads", str(options.threads), "--timeout", str(timeout or options.timeout),
                "--out", str(folder / "sim")]
     done = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     (folder / "bench.log").write_text(done.stdout)
@@ -99,6 +106,21 @@ def run_bench(name, design, files, runs, edit, options):
     return "survived", "", "", results
 
 
+def run_mutant(name, design, files, runs, extra_runs, edit, options):
+    """The main runs, then the extra runs one at a time for a survivor, up to the first that catches it.
+    Returns (verdict, run, detail, results, runs taken)."""
+    verdict, run, detail, results = run_bench(name, design, files, runs, edit, options)
+    taken = len(runs)
+    for index, extra in enumerate(extra_runs):
+        if verdict != "survived":
+            break
+        verdict, run, detail, more = run_bench(f"{name}.extra{index}", design, files, [extra], edit, options,
+                                               options.extra_timeout)
+        results = results + more
+        taken += 1
+    return verdict, run, detail, results, taken
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the hand mutation campaigns on the top's bench.")
     parser.add_argument("--mutants", default="tests/cases/hand_mutants.toml")
@@ -111,6 +133,9 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--threads", type=int, default=2, help="simulator threads of each job")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for one run")
+    parser.add_argument("--extra-timeout", type=int, default=2400, help="seconds for one extra run")
+    parser.add_argument("--no-extra-runs", action="store_true",
+                        help="leave out the extra runs (to show a failing campaign)")
     parser.add_argument("--table", default="", help="write each mutant's verdict to this TSV file")
     options = parser.parse_args()
 
@@ -124,16 +149,20 @@ def main():
     left_out = len(design["bench"]["plusargs"]) - len(runs)
     if not runs:
         sys.exit("hand_mutants: FAIL, no bench run is left")
-    mutants = read_mutants(options.mutants)
+    mutants, extra_runs = read_mutants(options.mutants)
+    if options.no_extra_runs:
+        extra_runs = []
     if options.only:
         unknown = set(options.only) - {mutant["name"] for mutant in mutants}
         if unknown:
             sys.exit(f"hand_mutants: FAIL, no mutant named {', '.join(sorted(unknown))}")
         mutants = [mutant for mutant in mutants if mutant["name"] in options.only]
     print(f"hand_mutants: {len(mutants)} mutants from {options.mutants}, {len(runs)} bench runs"
-          + (f" ({left_out} left out)" if left_out else "") + f", {options.jobs} jobs", flush=True)
+          + (f" ({left_out} left out)" if left_out else "")
+          + f", {len(extra_runs)} extra runs for survivors" + f", {options.jobs} jobs", flush=True)
 
-    # The unmutated RTL must pass every run first
+    # The unmutated RTL must pass every main run first. Its extra runs go beside the mutants, each in a job
+    # of its own, and must pass before any verdict counts.
     start = time.monotonic()
     verdict, run, detail, _ = run_bench("unmutated", design, files, runs, None, options)
     if verdict != "survived":
@@ -142,15 +171,24 @@ def main():
 
     rows = []
     with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
-        futures = {pool.submit(run_bench, mutant["name"], design, files, runs, mutant, options): mutant
+        clean = [pool.submit(run_bench, f"unmutated.extra{index}", design, files, [extra], None, options,
+                             options.extra_timeout) for index, extra in enumerate(extra_runs)]
+        futures = {pool.submit(run_mutant, mutant["name"], design, files, runs, extra_runs, mutant, options): mutant
                    for mutant in mutants}
         outcome = {}
         for future in concurrent.futures.as_completed(futures):
             mutant = futures[future]
             outcome[mutant["name"]] = future.result()
+        for extra, future in zip(extra_runs, clean):
+            verdict, run, detail, _ = future.result()
+            if verdict != "survived":
+                sys.exit(f"hand_mutants: FAIL, the unmutated RTL does not pass the extra run {extra}: {verdict} "
+                         f"{run} {detail}")
+    if extra_runs:
+        print(f"hand_mutants: the unmutated RTL passes all {len(extra_runs)} extra runs", flush=True)
     problems = []
     for mutant in mutants:
-        verdict, run, detail, results = outcome[mutant["name"]]
+        verdict, run, detail, results, taken = outcome[mutant["name"]]
         caught_by = sum(result[1] == "FAIL" for result in results)
         invisible = mutant.get("invisible", "")
         if verdict == "survived" and invisible:
@@ -169,7 +207,7 @@ def main():
         rows.append((mutant["campaign"], mutant["name"], shown, caught_by, run, detail))
         text = f"{mutant['campaign']} {mutant['name']}: {shown}"
         if verdict == "caught":
-            text += f" by {run} ({caught_by} of {len(runs)} runs fail): {detail}"
+            text += f" by {run} ({caught_by} of {taken} runs fail): {detail}"
         elif verdict == "error":
             text += f": {detail}"
         print(text, flush=True)
@@ -185,7 +223,7 @@ def main():
         own = [row for row in rows if row[0] == campaign]
         caught = sum(row[2] == "caught" for row in own)
         invisible = sum(row[2] == "survived, invisible" for row in own)
-        print(f"hand_mutants: release {campaign}: {caught} of {len(own)} caught, {invisible} survive that no "
+        print(f"hand_mutants: campaign {campaign}: {caught} of {len(own)} caught, {invisible} survive that no "
               f"port or register read can see, {len(own) - caught - invisible} other")
     print(f"hand_mutants: {time.monotonic() - start:.0f} s in all")
     if problems:

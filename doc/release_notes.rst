@@ -54,11 +54,11 @@ Targets
    * - setup slack: partition, top, flat
      - at least +0.05 ns each
      - +0.537, +0.519, +0.519 ns
-     - +0.537, +0.770, FLAT_SETUP ns
+     - +0.537, +0.770, +0.536 ns
    * - hold slack at fast: partition, top, flat
      - at least +0.02 ns each
      - +0.102, **+0.007, missed**, **+0.007 ns, missed**
-     - +0.102, +0.069, FLAT_HOLD ns
+     - +0.102, +0.069, +0.049 ns
    * - hold delay cells on partition ports
      - none
      - none

@@ -306,9 +306,11 @@ mutation campaigns of its new logic.
      - both levels' DEF and every GDS layer equal to release 1.2's committed digests (``runs/release-1.2.digests.tsv``)
      - ``make test-layout-digest``
    * - ``make hand-mutants``
-     - the hand mutation campaigns of releases 1.1 and 1.2: every mutant in ``tests/cases/hand_mutants.toml`` caught by
-       a run of the top's bench, unless it carries a written reason why no read can see it (*Verification*)
-     - ``make test-hand-mutants``: a mutant with its catching run left out
+     - the hand mutation campaigns of releases 1.1, 1.2 and 2.1 and of the lock count overflow: every mutant in
+       ``tests/cases/hand_mutants.toml`` caught by a main run of the top's bench, or by an extra run once it survives
+       them, unless it carries a written reason why no read can see it (*Verification*)
+     - ``make test-hand-mutants``: a mutant with its catching run left out, and a lock count mutant without the extra
+       runs
    * - ``make check-lef-top`` (run by ``make handoff``)
      - the top's abstract equal to release 1.1's, pin by pin and shape by shape
      - ``make test-check-lef-top``: a copy with one supply shape moved by 1 um

@@ -429,8 +429,10 @@ Open items
 * The kit's density rules fail at the top, because neither level carries metal or Activ fill, which is left to the
   chip's finishing step (*Runs*, top-09 extra DRC). Extract the chip's parasitics again after fill.
 * 140 compare points of the partition's RTL check rest on 20,000 random cycles, not on proof.
-* The lock tracker's overflow and the counters' saturation are reached by no bench run, so two mutants at the top
-  survive. Six others change no output that any input can reach. *Verification* gives the reason for each.
+* The counters' saturation at 2\ :sup:`32` is reached by no bench run, so a drop counter's saturation mutant
+  survives at the top. The lock tracker's overflow at 2\ :sup:`24` is reached only by two extra runs of the top's
+  bench, which the sign-off's coverage and mutant checks take but gate simulation and a release's checks do not.
+  The other survivors change no output that any input can reach. *Verification* gives the reason for each.
 * Power in scan shift is a vectorless estimate, and capture cycles are not estimated. The router's session and the
   sign-off disagree on the flip-flops' clock-pin power by about a factor of two, as given under *Power*.
 * The insertion delay of the partitions' registers seen from the top's ``clk_core`` port is the sum of the two

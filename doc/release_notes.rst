@@ -151,6 +151,14 @@ release 2.0's. Rebuild release 2.1 at 8 threads before any metal-only change of 
 
 Release 2.0 stays buildable from its commit (``make release-2.0``), as release 1.4 does (``make release-1.4``).
 
+Lock overflow runs
+~~~~~~~~~~~~~~~~~~
+
+After release 2.1 the top's bench gained two extra runs that take each lock count past 2\ :sup:`24` - 1 on its
+own, and the hand mutation campaign ``lock-count``; the overflow flag's update with ``&`` in place of its second
+``|`` had passed every earlier run. Nothing that the chip receives changes: the RTL, layouts, views and ``REVISION``
+are release 2.1's. Run clean-11 signs off both levels again (*Runs*, release 2.1, Lock overflow runs).
+
 Release 2.0
 -----------
 

@@ -16,6 +16,10 @@ same bench on the same RTL: the sign-off's draw catches 27 of 30 and 20 of 20 mu
 and 19 of 20 at the top, and gate simulation of the new top's netlist passes every run. Release 2.1 adds three
 directed tests to the reset run and the testbench is no longer locked. In its runs anode-20 and top-18 the twelve
 runs took 20.6 s at the partition level and 22.6 s at the top, and gate simulation passes every run at both levels.
+The top's bench then gains two extra runs of 2\ :sup:`24` stamps each, ``lock_overflow_mono`` and
+``lock_overflow_m1`` (see Long counters), which the twelve main runs leave out. In run clean-11 (anode-22, top-20)
+the twelve main runs took 20.4 s at the partition level and 34.7 s at the top, on a machine that was also running a
+``.ci/run``, and gate simulation passes every main run at both levels.
 
 Runs
 ----
@@ -258,24 +262,31 @@ the RTL, and 0x9 (the mask before the reset) or 0xF on the two mutants.
 Hand mutation campaigns
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make hand-mutants`` (``scripts/hand_mutants.py``) runs the three campaigns: the per-anode disable of release 1.1,
-the mask read-back and ``REVISION`` of release 1.2, and release 2.1's, which undoes each mend of its three
-port-level defects. Each mutant is a written edit of one RTL file
-in ``tests/cases/hand_mutants.toml``. The script copies the RTL, checks that the unmutated copy passes all twelve runs
-of the top's bench, applies each edit to a fresh copy, runs all twelve runs on it in the project's simulator, and
-prints each mutant, its verdict, the first run that caught it and that run's first error. It fails when a mutant
-survives that has no written reason why no port or register read can see it, when a mutant listed
-with such a reason is caught, when an edit does not apply, and when a run ends without a verdict.
-``make test-hand-mutants`` shows it failing: the mutant that makes ``REVISION`` core-side, with its one catching run
-(the run holding ``revision_reg``) left out, survives and the campaign fails. Both run in ``make signoff`` among the
-own checks and in ``make ci``.
+``make hand-mutants`` (``scripts/hand_mutants.py``) runs the four campaigns: the per-anode disable of release 1.1,
+the mask read-back and ``REVISION`` of release 1.2, release 2.1's, which undoes each mend of its three port-level
+defects, and ``lock-count``, the lock tracker's overflow flag. Each mutant is a written edit of one RTL file in
+``tests/cases/hand_mutants.toml``. The script copies the RTL, checks that the unmutated copy passes all twelve main
+runs of the top's bench, applies each edit to a fresh copy, runs all twelve main runs on it in the project's
+simulator, and then, on a mutant that survives them, the file's extra runs (the two lock runs) one at a time up to
+the first that catches it. The unmutated copy runs the extra runs beside the mutants and must pass them too. The
+script prints each mutant, its verdict, the first run that caught it and that run's first error. It fails when a
+mutant survives that has no written reason why no port or register read can see it, when a mutant listed with such
+a reason is caught, when an edit does not apply, and when a run ends without a verdict. ``make test-hand-mutants``
+shows it failing twice: the mutant that makes ``REVISION`` core-side, with its one catching run (the run holding
+``revision_reg``) left out, survives and the campaign fails, and so does ``overflow_either_to_both`` without the
+extra runs. Both run in ``make signoff`` among the own checks and in ``make ci``.
+
+The ``lock-count`` campaign holds four edits of the overflow flag's update,
+``overflow <= overflow | n0_next[24] | n1_next[24]``: the two wraps needed together (``&`` for the second ``|``),
+the monoisotopic count's term lost, the M1 count's term lost, and the flag not held (``overflow`` dropped from the
+right-hand side). Every main run passes on each of them.
 
 One mutant carries such a reason: ``apply_copy_in_core_reset`` lets an ``APPLY`` written during a core reset copy
 the staging set into the pending set. The core reset holds the apply state clear, so the pending set is read only
 after an ``APPLY`` accepted out of reset, which copies the staging set again, and no port or register read can see
 the first copy.
 
-In run clean-05 (``make hand-mutants`` among the own checks of ``make signoff``):
+In run clean-11 (``make hand-mutants`` among the own checks of ``make signoff``, 1,479 s):
 
 .. list-table::
    :header-rows: 1
@@ -284,30 +295,51 @@ In run clean-05 (``make hand-mutants`` among the own checks of ``make signoff``)
      - Release 1.1 campaign
      - Release 1.2 campaign
      - Release 2.1 campaign
+     - ``lock-count`` campaign
    * - ``+test=workload``
      - 12
      - 9
+     - 0
      - 0
    * - ``+case=tests/cases/axi_map.scn``
      - 3
      - 4
      - 0
+     - 0
    * - ``+test=pointer_resets,domain_resets,axi_reset_commit,host_reset_tail,command_core_reset``
      - 0
      - 1
      - 4
+     - 0
    * - the first disable run (``anode_dis_legacy`` to ``status_dis_readout``)
      - 35
      - 14
+     - 0
      - 0
    * - the second disable run (``anode_dis_lock`` to ``revision_reg``)
      - 3
      - 3
      - 0
+     - 0
+   * - the extra run ``+test=lock_overflow_mono``
+     - 0
+     - 0
+     - 0
+     - 3
+   * - the extra run ``+test=lock_overflow_m1``
+     - 0
+     - 0
+     - 0
+     - 1
    * - caught, of
      - 53 of 53
      - 31 of 31
      - 4 of 5, and 1 invisible
+     - 4 of 4
+
+``overflow_either_to_both`` and ``overflow_mono_lost`` fail first at the ``STATUS`` read after the 2\ :sup:`24`\ th
+stamp (``LOCK_OVERFLOW`` clear), ``overflow_not_held`` at ``LOCK_MONO`` after the overflowed window (the update went
+past step 1), and ``overflow_m1_lost`` passes the mono run and fails the M1 run at its ``STATUS`` read.
 
 Mutants of a mask bit stuck at 1 fail in nearly every run, since every ``STATUS`` read of a case compares the masks.
 Each mutant's verdict, its failing runs and its first error are in ``build/checks/hand_mutants/verdicts.tsv``.
@@ -315,8 +347,10 @@ Each mutant's verdict, its failing runs and its first error are in ``build/check
 Extra runs
 ~~~~~~~~~~
 
-Each configuration adds runs of the same bench as an ``[[extra_bench]]`` entry. The sign-off's coverage and mutant
-checks run them, but its bench check, gate simulation and a release do not.
+Each configuration adds runs of the same bench as ``[[extra_bench]]`` entries. The sign-off's coverage and mutant
+checks run them, but its bench check, gate simulation and a release do not. The mutant check runs them for a mutant
+that no main run catches. The partition's configuration leaves out the two lock runs, since the lock tracker is in
+the top's RTL, which the partition's mutants do not touch.
 
 .. list-table::
    :header-rows: 1
@@ -328,6 +362,14 @@ checks run them, but its bench check, gate simulation and a release do not.
      - both
      - ``min_resets`` from eight more random starts. With the main run's seed 1 that makes nine, seeds 4 and 5
        among them.
+   * - ``+test=lock_overflow_mono``
+     - top
+     - 2\ :sup:`24` stamps in the monoisotopic window alone: ``LOCK_OVERFLOW`` at the wrap and not before, the
+       update stopped at step 1, the next window accepted, every stamp counted and in the spectrum (see Long
+       counters)
+   * - ``+test=lock_overflow_m1``
+     - top
+     - the same with the M1 window
 
 Assertions
 ----------
@@ -418,8 +460,33 @@ push is lost while fewer than 15 wait. Both held in every run of that trial, but
 Long counters
 -------------
 
-The event counters saturate at 2\ :sup:`32` - 1 and the lock tracker's counts set ``LOCK_OVERFLOW`` when they pass
-2\ :sup:`24` - 1, both millions of events away, and no bench run reaches either. Three ways were tried:
+The lock tracker's counts set ``LOCK_OVERFLOW`` when either passes 2\ :sup:`24` - 1, and the event counters
+saturate at 2\ :sup:`32` - 1. Two extra runs (see Extra runs) reach the lock tracker's limit with real stamps, one
+window at a time:
+
+* ``lock_overflow_mono`` sets up the windows of ``lock_ratio`` and drives 2\ :sup:`24` - 1 stamps into the
+  monoisotopic window, four a cycle, and none into the M1 window. ``STATUS.LOCK_OVERFLOW`` must then read 0. One
+  more stamp wraps the count, and ``LOCK_OVERFLOW`` must read 1 while the M1 count stays at 0. Eight more stamps go
+  into each window, and a push closes it. The count now reads 8, so only the overflow stops the update at step 1:
+  ``LOCK_REJECT`` set, ``UPDATE_COUNT`` 0 and ``REJECT_COUNT`` 1, and ``LOCK_RATIO``, ``ACTIVE_B``, ``ACTIVE_C``,
+  ``LOCK_MONO`` and ``LOCK_M1`` unchanged. A design that let the update past step 1 would show the centroids in
+  ``LOCK_MONO`` and ``LOCK_M1``. After both flags are cleared, the same sixteen stamps alone make the next window,
+  which passes every step and gives the bench's own results of the update. Last, every stamp must be in the event
+  counters (4,194,312 on each anode) and in the spectrum read back.
+* ``lock_overflow_m1`` does the same with the M1 window full and the monoisotopic one empty.
+
+So each count's term of the overflow flag is seen on its own, and the flag's hold until the next clear through the
+update's verdict. The hand mutation campaign ``lock-count`` mutates these (see Hand mutation campaigns).
+
+Each run simulates 33.6 ms, 4.2 million ``clk_core`` cycles. For the long stretch the driver holds one set of stamps
+over a run of cycles (``frontend_driver.hold``), which presents the same inputs as that many single cycles but leaves
+out the bench's two time steps between clock edges. In a trial of the bench alone, outside any recorded run, in the
+simulator that the sign-off uses, the mono run took 726 s driven cycle by cycle and 507 s held, with the same log to
+the picosecond. The runs are far over the 40 s that the sign-off allows all main runs together, and gate simulation repeats every main run
+eight times, so they are extra runs, which the coverage and mutant checks take and the bench check, gate simulation
+and a release do not.
+
+Two ways had been tried before and do not serve:
 
 * A start near the limit, deposited into the RTL's registers by modules that the bench binds into
   ``gsac_event_counter`` and ``gsac_lock_tracker``. It worked in RTL simulation, but the sign-off's design check
@@ -427,10 +494,9 @@ The event counters saturate at 2\ :sup:`32` - 1 and the lock tracker's counts se
   be deposited there.
 * A start from all ones, which the gate simulation also uses. ``counters_clear`` comes up set and clears the
   counters on the first edge.
-* Real events. 2\ :sup:`24` lock events, four a cycle, took about 250 s of RTL simulation and 266 to 340 s in each
-  mutant run, and it killed the tracker's overflow mutant. Every mutant that no main run catches repeats such a run,
-  so the top's mutant check went from 442 s to 2,052 s, and the run was not kept. 2\ :sup:`32` drops are out of
-  reach.
+
+2\ :sup:`32` events or drops on one anode, one a cycle, would take over 34 s of simulated time, a thousand times the
+lock runs, and no run reaches the saturation of the event and drop counters.
 
 Planted faults
 --------------
@@ -466,8 +532,8 @@ figures come from the whole sign-off runs anode-16 and top-14 of release 1.2 (ru
      - 27 of 30
      - 19 of 20
 
-The top's survivors are the lock tracker's overflow, the drop counter's saturation, bit 15 of the mass sum and bit 9
-of the readout's count in flight, all listed below; the partition's are the even bank's address bit 4, the
+In release 1.2's runs the top's survivors were the lock tracker's overflow, the drop counter's saturation, bit 15 of
+the mass sum and bit 9 of the readout's count in flight; the partition's are the even bank's address bit 4, the
 conversion's push flag without reset and FIFO entry 4 clocked on the falling edge, also listed below. Release 1.1's runs
 anode-14 and top-12 gave 27 of 30 and 20 of 20 at the partition, and 26 of 30 and 19 of 20 at the top, with 1,051
 of 1,057 lines and 364 of 368 branches.
@@ -475,6 +541,16 @@ of 1,057 lines and 364 of 368 branches.
 Release 2.1's runs anode-20 and top-18 give 27 of 30 and 20 of 20 at the partition, and 27 of 30 and 19 of 20 at the
 top with the same four survivors, at 1,069 of 1,075 lines and 370 of 374 branches of the top: the new lines of the
 three mends are all covered, and the uncovered ones are those of release 2.0.
+
+With the two lock overflow runs as an extra bench, run clean-11 (partition run anode-22, top run top-20) gives 27 of
+30 and 20 of 20 at the partition, and 28 of 30 and 19 of 20 at the top. ``lock_overflow_mono`` catches the lock
+tracker's survivor (bit 24 of the n0 sum stuck at 0), and the top's survivors are the drop counter's saturation, bit
+15 of the mass sum and bit 9 of the readout's count in flight. The top's lines and branches stay at 1,069 of 1,075
+and 370 of 374, since the main runs already reach every line that the lock runs reach. A release leaves the extra
+runs out and counts the main runs alone: 27 of 30 (90.0%) and 19 of 20 at the top, 99.1% of the lines and 98.4% of
+the branches. Each mutant that survives the main runs repeats the lock runs, so top-20's mutant check ended 2,965 s
+and its coverage check 850 s after the start of the sign-off run (975 s and 381 s in release 1.2's top-14), beside a
+``.ci/run`` on the same machine.
 
 Release 1.0's runs anode-12 and top-10 gave the same mutant figures, with the top at 99.4% of 1,041 lines and 98.9%
 of 362 branches. The top's draw holds the same five survivors as in release 1.0 and no mutant of the new logic (see
@@ -488,9 +564,6 @@ These mutants survive, for the reasons given:
    * - Level
      - Mutant
      - Why no test catches it
-   * - top
-     - the lock tracker's overflow at 2\ :sup:`24` events (bit 24 of the n0 sum stuck at 0)
-     - no bench run reaches the limit (see Long counters)
    * - top
      - a drop counter's saturation enable (``'~&count'`` stuck at 0 in anode 3's ``u_drop_count``)
      - 2\ :sup:`32` drops are out of reach (see Long counters)
@@ -527,7 +600,8 @@ both levels from three random starts and from all ones, on the ECO netlists.
 What is not covered
 -------------------
 
-* The lock tracker's overflow and the counters' saturation are not reached by any bench run, as given above.
+* The lock tracker's overflow is reached only by two extra runs, which gate simulation and a release's checks do not
+  run, and the event and drop counters' saturation by no run (see Long counters).
 * The faults run in the project's simulator, not in Verilator, which the sign-off's bench uses.
 * The top's assertions have no labels and are named by file and line, as are the partition's by the project's
   simulator, so a change of line in the RTL needs the fault entries changed with it.

@@ -65,6 +65,45 @@ The sign-off's verdict lines in the run:
 ``lock`` is not applicable in a clone without the locked folder beside it and passes in the working repository.
 ``signoff/pending`` is empty.
 
+Lock overflow runs (clean-11)
+-----------------------------
+
+The top's bench gained two extra runs, ``lock_overflow_mono`` and ``lock_overflow_m1``, each 2\ :sup:`24` stamps
+into one lock window alone, and the hand mutation campaign ``lock-count`` (*Verification*, Long counters). The RTL,
+flow and layouts are unchanged. Run clean-11: ``make signoff THREADS=6 SIGNOFF_FLAGS=--record
+SIGNOFF_TOP_ARGS=--record`` from a fresh clone of commit f5a781c, ``build/`` an empty folder linked under
+/var/cache, from 08:32:17 to 11:33:33 (3 h 1 min 16 s), rc 0, beside a ``.ci/run`` of the same commit (passed in
+1 h 17 min 43 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - both levels from synthesis to GDS, 8 threads pinned, caller at 6
+     - DEF and every GDS layer equal ``runs/release-2.1.digests.tsv`` (36 and 41 items)
+   * - ``signoff run signoff/gsac_anode.toml`` (anode-22)
+     - SIGNOFF PASS, 30 checks; mutants 27 of 30 and 20 of 20; setup +0.537 ns, hold +0.102 ns
+   * - ``signoff run signoff/gadulka_sac.toml`` (top-20)
+     - SIGNOFF PASS, 31 checks; mutants 28 of 30 and 19 of 20 with the extra runs (27 of 30 by the main runs
+       alone), lines 1,069 of 1,075 and branches 370 of 374; the coverage check ended 850 s and the mutant check
+       2,965 s into the run; setup +0.770 ns, hold +0.069 ns
+   * - own checks
+     - every one passed; hand mutation campaigns 53 of 53, 31 of 31, 4 of 5 with 1 invisible, and ``lock-count`` 4 of
+       4 (1,479 s), ``make test-hand-mutants`` refused both of its survivors
+   * - ``signoff run --release``
+     - not run on this build; it passed at both levels on clean-10's build of the same layouts, and a release leaves
+       the extra runs out
+
+``runs/signoff.csv`` is unchanged by the record.
+
+.. code-block:: text
+
+   SIGNOFF PASS gsac_anode: 30 passed; not applicable: lock, rebuilt, levels, record
+   SIGNOFF PASS gadulka_sac: 31 passed; not applicable: lock, rebuilt, record
+   PASS  mutants      2 of 2 items passed, 2965 s                                    (top-20)
+   hand_mutants: campaign lock-count: 4 of 4 caught, 0 survive that no port or register read can see, 0 other
+
 Defects and their tests
 -----------------------
 

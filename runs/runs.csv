@@ -77,3 +77,5 @@ top-18,signoff,0.770,0.000,0.069,0,0,376399,21186
 top-2.1-dev3,clock,,,,,,,
 anode-21,signoff,0.537,0.000,0.102,0,0,329025,17337
 top-19,signoff,0.770,0.000,0.069,0,0,376399,21186
+anode-22,signoff,0.537,0.000,0.102,0,0,329025,17337
+top-20,signoff,0.770,0.000,0.069,0,0,376399,21186

@@ -40,8 +40,18 @@ check passed, `check-handoff-sdc` among them (every figure within 1.86 ps of the
 `signoff/pending` is empty, so release 2.1 is signed off. Both levels' DEF and every GDS layer equal
 `runs/release-2.1.digests.tsv`, written from the development runs anode-2.1-dev1 and top-2.1-dev2; the partition's
 also equal release 2.0's. The tables and figures below come from the development build's sign-off runs anode-20 and
-top-18 of the same layouts, whose figures clean-10 repeated exactly. Later commits change only documents and the
-reference model's tests.
+top-18 of the same layouts, whose figures clean-10 repeated exactly.
+
+The top's bench has since gained two extra runs that take the lock tracker's counts past 2^24 - 1
+(`lock_overflow_mono`, `lock_overflow_m1`), and the hand mutation campaigns a fourth, `lock-count`; the RTL, layouts
+and views are unchanged. One more `make signoff THREADS=6 SIGNOFF_FLAGS=--record SIGNOFF_TOP_ARGS=--record` from a
+fresh clone of commit f5a781c, build folder empty under /var/cache, ran from 08:32:17 to 11:33:33 (3 h 1 min 16 s,
+beside a `.ci/run` of the same commit) and ended with rc 0 (run clean-11; partition run anode-22, top run top-20).
+Both levels equal `runs/release-2.1.digests.tsv` again, the sign-off command says **SIGNOFF PASS** at both levels (30
+and 31 checks, the same figures, `runs/signoff.csv` unchanged by the record), and every own check passed, the four
+hand mutation campaigns among them (53 of 53, 31 of 31, 4 of 5 with 1 invisible, 4 of 4). `signoff run --release`
+was not run again on clean-11's build: it passed on clean-10's build of the same layouts, and a release leaves the
+extra runs out. Later commits change only documents.
 
 Release 2.0 is not signed off: the sign-off command passed both its levels in run clean-09, but its own check
 `check-handoff-sdc` fails at the top (13.0 ps against 10 ps) and its `make signoff` stopped there.
@@ -89,8 +99,12 @@ What is open, as the runs report it:
   hold delay cells are fewer in all (301 against 344).
 - The kit's density rules fail at the top, because neither level carries metal or Activ fill; fill is left to the
   chip ([top-09 extra DRC](runs/top-09-extra-drc.rst)).
-- Two mutants of the sign-off's draw at the top survive: the lock tracker's 2^24 overflow and a drop counter's
-  saturation, which no bench run reaches in the sign-off's mutant runs.
+- A drop counter's saturation at 2^32, which no bench run reaches, leaves one mutant of the sign-off's draw alive at
+  the top. The lock tracker's overflow at 2^24 is reached by two extra runs of the top's bench (`lock_overflow_mono`,
+  `lock_overflow_m1`, 33.6 ms of simulated time each), which the sign-off's coverage and mutant checks take but gate
+  simulation and `--release` do not; each mutant that survives the main runs repeats them, so the top's mutant check ended
+  2,965 s into its sign-off run in clean-11 (top-20; 975 s in release 1.2's top-14), and `make ci` took 1 h 17 min 43 s
+  ([Verification](doc/verification.rst), Long counters).
 - 140 compare points of the partition's RTL check rest on 20,000 random cycles rather than proof.
 - The power figures of the router's sessions and of the sign-off differ by about a factor of two in the flip-flops'
   clock pins ([Integration notes](doc/integration.rst)).
@@ -133,12 +147,12 @@ tests, the project's checks of its own scripts on bad inputs (the abstract check
 sign-off command's source checks (lock, design, bench, mutants, coverage) at both levels, the partition's flow through global placement with its constraint, macro
 and supply checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the floorplan and scan
 check, the scan shift and four-state reset simulations, the self-tests of the flat-timing and measurement scripts,
-and the hand mutation campaigns of releases 1.1, 1.2 and 2.1 with their failing case.
+and the hand mutation campaigns of releases 1.1, 1.2 and 2.1 and of the lock count overflow with their failing cases.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks above, 19 min 11 s through `.ci/run` on 8 threads in a fresh clone of 505c9b7, beside the sign-off run |
-| `make signoff` | release 1.1 rebuilt from its own commit (and release 1.0 from its), checked against its digests, the partition and the top synthesized and laid out at 8.000 ns at their pinned 8 threads to GDS and views, the sign-off command on each level, the top's extra DRC rules, the 115 MHz check of both levels, the project's own checks (the hand mutation campaigns and the release 2.1 digests among them) and the hand-off, 1 h 30 min 54 s on 6 threads, run clean-10 |
+| `make ci` | the landing checks above, 1 h 17 min 43 s through `.ci/run` on 8 threads in a fresh clone of f5a781c, beside the sign-off run clean-11 (19 min 11 s at 505c9b7, before the lock overflow runs) |
+| `make signoff` | release 1.1 rebuilt from its own commit (and release 1.0 from its), checked against its digests, the partition and the top synthesized and laid out at 8.000 ns at their pinned 8 threads to GDS and views, the sign-off command on each level, the top's extra DRC rules, the 115 MHz check of both levels, the project's own checks (the hand mutation campaigns and the release 2.1 digests among them) and the hand-off, 3 h 1 min 16 s on 6 threads beside a `.ci/run`, run clean-11 (1 h 30 min 54 s in clean-10, before the lock overflow runs) |
 | `make release-1.2` | release 1.2 rebuilt from its commit 44dd32d and checked against `runs/release-1.2.digests.tsv`, 24 minutes |
 | `make release-1.3` | release 1.3 rebuilt from its commit 034aaa8 and checked against `runs/release-1.3.digests.tsv`, 29 minutes |
 | `make release-1.4` | release 1.4, the 115 MHz grade, rebuilt from its commit f0a533d and checked against `runs/release-1.4.digests.tsv`, 35 minutes |
